@@ -1,0 +1,43 @@
+Verification
+============
+
+The reference model in ``model/`` is written from the algorithm and interface chapters and is bit-exact by construction of those rules. Its own tests check hand-worked cases of each rule. Its generator writes the test cases in ``tests/cases``: the input beats, the register settings of each picture and the expected output beats.
+
+The top-level testbench in ``tb/`` is written from the specification by an engineer who did not write the RTL. It drives both streams and the register port, compares every output beat with the model's, checks protocol rules with assertions, and fails on the first mismatch. Every run has a watchdog.
+
+Runs
+----
+
+The runs are listed in ``design.json``. Each reads one case.
+
+==================  ==========================================================================================
+run                 what it shows
+==================  ==========================================================================================
+``workload_3d``     sustained 3D traffic with neither stream stopped; prints the throughput figures; activity for power
+``interp_2d``       2D interpolation, three phases per block
+``passthrough``     2D pass-through; idle activity
+``blanking``        a pause between pictures with both streams stopped
+``backpressure``    random output back-pressure and input gaps
+``edges``           left and right engines, top and bottom rows, fast pan
+``reset_core``      ``rst_n`` alone mid-picture with the DMA running, and a beat offered in the first cycle after
+``reset_reg``       ``reg_rst_n`` alone mid-traffic, and an access in the first cycle after
+``settings_change`` a register write mid-picture, and pictures with different settings back to back
+``dr3_range``       the DR-3 median pattern and the vector range limits
+``odd_height``      heights that are not multiples of 28, back to back
+==================  ==========================================================================================
+
+Figures
+-------
+
+The workload run prints the figures that the sign-off limits bound.
+
+=============================  ==============================================================================================
+figure                         meaning
+=============================  ==============================================================================================
+``sad_lanes``                  ``SAD_LANES``
+``block_cycles``               longest interval between the first output beats of consecutive blocks of one block row
+``block_row_cycles``           longest interval between the first output beats of consecutive block rows
+``blend_cycles_per_kpixel``    for each output block, cycles from its first to its last beat plus 8, times 1,000 over its pixels
+=============================  ==============================================================================================
+
+Intervals are taken in steady state, leaving out the first block row of each picture and intervals that cross a picture boundary.
