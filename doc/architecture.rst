@@ -88,31 +88,33 @@ cycles      step                          reference banks   lanes
 
 In a predictor step each cycle reads one reference row, an 8-pixel segment at any column, from both banks of the frame. In the horizontal pass group ``g`` covers ``dx = 8g - 16`` to ``8g - 9``; each cycle reads one 16-pixel span that starts on word ``b - 2 + g`` and broadcasts it with the current row to every lane. In the vertical pass cycle ``t`` reads line ``8n + cy - 6 + t`` at column ``8b + cx``, and lane ``j`` takes candidates ``j`` and ``j + 8``, selecting current row ``t - k`` for candidate ``k``. Lines outside the picture are not read.
 
-The current block of the next searched block is read from the other frame's banks while they are free: the forward one (P, word ``b + 1``) during cycles 0-7 and the backward one (N) during cycles 32-39. The compensator and the writer use the cycles in which search leaves a bank idle, compensation first. One block row takes ``32 B`` plus a fill of at most 64 cycles, 5,952 cycles, against the 3D budget of 7,111.
+The current block of the next searched block is read from the other frame's banks while they are free: the forward one (P, word ``b + 1``) during cycles 0-7 and the backward one (N) during cycles 32-39. The compensator and the writer use the cycles in which search leaves a bank idle, compensation first. One block row takes ``32 B`` plus a fill of 23 cycles, 5,911 cycles, against the 3D budget of 7,111.
 
 Winner latency
 ~~~~~~~~~~~~~~
 
-=========  ==============================================================
+=========  ================================================================
 edge       stage
-=========  ==============================================================
+=========  ================================================================
 0          address of the pass's last row registered at the macro pins
 1          macro samples the address
 2          read data captured at the macro's edge
-3          read data copied to each lane group
-4          reference row aligned by ``dx mod 8`` and masked
-5          absolute differences
-6          adder tree, first half
-7          adder tree, second half, and accumulator
+3          read data and current row copied to each group of four lanes
+4          lane's reference segment selected and masked, absolute differences
+5          adder tree, first half
+6          adder tree, second half, and accumulator
+7          finished lane selected, reciprocal looked up
 8          normalizer multiply, first half
 9          normalizer multiply, second half: MAD
-10         first minimum among the lanes
-11         compare with the running winner
-12         winner registered
-13         next pass's centre at the candidate generator
-=========  ==============================================================
+10         compare with the running winner, winner registered
+11         next pass's centre at the candidate generator
+=========  ================================================================
 
-The winner reaches the candidate generator 13 cycles after the pass's last row address, within the 14-cycle limit. The schedule leaves at least 20 cycles between a pass's last address and the next pass of the same direction.
+The schedule lets at most one candidate finish in any cycle (slot ``s`` of a horizontal group finishes ``7 + s`` cycles into the group), so one normalizer and one comparator serve all lanes, and the first minimum follows from the order in which candidates finish. The winner reaches the candidate generator 11 cycles after the pass's last row address, within the 14-cycle limit, and an assertion in ``search`` checks the limit on every pass. The schedule leaves at least 20 cycles between a pass's last address and the next pass of the same direction.
+
+Reads that no eligible candidate needs are not made: the upper word of a segment that starts on a word, the upper word of horizontal group 4, and rows of predictors or vertical candidates outside the vector range. Every read of block ``(b, n)`` therefore lies within words ``b - 2`` to ``b + 2`` and lines ``8n - 6`` to ``8n + 13``.
+
+A block row starts after the previous row's last vector write, and its fill reads the top and top-right predictors of its first block and loads both current blocks. Block ``b`` reads the raw vectors of block ``(b + 2, n - 1)`` at its cycle 40 for the next block's top-right predictor. The fill takes 23 cycles, so a row of 32 searched blocks takes 5,911 cycles.
 
 Lane count
 ~~~~~~~~~~
@@ -128,7 +130,7 @@ lanes       horizontal     vertical         ``B``       3D block row, 32 blocks
 9 to 12     4 groups, 32   20               168         5,376 + fill
 ==========  =============  ===============  ==========  =========================
 
-The budget with 3% to spare is 6,897 cycles, so 8 to 12 lanes qualify. The choice among them follows the trial synthesis.
+The budget with 3% to spare is 6,897 cycles, so 8 to 12 lanes qualify. Every extra lane adds cells without shortening the vertical pass or the predictors, and the trial synthesis already exceeds 30,000 cells at 8 lanes, so 8 lanes is the lane count nearest the planned size. The schedule and the RTL are written for ``SAD_LANES = 8``.
 
 Throughput
 ----------
@@ -143,7 +145,7 @@ mode                    passes   active cycles per block row     blend, block   
 2D pass-through         1        14,222                          96              816
 ======================  =======  ==============================  ==============  ===============
 
-In 3D the block row takes about 5,952 cycles, bound by search. In 2D interpolation compensation takes 30 x 3 x (96 + fetch) cycles, about 11,500, within 14,222.
+In 3D the block row takes 5,911 cycles, bound by search. In 2D interpolation compensation takes 30 x 3 x (96 + fetch) cycles, about 11,500, within 14,222.
 
 Compensation
 ------------

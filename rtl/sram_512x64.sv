@@ -1,0 +1,62 @@
+module sram_512x64 (
+  input  logic        clk,
+  input  logic        rst_n,
+  input  logic        stall,
+  input  logic        test_mode,
+  input  logic        enable,
+  input  logic        write,
+  input  logic [8:0]  addr,
+  input  logic [63:0] wdata,
+  input  logic [63:0] mask,
+  output logic [63:0] rdata
+);
+
+  logic        macro_enable;
+  logic        read_enable;
+  logic        write_enable;
+  logic        read_pending;
+  logic [63:0] macro_dout;
+  logic [63:0] dout_q;
+
+  assign macro_enable = enable & ~stall & ~test_mode;
+  assign read_enable = macro_enable & ~write;
+  assign write_enable = macro_enable & write;
+
+  RM_IHPSG13_1P_512x64_c2_bm_bist u_macro (
+    .A_CLK(clk),
+    .A_MEN(macro_enable),
+    .A_WEN(write_enable),
+    .A_REN(read_enable),
+    .A_ADDR(addr),
+    .A_DIN(wdata),
+    .A_DLY(1'b1),
+    .A_DOUT(macro_dout),
+    .A_BM(mask),
+    .A_BIST_CLK(1'b0),
+    .A_BIST_EN(1'b0),
+    .A_BIST_MEN(1'b0),
+    .A_BIST_WEN(1'b0),
+    .A_BIST_REN(1'b0),
+    .A_BIST_ADDR('0),
+    .A_BIST_DIN('0),
+    .A_BIST_BM('0)
+  );
+
+  // the macro keeps its output until the next access, so a stalled capture is taken late
+  always_ff @(posedge clk or negedge rst_n) begin
+    if (!rst_n) begin
+      read_pending <= 1'b0;
+    end else begin
+      read_pending <= read_enable | (read_pending & stall);
+    end
+  end
+
+  always_ff @(posedge clk) begin
+    if (read_pending & ~stall) begin
+      dout_q <= macro_dout;
+    end
+  end
+
+  assign rdata = dout_q;
+
+endmodule
