@@ -68,6 +68,8 @@ tile row ``k`` of a picture  its luma word ``w`` or chroma word ``c`` may be wri
 ``k < 2``              compensation has finished the previous picture, or blocks up to ``w + 2`` (chroma ``2c + 3``) of its last row
 =====================  ==========================================================================================
 
+The writer takes one beat at a time into a write buffer and writes it in the next bank cycle that search and compensation leave free, so it accepts at most one beat every three cycles, 2,448 cycles for a tile row. Compensation counts a block as finished, for the release rule, once every window read of its last phase has been made.
+
 Search of block ``(b, n)`` waits until tile row ``n`` has been written up to luma word ``b + 2`` in both frames. In pass-through, compensation of row ``n`` waits for the whole of tile row ``n``.
 
 Search schedule
@@ -155,7 +157,9 @@ For each output block the compensator first fetches the 9x9 luma pixels of P and
 Stall
 -----
 
-The pipelines run in lockstep with no skid buffers. The stall raised at edge ``k`` holds every clock-gate enable, SRAM enable and ungated flip-flop at edge ``k + 1``. The input flag is raised only when the window writer needs a beat in the next cycle and the FIFO will have none, so a pause between pictures stops nothing and the last block rows of a picture drain without the next one. The output flag is raised when the output FIFO could not take the beats already in flight. The flag registers are copied for each placement region (west, lanes, centre, north and south compensator, east), and each region ORs its own copies.
+The pipelines run in lockstep with no skid buffers. The stall raised at edge ``k`` holds every clock-gate enable, SRAM enable and ungated flip-flop at edge ``k + 1``. The input flag is raised only when the window writer needs a beat in the next cycle and the FIFO will have none, so a pause between pictures stops nothing and the last block rows of a picture drain without the next one. The output flag is raised when the output FIFO could not take the beats already in flight. The input flag is computed as the writer's registered request for a beat with the FIFO's level, less a pop in the same cycle, at zero; a beat arriving at that edge is not counted, which keeps ``s_axis_tvalid`` off the flag. The output flag is raised when the output FIFO's level plus a push in the same cycle reaches 8; a pop at that edge is not counted, which keeps ``m_axis_tready`` off the flag. Each rule can cost one extra stall cycle and never loses a beat, and assertions in ``stall`` check that the output FIFO never overflows and the input FIFO is never read empty. The port sides of the two FIFOs, the input position counter and the picture accounting are not held by the stall, so that the flags can clear.
+
+The flag registers are copied for each placement region (west, lanes, centre, north and south compensator, east), and each region ORs its own copies.
 
 Clocks and resets
 -----------------

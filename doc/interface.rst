@@ -78,6 +78,8 @@ mark                   meaning
 
 The engine follows the stream by counting. Between pictures it discards beats until one with ``tuser[0]`` set, and sets ``STATUS.framing`` for each beat discarded. Within a picture a beat whose marks differ from the count sets ``STATUS.framing`` and is used where the count places it.
 
+At most two pictures are in flight. Between pictures, ``s_axis_tready`` stays low while two are in flight, and the next picture's first beat is accepted once the older one has sent its last output beat.
+
 The settings of a picture are taken from the registers when its first beat is accepted. Each unit keeps its own copy from the first block that it processes of that picture, so a register write takes effect at the next picture, and a picture that follows directly is not affected by the one ahead of it.
 
 Pixel output
@@ -89,7 +91,7 @@ The output leaves in block order. For block row 0 to ``R - 1`` and stripe block 
 mark                   meaning
 =====================  =======================================================
 ``tuser[0]``           first beat of a picture
-``tuser[1]``           first beat of a block row
+``tuser[1]``           first beat of a block row (block 2, first phase)
 ``tuser[3:2]``         phase ``a`` of the block (1 to 3), 0 in pass-through
 ``tlast``              last beat of an output block
 =====================  =======================================================
@@ -127,7 +129,7 @@ irq_enable     0
 ``OCC``        8
 =============  =====  ================================================================
 
-``STATUS.busy`` is high from the acceptance of a picture's first beat until its last output beat. ``STATUS.done`` is set when the last output beat of a picture is accepted, and ``PICTURES``, ``CYCLES`` and ``STALLS`` are updated then. ``CYCLES`` counts from the first input beat's acceptance to the last output beat's. Writing 1 to ``done`` or ``framing`` clears it.
+``STATUS.busy`` is high while a picture is in flight, from the acceptance of its first beat until its last output beat, and is low after a reset of ``clk``. ``STATUS.done`` is set when the last output beat of a picture is accepted, and ``PICTURES``, ``CYCLES`` and ``STALLS`` are updated then. ``CYCLES`` is the number of ``clk`` edges from the acceptance of the picture's first input beat to that of its last output beat, and ``STALLS`` the number of cycles with the stall raised between them. ``ROWS`` reads back as written; the clamp applies when a picture starts. Writing 1 to ``done`` or ``framing`` clears it.
 
 Where requests meet
 ~~~~~~~~~~~~~~~~~~~

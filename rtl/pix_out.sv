@@ -52,7 +52,7 @@ module pix_out (
   logic [31:0] start_cycles [2];
   logic [31:0] start_stalls [2];
 
-  // packing, eight pixels a beat
+  // packing, eight pixels a beat, first pixel ending in the low byte
   assign beat_user = (pack_count == 3'd0) ? {pixel_phase, pixel_row_first, pixel_picture_first} : pack_user;
   assign push = pixel_valid & (pack_count == 3'd7) & ~stall;
 
@@ -66,7 +66,7 @@ module pix_out (
 
   always_ff @(posedge clk) begin
     if (pixel_valid & ~stall) begin
-      pack_pixels[pack_count*8 +: 8] <= pixel;
+      pack_pixels <= {pixel, pack_pixels[55:8]};
       pack_user <= beat_user;
     end
   end
