@@ -71,7 +71,8 @@
       "+test=reset_reg",
       "+test=settings_change",
       "+test=vectors",
-      "+test=odd_height"
+      "+test=odd_height",
+      "+test=tall"
     ]
   },
   "spec": "doc/interface.rst",

@@ -17,14 +17,19 @@ run                 what it shows
 ``interp_2d``       2D interpolation, three phases per block
 ``passthrough``     2D pass-through; idle activity
 ``blanking``        a pause between pictures with both streams stopped
-``backpressure``    random output back-pressure and input gaps
+``random``          random output back-pressure, input gaps and register-port timing (seeded)
 ``edges``           left and right engines, top and bottom rows, fast pan
 ``reset_core``      ``rst_n`` alone mid-picture with the DMA running, and a beat offered in the first cycle after
 ``reset_reg``       ``reg_rst_n`` alone mid-traffic, and an access in the first cycle after
 ``settings_change`` a register write mid-picture, and pictures with different settings back to back
-``dr3_range``       the DR-3 median pattern and the vector range limits
-``odd_height``      heights that are not multiples of 28, back to back
+``vectors``         fast pan at the stripe's ends, the vector range limits, the DR-3 median pattern and the MAD rule
+``odd_height``      heights that are not multiples of 28, back to back, and a wrong input mark
+``tall``            pictures of 11 and 9 block rows, so the window slots wrap fully
 ==================  ==========================================================================================
+
+Besides the comparison with the model, the bench checks the block row interval of the workload against the search schedule's 5,911 cycles, that ``STALLS`` is 0 in a picture where neither stream stopped, the register map and the AXI4-Lite rules, and the reset behaviour of the interface chapter.
+
+A short four-state simulation in Icarus (``tests/four_state/run.sh``) starts every flip-flop at X, applies both resets and runs one picture. It fails if any control output is unknown at any edge from the first one after the synchronized resets assert.
 
 Figures
 -------

@@ -228,6 +228,8 @@ def all_cases():
     case.pictures.append(Picture(ctrl(phase=0), 3, thresh(4, 8), scene, 8001, 1,
                                  note="phase field 0, used as 2"))
     cases.append(case)
+
+    cases.append(tall_case())
     return cases
 
 
@@ -275,6 +277,20 @@ def vector_range_case():
     case = Case("vector_range", "Motion of (16, 6) with bands moving beyond the vertical range, so passes are "
                                 "centred on dx = 16 and dy = 6.")
     case.pictures.append(Picture(ctrl(phase=2), 3, thresh(4, 8), layers, 9000, 0))
+    return case
+
+
+def tall_case():
+    layers = [Layer("background", (-2, 4), 1300),
+              Layer("object A", (5, -6), 1301, (40, 10, 64, 40)),
+              Layer("object B", (-4, 6), 1302, (150, 30, 56, 36), "ellipse"),
+              Layer("band", (3, -5), 1303, (-100, 56, 472, 14))]
+    case = Case("tall", "Pictures of 11 and 9 block rows, so the luma and chroma slot bases of the window go round "
+                        "more than once; vertical motion of up to 6 lines each way makes fetches cross slot 0 and "
+                        "the last slot in both directions.")
+    case.pictures.append(Picture(ctrl(phase=3, right_edge=True), 11, thresh(4, 8), layers, 1310, 0,
+                                 note="right engine"))
+    case.pictures.append(Picture(ctrl(mode=1), 9, thresh(3, 10), layers, 1311, 1))
     return case
 
 

@@ -8,6 +8,8 @@ module memc_tb;
   localparam int BEATS_PER_TILE_ROW = 816;
   localparam int BEATS_PER_BLOCK = 12;
   localparam int PIXELS_PER_BLOCK = 96;
+  // 32 searched blocks of 184 cycles and a fill of 23
+  localparam int SEARCH_ROW_CYCLES = 5911;
   localparam int SETTLE_REGISTER_CYCLES = 8;
   localparam int SETTLE_CYCLES = 16;
   localparam int PROGRESS_LIMIT = 50000;
@@ -366,6 +368,7 @@ module memc_tb;
   bit core_ready = 1'b0;
   bit core_released = 1'b0;
   int core_hold = 12;
+  int test_mode_edges = 0;
   logic [31:0] core_random = 32'h1;
   longint cycle_limit = 64'd2000000;
   longint progress_cycle = 0;
@@ -570,12 +573,21 @@ module memc_tb;
     bit quiet;
     bit input_accepted;
     bit output_accepted;
-    quiet = !core_sync_second;
+    quiet = test_mode ? !rst_n : !core_sync_second;
     core_sync_first <= rst_n;
     core_sync_second <= core_sync_first;
     cycle <= cycle + 1;
     if (quiet)
       core_judged = 1'b1;
+
+    // in test mode the reset ports reach the flip-flops directly, so the release shows at the next edge
+    if (test_mode && core_released) begin
+      test_mode_edges++;
+      if (test_mode_edges == 1 && !s_axis_tready)
+        core_error("s_axis_tready low at the first edge after rst_n rose in test mode");
+      if (test_mode_edges == 6)
+        test_mode <= 1'b0;
+    end
 
     // start-up reset
     if (!core_released) begin
@@ -716,6 +728,7 @@ module memc_tb;
   bit register_released = 1'b0;
   bit register_ready = 1'b0;
   int register_hold = 6;
+  int register_test_edges = 0;
   logic [31:0] register_random = 32'h1;
 
   logic [31:0] ctrl_model = CTRL_DEFAULT;
@@ -874,12 +887,18 @@ module memc_tb;
     bit response_fire;
     bit read_address_fire;
     bit read_fire;
-    quiet = !register_sync_second;
+    quiet = test_mode ? !reg_rst_n : !register_sync_second;
     register_sync_first <= reg_rst_n;
     register_sync_second <= register_sync_first;
     register_cycle <= register_cycle + 1;
     if (quiet)
       register_judged = 1'b1;
+
+    if (test_mode && register_released) begin
+      register_test_edges++;
+      if (register_test_edges == 1 && !s_axil_arready)
+        register_error("s_axil_arready low at the first edge after reg_rst_n rose in test mode");
+    end
 
     // start-up reset
     if (!register_released) begin
@@ -1189,8 +1208,13 @@ module memc_tb;
 
   task automatic write_settings(int picture);
     logic [31:0] ctrl = (picture_ctrl[picture] & ~IRQ_ENABLE) | (irq_enable ? IRQ_ENABLE : 32'h0);
+    logic [31:0] rows = picture_rows[picture];
+    // the core reset cuts picture 0 in its second tile row, before any output, and tile rows 0 and 1 are alike
+    // for every height from 3 rows up, so a ROWS value above 135 goes through the clamp without changing a beat
+    if (reset_core_test && picture == 0)
+      rows = 32'h0000_00C8;
     register_write(CTRL_ADDRESS, ctrl);
-    register_write(ROWS_ADDRESS, picture_rows[picture]);
+    register_write(ROWS_ADDRESS, rows);
     register_write(THRESH_ADDRESS, picture_thresh[picture]);
   endtask
 
@@ -1216,6 +1240,9 @@ module memc_tb;
           flow_error($sformatf("picture %0d: STALLS %0d above CYCLES %0d", picture, stalls_read, cycles_read));
         if (output_stall_percent > 0 && stalls_read == 0)
           flow_error($sformatf("picture %0d: STALLS 0 under output back-pressure", picture));
+        // with the input offered in every cycle of a picture and the output never held, neither flag has a cause
+        if (output_stall_percent == 0 && input_gap_percent == 0 && stalls_read != 0)
+          flow_error($sformatf("picture %0d: STALLS %0d with neither stream stopped", picture, stalls_read));
       end
     end
     register_write(STATUS_ADDRESS, framing_model ? (STATUS_DONE | STATUS_FRAMING) : STATUS_DONE);
@@ -1252,7 +1279,7 @@ module memc_tb;
     void'($value$plusargs("error_limit=%d", error_limit));
     case (test_name)
       "workload_3d": measure_figures = 1'b1;
-      "interp_2d", "edges", "settings_change": ;
+      "interp_2d", "edges", "settings_change", "tall": ;
       "odd_height": wrong_mark_beat = 1000;
       "passthrough": begin
         passthrough_window = 1'b1;
@@ -1271,13 +1298,16 @@ module memc_tb;
       end
       "reset_core": begin
         reset_core_test = 1'b1;
+        // test mode through the start-up reset and a few edges past its release
+        test_mode = 1'b1;
         case_names = "reset";
       end
       "reset_reg": begin
         reset_register_test = 1'b1;
         case_names = "reset";
       end
-      "vectors": case_names = "dr3_median,vector_range,mad_rule";
+      // edges first, so that the last block row of its pan is compensated while vector_range is searched
+      "vectors": case_names = "edges,vector_range,dr3_median,mad_rule";
       default: stop_run($sformatf("unknown test %s", test_name));
     endcase
     void'($value$plusargs("case=%s", case_names));
@@ -1339,6 +1369,8 @@ module memc_tb;
     if (measure_figures) begin
       if (block_intervals == 0 || row_intervals == 0)
         flow_error("the workload has no steady-state block row to measure");
+      if (max_row_interval > SEARCH_ROW_CYCLES)
+        flow_error($sformatf("block row interval %0d, the search schedule takes %0d", max_row_interval, SEARCH_ROW_CYCLES));
       // steady state excludes block row 0 of each picture and every interval that crosses a picture boundary
       $display("FIGURE sad_lanes %0d", SAD_LANES);
       $display("FIGURE block_cycles %0d", max_block_interval);

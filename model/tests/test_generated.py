@@ -65,6 +65,14 @@ class DirectedCaseTest(unittest.TestCase):
         self.assertGreater((vertical == 6).sum(), 20)
         self.assertGreater((result.backward.vertical_centres[..., 1] == -6).sum(), 20)
 
+    def test_tall_pictures_wrap_the_slots(self):
+        case = next(case for case in make_cases.all_cases() if case.name == "tall")
+        settings = [model.Settings(picture.ctrl, picture.rows, picture.thresh) for picture in case.pictures]
+        # the slot bases of the window repeat every 7 tile rows
+        self.assertTrue(all(9 <= picture.rows <= 12 for picture in settings))
+        self.assertEqual(sorted(picture.mode for picture in settings), [model.MODE_3D, model.MODE_INTERPOLATE])
+        self.assertTrue(any(picture.left_edge or picture.right_edge for picture in settings))
+
     def test_edges_reach_the_range(self):
         results = self.run_case("edges")
         for result in results:
