@@ -3,6 +3,7 @@ module sram_512x64 (
   input  logic        rst_n,
   input  logic        stall,
   input  logic        test_mode,
+  input  logic        test_enable,
   input  logic        enable,
   input  logic        write,
   input  logic [8:0]  addr,
@@ -15,6 +16,7 @@ module sram_512x64 (
   logic        read_enable;
   logic        write_enable;
   logic        read_pending;
+  logic        capture_clk;
   logic [63:0] macro_dout;
   logic [63:0] dout_q;
 
@@ -51,10 +53,16 @@ module sram_512x64 (
     end
   end
 
-  always_ff @(posedge clk) begin
-    if (read_pending & ~stall) begin
-      dout_q <= macro_dout;
-    end
+  // the capture row is gated rather than muxed, because the macro's slow clock-to-output leaves no room for a hold mux
+  clock_gate u_capture_gate (
+    .clk(clk),
+    .enable(read_pending & ~stall),
+    .test_enable(test_enable),
+    .gated_clk(capture_clk)
+  );
+
+  always_ff @(posedge capture_clk) begin
+    dout_q <= macro_dout;
   end
 
   assign rdata = dout_q;

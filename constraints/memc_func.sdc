@@ -1,0 +1,56 @@
+create_clock -name clk -period 8.333 [get_ports clk]
+create_clock -name reg_clk -period 16.666 [get_ports reg_clk]
+
+# scan and test mode are held off in functional operation
+set_case_analysis 0 [get_ports scan_en]
+set_case_analysis 0 [get_ports test_mode]
+
+source constraints/memc_common.sdc
+
+# clk: pixel input
+set outside [at_mean_arrival clk]
+set pixel_in [get_ports {s_axis_tdata[*] s_axis_tvalid s_axis_tlast s_axis_tuser[*]}]
+set_input_delay {*}$outside -max 3.3 $pixel_in
+set_input_delay {*}$outside -min 0.0 $pixel_in
+set_output_delay {*}$outside -max 3.3 [get_ports s_axis_tready]
+set_output_delay {*}$outside -min 0.0 [get_ports s_axis_tready]
+
+# clk: pixel output
+set pixel_out [get_ports {m_axis_tdata[*] m_axis_tvalid m_axis_tlast m_axis_tuser[*]}]
+set_output_delay {*}$outside -max 3.8 $pixel_out
+set_output_delay {*}$outside -min 0.0 $pixel_out
+set_input_delay {*}$outside -max 3.8 [get_ports m_axis_tready]
+set_input_delay {*}$outside -min 0.0 [get_ports m_axis_tready]
+
+# clk: scan chains 0 to 6
+set_input_delay {*}$outside -max 3.3 [get_ports {scan_in[0] scan_in[1] scan_in[2] scan_in[3] scan_in[4] scan_in[5] scan_in[6]}]
+set_input_delay {*}$outside -min 0.0 [get_ports {scan_in[0] scan_in[1] scan_in[2] scan_in[3] scan_in[4] scan_in[5] scan_in[6]}]
+set_output_delay {*}$outside -max 3.8 [get_ports {scan_out[0] scan_out[1] scan_out[2] scan_out[3] scan_out[4] scan_out[5] scan_out[6]}]
+set_output_delay {*}$outside -min 0.0 [get_ports {scan_out[0] scan_out[1] scan_out[2] scan_out[3] scan_out[4] scan_out[5] scan_out[6]}]
+
+# clk: reset
+# rst_n is asynchronous and enters only the two-flop synchronizer, so bound its wire to one period instead of giving it a budget
+set_max_delay -ignore_clock_latency 8.333 -from [get_ports rst_n]
+# the synchronizer takes rst_n at any time, so it has no hold requirement
+set_false_path -hold -from [get_ports rst_n]
+
+# reg_clk: register port
+set outside [at_mean_arrival reg_clk]
+set register_in [get_ports {s_axil_awaddr[*] s_axil_awvalid s_axil_wdata[*] s_axil_wstrb[*] s_axil_wvalid s_axil_bready s_axil_araddr[*] s_axil_arvalid s_axil_rready}]
+set register_out [get_ports {s_axil_awready s_axil_wready s_axil_bresp[*] s_axil_bvalid s_axil_arready s_axil_rdata[*] s_axil_rresp[*] s_axil_rvalid irq}]
+set_input_delay {*}$outside -max 8.3 $register_in
+set_input_delay {*}$outside -min 0.0 $register_in
+set_output_delay {*}$outside -max 8.3 $register_out
+set_output_delay {*}$outside -min 0.0 $register_out
+
+# reg_clk: scan chain 7
+set_input_delay {*}$outside -max 3.3 [get_ports {scan_in[7]}]
+set_input_delay {*}$outside -min 0.0 [get_ports {scan_in[7]}]
+set_output_delay {*}$outside -max 3.8 [get_ports {scan_out[7]}]
+set_output_delay {*}$outside -min 0.0 [get_ports {scan_out[7]}]
+
+# reg_clk: reset
+# reg_rst_n is asynchronous and enters only the two-flop synchronizer, so bound its wire to one period instead of giving it a budget
+set_max_delay -ignore_clock_latency 16.666 -from [get_ports reg_rst_n]
+# the synchronizer takes reg_rst_n at any time, so it has no hold requirement
+set_false_path -hold -from [get_ports reg_rst_n]

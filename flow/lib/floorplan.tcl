@@ -1,0 +1,155 @@
+set block [ord::get_db_block]
+set dbu [$block getDbUnitsPerMicron]
+set core [$block getCoreArea]
+set core_left [expr {double([$core xMin]) / $dbu}]
+set core_bottom [expr {double([$core yMin]) / $dbu}]
+set core_right [expr {double([$core xMax]) / $dbu}]
+set core_top [expr {double([$core yMax]) / $dbu}]
+lassign $::env(MACRO_PLACE_HALO) halo
+
+# kit macro inside a wrapper
+proc find_macro {wrapper} {
+    set found {}
+    foreach inst [[ord::get_db_block] getInsts] {
+        if {[[$inst getMaster] isBlock] && [string match "${wrapper}?u_macro" [$inst getName]]} {
+            lappend found $inst
+        }
+    }
+    if {[llength $found] != 1} {
+        error "floorplan: [llength $found] macros match $wrapper"
+    }
+    return [lindex $found 0]
+}
+
+# lower left corner on the site grid and on a row boundary
+proc place_at {inst x y orientation} {
+    set core_bottom [expr {double([[[ord::get_db_block] getCoreArea] yMin]) / [[ord::get_db_block] getDbUnitsPerMicron]}]
+    set x [expr {round($x / 0.48) * 0.48}]
+    set y [expr {round(($y - $core_bottom) / 3.78) * 3.78 + $core_bottom}]
+    place_macro -macro_name [$inst getName] -location [list $x $y] -orientation $orientation
+}
+
+set prev_even [find_macro u_luma_prev_even]
+set prev_odd [find_macro u_luma_prev_odd]
+set next_even [find_macro u_luma_next_even]
+set next_odd [find_macro u_luma_next_odd]
+set chroma_prev [find_macro u_chroma_prev]
+set chroma_next [find_macro u_chroma_next]
+set vectors [find_macro u_vectors]
+
+set luma_width [expr {double([[$prev_even getMaster] getWidth]) / $dbu}]
+set luma_height [expr {double([[$prev_even getMaster] getHeight]) / $dbu}]
+set vectors_width [expr {double([[$vectors getMaster] getWidth]) / $dbu}]
+set vectors_height [expr {double([[$vectors getMaster] getHeight]) / $dbu}]
+
+# previous-frame luma along the north edge, pins facing south
+# the pair is 200 um in from the west edge and 20 um apart
+set west_offset 200.0
+set pair_gap 20.0
+set north_y [expr {$core_top - $luma_height}]
+place_at $prev_even [expr {$core_left + $west_offset}] $north_y R0
+place_at $prev_odd [expr {$core_left + $west_offset + $luma_width + $pair_gap}] $north_y R0
+
+# next-frame luma along the south edge, pins facing north, with the clock entry between them
+set clock_gap 60.0
+place_at $next_even [expr {$core_left + $west_offset}] $core_bottom MX
+place_at $next_odd [expr {$core_left + $west_offset + $luma_width + $clock_gap}] $core_bottom MX
+
+# chroma back to back at centre-east, previous frame above with pins north
+# the east band keeps 150 um for the blend and the output queue
+set east_band 150.0
+set chroma_x [expr {$core_right - $east_band - $luma_width}]
+set middle [expr {($core_bottom + $core_top) / 2}]
+place_at $chroma_prev $chroma_x [expr {$middle + $pair_gap / 2}] MX
+place_at $chroma_next $chroma_x [expr {$middle - $pair_gap / 2 - $luma_height}] R0
+
+# vectors at the centre, 100 um west of the chroma pair
+set vectors_x [expr {$chroma_x - 100.0 - $vectors_width}]
+place_at $vectors $vectors_x [expr {$middle - $vectors_height / 2}] R0
+
+# macros inside the core and apart, then fixed
+set macros [list $prev_even $prev_odd $next_even $next_odd $chroma_prev $chroma_next $vectors]
+foreach inst $macros {
+    set box [$inst getBBox]
+    if {[$box xMin] < [$core xMin] || [$box yMin] < [$core yMin] || [$box xMax] > [$core xMax] || [$box yMax] > [$core yMax]} {
+        error "floorplan: [$inst getName] lies outside the core, which is too small for the macro arrangement"
+    }
+    foreach other $macros {
+        if {$other eq $inst} continue
+        set other_box [$other getBBox]
+        if {[$box xMin] < [$other_box xMax] && [$other_box xMin] < [$box xMax] && [$box yMin] < [$other_box yMax] && [$other_box yMin] < [$box yMax]} {
+            error "floorplan: [$inst getName] overlaps [$other getName]"
+        }
+    }
+    $inst setPlacementStatus FIRM
+}
+
+# halos
+set halo_dbu [expr {round($halo * $dbu)}]
+foreach inst $macros {
+    $inst setHalo $halo_dbu $halo_dbu $halo_dbu $halo_dbu 0
+}
+
+# blockages in channels narrower than 40 um, between macros and between a macro and the core edge
+set narrow [expr {round(40.0 * $dbu)}]
+set boxes {}
+foreach inst $macros {
+    set box [$inst getBBox]
+    lappend boxes [list [$box xMin] [$box yMin] [$box xMax] [$box yMax]]
+}
+set edges [list [list [$core xMin] [$core yMin] [$core xMin] [$core yMax]] \
+                [list [$core xMax] [$core yMin] [$core xMax] [$core yMax]] \
+                [list [$core xMin] [$core yMin] [$core xMax] [$core yMin]] \
+                [list [$core xMin] [$core yMax] [$core xMax] [$core yMax]]]
+set channels 0
+for {set i 0} {$i < [llength $boxes]} {incr i} {
+    lassign [lindex $boxes $i] x1 y1 x2 y2
+    foreach other [concat [lrange $boxes [expr {$i + 1}] end] $edges] {
+        lassign $other u1 v1 u2 v2
+        set overlap_x1 [expr {max($x1, $u1)}]
+        set overlap_x2 [expr {min($x2, $u2)}]
+        set overlap_y1 [expr {max($y1, $v1)}]
+        set overlap_y2 [expr {min($y2, $v2)}]
+        if {$overlap_y2 > $overlap_y1 && $overlap_x1 > $overlap_x2 && $overlap_x1 - $overlap_x2 < $narrow} {
+            odb::dbBlockage_create $block $overlap_x2 $overlap_y1 $overlap_x1 $overlap_y2
+            incr channels
+        }
+        if {$overlap_x2 > $overlap_x1 && $overlap_y1 > $overlap_y2 && $overlap_y1 - $overlap_y2 < $narrow} {
+            odb::dbBlockage_create $block $overlap_x1 $overlap_y2 $overlap_x2 $overlap_y1
+            incr channels
+        }
+    }
+}
+puts "floorplan: [llength $macros] macros placed, $channels narrow channels blocked"
+
+# pins by side, buses in bit order
+proc ports {pattern} {
+    set names {}
+    foreach bterm [[ord::get_db_block] getBTerms] {
+        if {[string match $pattern [$bterm getName]]} { lappend names [$bterm getName] }
+    }
+    return [lsort -dictionary $names]
+}
+
+# west: test at the bottom, pixel input in the middle, register port at the top
+set height [expr {$core_top - $core_bottom}]
+foreach {from to pins} [list \
+        0.05 0.20 [concat [ports scan_*] [ports test_mode]] \
+        0.22 0.58 [ports s_axis_*] \
+        0.60 0.64 {rst_n reg_rst_n reg_clk} \
+        0.66 0.95 [concat [ports s_axil_*] [ports irq]]] {
+    set region "left:[expr {$core_bottom + $from * $height}]-[expr {$core_bottom + $to * $height}]"
+    set_io_pin_constraint -region $region -group -order -pin_names $pins
+}
+
+# east: pixel output
+set_io_pin_constraint -region "right:[expr {$core_bottom + 0.3 * $height}]-[expr {$core_bottom + 0.7 * $height}]" \
+    -group -order -pin_names [ports m_axis_*]
+
+# core clock between the next-frame luma macros
+set gap_left [expr {double([[$next_even getBBox] xMax]) / $dbu}]
+set gap_right [expr {double([[$next_odd getBBox] xMin]) / $dbu}]
+set gap_middle [expr {($gap_left + $gap_right) / 2}]
+set_io_pin_constraint -region "bottom:[expr {$gap_middle - 5}]-[expr {$gap_middle + 5}]" -pin_names clk
+
+place_pins -hor_layers Metal3 -ver_layers Metal2 -min_distance 2 -min_distance_in_tracks

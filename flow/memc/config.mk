@@ -1,0 +1,51 @@
+export DESIGN_NAME = memc
+export DESIGN_NICKNAME = memc
+export PLATFORM = ihp-sg13g2
+
+FLOW_LIB = $(PROJECT_ROOT)/flow/lib
+SRAM = $(PDK_ROOT)/ihp-sg13g2/libs.ref/sg13g2_sram
+MACROS = RM_IHPSG13_1P_512x64_c2_bm_bist RM_IHPSG13_1P_256x48_c2_bm_bist
+
+# synthesis
+export VERILOG_FILES = $(RTL_FILES)
+export SDC_FILE = $(PROJECT_ROOT)/constraints/memc_flow.sdc
+export ABC_CLOCK_PERIOD_IN_PS = 8333
+export SYNTH_HDL_FRONTEND = slang
+export ABC_AREA = 1
+export REMOVE_ABC_BUFFERS = 1
+
+# libraries, slow corner for setup and fast for hold
+export ADDITIONAL_LEFS = $(foreach macro,$(MACROS),$(SRAM)/lef/$(macro).lef)
+export ADDITIONAL_LIBS = $(foreach macro,$(MACROS),$(SRAM)/lib/$(macro)_slow_1p08V_125C.lib)
+export LIB_FILES = $(PLATFORM_DIR)/lib/sg13g2_stdcell_slow_1p08V_125C.lib $(ADDITIONAL_LIBS)
+export CORNERS = slow fast
+export SLOW_LIB_FILES = $(LIB_FILES)
+export FAST_LIB_FILES = $(PLATFORM_DIR)/lib/sg13g2_stdcell_fast_1p32V_m40C.lib \
+                        $(foreach macro,$(MACROS),$(SRAM)/lib/$(macro)_fast_1p32V_m55C.lib)
+
+# floorplan
+export CORE_UTILIZATION_TARGET = 54
+export CORE_ASPECT = 1.4
+export PRE_FLOORPLAN_TCL = $(FLOW_LIB)/outline.tcl
+export MAKE_TRACKS = $(FLOW_LIB)/setup.tcl
+export FASTROUTE_TCL = $(FLOW_LIB)/setup.tcl
+export POST_FLOORPLAN_TCL = $(FLOW_LIB)/scan.tcl
+export MACRO_PLACEMENT_TCL = $(FLOW_LIB)/floorplan.tcl
+export MACRO_PLACE_HALO = 20 20
+export PDN_TCL = $(FLOW_LIB)/pdn.tcl
+export MIN_ROUTING_LAYER = Metal2
+export MAX_ROUTING_LAYER = Metal5
+
+# placement
+export PLACE_DENSITY = 0.62
+export GPL_TIMING_DRIVEN = 1
+export GPL_ROUTABILITY_DRIVEN = 1
+export POST_GLOBAL_PLACE_TCL = $(FLOW_LIB)/chains.tcl
+export SKIP_REPORT_METRICS = 1
+
+# clock tree
+export CTS_CLUSTER_SIZE = 8
+export CTS_BUF_DISTANCE = 100
+export SKIP_CTS_REPAIR_TIMING = 1
+export POST_CTS_TCL = $(FLOW_LIB)/clock.tcl
+export MEMC_SDC = $(SDC_FILE)
