@@ -132,7 +132,7 @@ lanes       horizontal     vertical         ``B``       3D block row, 32 blocks
 9 to 12     4 groups, 32   20               168         5,376 + fill
 ==========  =============  ===============  ==========  =========================
 
-The budget with 3% to spare is 6,897 cycles, so 8 to 12 lanes qualify. Every extra lane adds cells without shortening the vertical pass or the predictors, and the trial synthesis already exceeds 30,000 cells at 8 lanes, so 8 lanes is the lane count nearest the planned size. The schedule and the RTL are written for ``SAD_LANES = 8``.
+The budget with 3% to spare is 6,897 cycles, so 8 to 12 lanes qualify. The trial synthesis gave 53,384 cells at 8 lanes, above the planned 30,000, and each lane above 8 adds about 1,085, so 8 lanes is the count nearest the planned size. The schedule and the RTL are written for ``SAD_LANES = 8``.
 
 Throughput
 ----------

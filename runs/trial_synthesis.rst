@@ -46,3 +46,19 @@ die, with the pin margin     2,228.16 x 1,602.72 um
 ===========================  ========================
 
 The plan's estimate of 650,000 um2 of standard cells gave a core of about 2,050 x 1,465 um. The larger netlist widens it by 158 um, which leaves the macro arrangement of the floorplan unchanged.
+
+Lane count
+----------
+
+The lane count is the one nearest 30,000 cells among those whose 3D block row fits 7,111 cycles with 3% to spare (6,897 cycles). The schedule of the architecture chapter gives the block cycles for each count, since a cycle reads one 16-pixel span from the two banks of a frame and the vertical pass needs eight lanes to finish in 20 cycles:
+
+==========  =============  ==================  ================================
+lanes       cycles, block  3D block row        cells, estimate
+==========  =============  ==================  ================================
+6           276            8,832 + fill        fails the rate
+7           262            8,384 + fill        fails the rate
+8           184            5,911 (measured)    53,384 (this synthesis)
+9 to 12     168            5,376 + fill        53,384 + 1,085 per lane above 8
+==========  =============  ==================  ================================
+
+The per-lane figure is from a separate Yosys synthesis of ``search`` alone (generic ``synth`` and ABC with the slow Liberty, 18,897 cells, of which eight lanes make about 8,700). Six and seven lanes miss the rate, and every count above eight lies further from 30,000 than eight does, so ``SAD_LANES`` stays at 8. The RTL's schedule is written for that count. The block cycle bound that follows from it is 224 x 8 / 8 = 224 cycles, against 184 scheduled and 186 measured at the output.
