@@ -132,12 +132,12 @@ Reach
 
 The rules above bound what each step reads, and the memory plan follows from them.
 
-=======================  ==============================  =============================
-step, block row ``n``    luma lines                      window words of block ``b``
-=======================  ==============================  =============================
-search                   ``8n - 6`` to ``8n + 13``       ``b - 2`` to ``b + 2``
-compensation             ``8n - 5`` to ``8n + 12``       ``b - 2`` to ``b + 2``
-compensation, chroma     chroma ``4n - 3`` to ``4n + 6`` chroma word ``(b - 2) / 2`` to ``(b + 2) / 2``
-=======================  ==============================  =============================
+=======================  ==================================  =============================
+step, block row ``n``    luma lines                          window words of block ``b``
+=======================  ==================================  =============================
+search                   ``8n - 6`` to ``8n + 13``           ``b - 2`` to ``b + 2``
+compensation             ``8n - 5`` to ``8n + 12``           ``b - 2`` to ``b + 2``
+compensation, chroma     chroma ``4n - 3`` to ``4n + 6``     chroma word ``(b - 2) / 2`` to ``(b + 2) / 2``
+=======================  ==================================  =============================
 
 Lines and columns outside the picture are replaced by the rules above, so their memory contents are never used.

@@ -61,12 +61,12 @@ Window release
 
 The luma window holds 28 lines. While search works on block row ``s`` (lines ``8s - 6`` to ``8s + 13``) and compensation on row ``s - 1`` (lines ``8s - 13`` to ``8s + 4``), 27 lines are in use, and the writer fills tile row ``s + 1`` (lines ``8s + 14`` to ``8s + 21``) into the slots of lines ``8s - 14`` to ``8s - 7``. Those lines are released per word column as compensation passes them. The chroma window of 14 lines is released the same way.
 
-=====================  ==========================================================================================
-tile row ``k`` of a picture  its luma word ``w`` or chroma word ``c`` may be written when
-=====================  ==========================================================================================
-``k >= 2``             compensation has finished row ``k - 2`` of this picture, or blocks up to ``w + 2`` (chroma ``2c + 3``) of it
-``k < 2``              compensation has finished the previous picture, or blocks up to ``w + 2`` (chroma ``2c + 3``) of its last row
-=====================  ==========================================================================================
+============================  ==========================================================================================
+tile row ``k`` of a picture   its luma word ``w`` or chroma word ``c`` may be written when
+============================  ==========================================================================================
+``k >= 2``                    compensation has finished row ``k - 2`` of this picture, or blocks up to ``w + 2`` (chroma ``2c + 3``) of it
+``k < 2``                     compensation has finished the previous picture, or blocks up to ``w + 2`` (chroma ``2c + 3``) of its last row
+============================  ==========================================================================================
 
 The writer takes one beat at a time into a write buffer and writes it in the next bank cycle that search and compensation leave free, so it accepts at most one beat every three cycles, 2,448 cycles for a tile row. Compensation counts a block as finished, for the release rule, once every window read of its last phase has been made.
 

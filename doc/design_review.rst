@@ -68,9 +68,9 @@ The plan was reviewed against the customer's requirements before any design work
      - Post-processing of block ``(b, n)`` waits until search has finished block ``b + 2`` of row ``n + 1``; compensation follows post-processing.
      - case ``vector_range`` and ``workload_3d`` (right and downward motion), bit-exact with the model
    * - DR-12
-     - A pass centred on a winner at dy = +6 tried +12, which read lines that the window does not hold and did not fit the 4-bit field; dx = +16 plus 16 overflowed 6 bits.
+     - A pass centred on a winner at ``dy = +6`` tried +12, which read lines that the window does not hold and did not fit the 4-bit field; dx = +16 plus 16 overflowed 6 bits.
      - blocks bit-exactness
-     - Every candidate outside |dx| <= 16 or |dy| <= 6 is ineligible in every pass, in the RTL and the model. Its cycles stay in the schedule.
+     - Every candidate outside ``|dx| <= 16`` or ``|dy| <= 6`` is ineligible in every pass, in the RTL and the model. Its cycles stay in the schedule.
      - case ``vector_range``; model test
    * - DR-13
      - With one set of shadow registers, the next picture's first accepted beat applied its settings to the current picture's last block rows, and a 2D to 3D change made the output lose its place.

@@ -6,46 +6,46 @@ The engine has a pixel input from the frame-store DMA, a pixel output to the str
 Ports
 -----
 
-=================  ====  =====  ==========  ====================================================
-port               dir   width  clock       function
-=================  ====  =====  ==========  ====================================================
-``clk``            in    1                  core clock, 120 MHz
-``rst_n``          in    1      (async)     reset of the ``clk`` domain, active low
-``reg_clk``        in    1                  register clock, 60 MHz, from the source of ``clk``
-``reg_rst_n``      in    1      (async)     reset of the ``reg_clk`` domain, active low
-``s_axis_tdata``   in    64     ``clk``     eight pixels, pixel ``k`` in bits ``8k + 7`` to ``8k``
-``s_axis_tvalid``  in    1      ``clk``
-``s_axis_tready``  out   1      ``clk``
-``s_axis_tlast``   in    1      ``clk``     last beat of a tile
-``s_axis_tuser``   in    4      ``clk``     tile marks, below
-``m_axis_tdata``   out   64     ``clk``     eight pixels, pixel ``k`` in bits ``8k + 7`` to ``8k``
-``m_axis_tvalid``  out   1      ``clk``
-``m_axis_tready``  in    1      ``clk``
-``m_axis_tlast``   out   1      ``clk``     last beat of an output block
-``m_axis_tuser``   out   4      ``clk``     block marks, below
-``s_axil_awaddr``  in    12     ``reg_clk``
-``s_axil_awvalid`` in    1      ``reg_clk``
-``s_axil_awready`` out   1      ``reg_clk``
-``s_axil_wdata``   in    32     ``reg_clk``
-``s_axil_wstrb``   in    4      ``reg_clk``
-``s_axil_wvalid``  in    1      ``reg_clk``
-``s_axil_wready``  out   1      ``reg_clk``
-``s_axil_bresp``   out   2      ``reg_clk``  always OKAY
-``s_axil_bvalid``  out   1      ``reg_clk``
-``s_axil_bready``  in    1      ``reg_clk``
-``s_axil_araddr``  in    12     ``reg_clk``
-``s_axil_arvalid`` in    1      ``reg_clk``
-``s_axil_arready`` out   1      ``reg_clk``
-``s_axil_rdata``   out   32     ``reg_clk``
-``s_axil_rresp``   out   2      ``reg_clk``  always OKAY
-``s_axil_rvalid``  out   1      ``reg_clk``
-``s_axil_rready``  in    1      ``reg_clk``
-``irq``            out   1      ``reg_clk``  ``STATUS.done`` and ``CTRL.irq_enable``, level
-``scan_en``        in    1      test        scan shift enable, 0 in functional mode
-``test_mode``      in    1      test        test mode, 0 in functional mode
-``scan_in``        in    8      test        scan chain inputs
-``scan_out``       out   8      test        scan chain outputs
-=================  ====  =====  ==========  ====================================================
+===================  ====  =====  ============  ====================================================
+port                 dir   width  clock         function
+===================  ====  =====  ============  ====================================================
+``clk``              in    1                    core clock, 120 MHz
+``rst_n``            in    1      (async)       reset of the ``clk`` domain, active low
+``reg_clk``          in    1                    register clock, 60 MHz, from the source of ``clk``
+``reg_rst_n``        in    1      (async)       reset of the ``reg_clk`` domain, active low
+``s_axis_tdata``     in    64     ``clk``       eight pixels, pixel ``k`` in bits ``8k + 7`` to ``8k``
+``s_axis_tvalid``    in    1      ``clk``
+``s_axis_tready``    out   1      ``clk``
+``s_axis_tlast``     in    1      ``clk``       last beat of a tile
+``s_axis_tuser``     in    4      ``clk``       tile marks, below
+``m_axis_tdata``     out   64     ``clk``       eight pixels, pixel ``k`` in bits ``8k + 7`` to ``8k``
+``m_axis_tvalid``    out   1      ``clk``
+``m_axis_tready``    in    1      ``clk``
+``m_axis_tlast``     out   1      ``clk``       last beat of an output block
+``m_axis_tuser``     out   4      ``clk``       block marks, below
+``s_axil_awaddr``    in    12     ``reg_clk``
+``s_axil_awvalid``   in    1      ``reg_clk``
+``s_axil_awready``   out   1      ``reg_clk``
+``s_axil_wdata``     in    32     ``reg_clk``
+``s_axil_wstrb``     in    4      ``reg_clk``
+``s_axil_wvalid``    in    1      ``reg_clk``
+``s_axil_wready``    out   1      ``reg_clk``
+``s_axil_bresp``     out   2      ``reg_clk``    always OKAY
+``s_axil_bvalid``    out   1      ``reg_clk``
+``s_axil_bready``    in    1      ``reg_clk``
+``s_axil_araddr``    in    12     ``reg_clk``
+``s_axil_arvalid``   in    1      ``reg_clk``
+``s_axil_arready``   out   1      ``reg_clk``
+``s_axil_rdata``     out   32     ``reg_clk``
+``s_axil_rresp``     out   2      ``reg_clk``    always OKAY
+``s_axil_rvalid``    out   1      ``reg_clk``
+``s_axil_rready``    in    1      ``reg_clk``
+``irq``              out   1      ``reg_clk``    ``STATUS.done`` and ``CTRL.irq_enable``, level
+``scan_en``          in    1      test          scan shift enable, 0 in functional mode
+``test_mode``        in    1      test          test mode, 0 in functional mode
+``scan_in``          in    8      test          scan chain inputs
+``scan_out``         out   8      test          scan chain outputs
+===================  ====  =====  ============  ====================================================
 
 Pixel input
 -----------

@@ -10,22 +10,22 @@ Runs
 
 The runs are listed in ``design.json``. Each reads one case.
 
-==================  ==========================================================================================
-run                 what it shows
-==================  ==========================================================================================
-``workload_3d``     sustained 3D traffic with neither stream stopped; prints the throughput figures; activity for power
-``interp_2d``       2D interpolation, three phases per block
-``passthrough``     2D pass-through; idle activity
-``blanking``        a pause between pictures with both streams stopped
-``random``          random output back-pressure, input gaps and register-port timing (seeded)
-``edges``           left and right engines, top and bottom rows, fast pan
-``reset_core``      ``rst_n`` alone mid-picture with the DMA running, and a beat offered in the first cycle after
-``reset_reg``       ``reg_rst_n`` alone mid-traffic, and an access in the first cycle after
-``settings_change`` a register write mid-picture, and pictures with different settings back to back
-``vectors``         fast pan at the stripe's ends, the vector range limits, the DR-3 median pattern and the MAD rule
-``odd_height``      heights that are not multiples of 28, back to back, and a wrong input mark
-``tall``            pictures of 11 and 9 block rows, so the window slots wrap fully
-==================  ==========================================================================================
+====================  ==========================================================================================
+run                   what it shows
+====================  ==========================================================================================
+``workload_3d``       sustained 3D traffic with neither stream stopped; prints the throughput figures; activity for power
+``interp_2d``         2D interpolation, three phases per block
+``passthrough``       2D pass-through; idle activity
+``blanking``          a pause between pictures with both streams stopped
+``random``            random output back-pressure, input gaps and register-port timing (seeded)
+``edges``             left and right engines, top and bottom rows, fast pan
+``reset_core``        ``rst_n`` alone mid-picture with the DMA running, and a beat offered in the first cycle after
+``reset_reg``         ``reg_rst_n`` alone mid-traffic, and an access in the first cycle after
+``settings_change``   a register write mid-picture, and pictures with different settings back to back
+``vectors``           fast pan at the stripe's ends, the vector range limits, the DR-3 median pattern and the MAD rule
+``odd_height``        heights that are not multiples of 28, back to back, and a wrong input mark
+``tall``              pictures of 11 and 9 block rows, so the window slots wrap fully
+====================  ==========================================================================================
 
 Besides the comparison with the model, the bench checks the block row interval of the workload against the search schedule's 5,911 cycles, that ``STALLS`` is 0 in a picture where neither stream stopped, the register map and the AXI4-Lite rules, and the reset behaviour of the interface chapter.
 

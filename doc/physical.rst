@@ -1,0 +1,55 @@
+Physical design
+===============
+
+The block is built flat by OpenROAD-flow-scripts, driven by the project's ``Makefile`` with the settings in ``flow/memc/config.mk`` and a Tcl file for each stage in ``flow/lib``. Every object that a script places is found by query on the database, by instance name or master, so the scripts follow the netlist.
+
+Outline
+-------
+
+The core is a rectangle of width to height 1.4:1, sized so that the standard cells after synthesis, without the buffers that ABC leaves on high-fanout nets, and the seven macros fill 54% of it. ``flow/lib/outline.tcl`` computes it from the synthesized database and rounds it to whole sites (0.48 um) and rows (3.78 um). The trial synthesis gave 908,798 um2 of cells and 971,464 um2 of macros, so the core is 2,208.00 x 1,580.04 um (``runs/trial_synthesis.rst``).
+
+Floorplan
+---------
+
+The macros follow the data flow. The P luma banks, which search reads in every backward pass, and the N luma banks, which it reads in every forward pass, face each other across the core, with the search lanes between them.
+
+.. list-table::
+   :header-rows: 1
+
+   * - instances
+     - place
+     - orientation
+     - pins face
+   * - ``u_luma_prev_even``, ``u_luma_prev_odd``
+     - north edge, from 200 um east of the west edge, 20 um apart
+     - R0
+     - south
+   * - ``u_luma_next_even``, ``u_luma_next_odd``
+     - south edge, 60 um apart for the clock entry
+     - MX
+     - north
+   * - ``u_chroma_prev``, ``u_chroma_next``
+     - centre-east, back to back, 150 um from the east edge
+     - MX, R0
+     - north, south
+   * - ``u_vectors``
+     - centre, 100 um west of the chroma pair
+     - R0
+     - south
+
+Every macro has a 20 um halo, and a placement blockage fills each channel narrower than 40 um, between macros or between a macro and the core's edge. The pixel input, the register port, the resets, ``reg_clk`` and the scan ports are on the west edge; the pixel output is on the east edge, in its middle 40%; ``clk`` is on the south edge in the gap between the N luma banks.
+
+Power grid
+----------
+
+Metal1 follow-pin rails drop straight to vertical TopMetal1 straps, 5 um wide at a pitch of 75.6 um, which are the block's supply pins. Over each memory, horizontal Metal5 straps cross the macro's vertical Metal4 supply pins (``VDD!``, ``VDDARRAY!``, ``VSS!``) and join the TopMetal1 straps. Metal5 carries no strap elsewhere, because the rails run parallel to it and a core-wide Metal5 layer left channels that the grid generator could not repair (``runs/placement_first.rst``). Signals use Metal1 to Metal5. Nothing is drawn on TopMetal2, which belongs to the chip.
+
+Clock tree
+----------
+
+``clk`` enters on the south edge and ``reg_clk`` on the west edge. The unit clock gates and the gates of the SRAM capture rows are the roots of the gated branches. The insertion delay, SRAM clock pins included, is limited to 2.7 ns at every corner, and the two trees' mean insertion delays must lie within 0.2 ns of each other, because paths between the two clocks are timed as synchronous.
+
+Scan
+----
+
+Every flip-flop is replaced by ``sg13g2_sdfrbpq_1`` at the floorplan, before the grid is built. After global placement ``flow/lib/chains.tcl`` stitches eight chains by location, seven in the ``clk`` domain and one in the ``reg_clk`` domain, from ``scan_in[i]`` to ``scan_out[i]``. ``scan_en`` selects the scan input; ``test_mode`` opens every clock gate, forces the SRAM enables low and takes every flip-flop's reset from its reset port.
