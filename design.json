@@ -85,9 +85,7 @@
   "flow": {
     "config": "flow/memc/config.mk",
     "sdc": [
-      "constraints/memc_common.sdc",
-      "constraints/memc_func.sdc",
-      "constraints/memc_shift.sdc"
+      "constraints/memc_func.sdc"
     ]
   },
   "goal": {

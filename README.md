@@ -10,17 +10,17 @@ The placed design of commit 6936702 (`make place`): P luma banks along the north
 
 | target | limit | measured | run, commit | state |
 | --- | --- | --- | --- | --- |
-| core clock, slow corner, func | 8.333 ns, WNS >= 0 at sign-off | WNS -0.098 ns, TNS -0.274 ns, placed, ideal clocks | `make place`, 6936702 | open: no clock tree or routing yet |
-| register clock | 16.666 ns, synchronous | WNS +1.67 ns, placed | `make place`, 6936702 | open |
-| hold, fast corner | >= 0 | -0.185 ns before hold repair, placed | `make place`, 6936702 | open |
-| scan shift | 40 ns, full scan | 10,826 scan flip-flops on 8 chains, placed | `make place`, 6936702 | open: shift mode not timed on a tree |
-| port budgets, uncertainty, derates | specification's SDC limits | `signoff --early`: sdc, constrained, exceptions pass | `make early`, 6936702 | closed at placement |
+| core clock, slow corner, func | 8.333 ns, WNS >= 0 at sign-off | WNS +0.487 ns, placed, ideal clocks | `.ci/run`, 8d23c58 | open: no clock tree or routing yet |
+| register clock | 16.666 ns, synchronous | WNS +2.07 ns, placed | `.ci/run`, 8d23c58 | open |
+| hold, fast corner | >= 0 | -0.220 ns before hold repair, placed | `.ci/run`, 8d23c58 | open |
+| scan shift | 40 ns, full scan | 10,827 scan flip-flops on 8 chains, placed | `.ci/run`, 8d23c58 | open: shift mode not timed on a tree |
+| port budgets, uncertainty, derates | specification's SDC limits | `signoff --early`: sdc, constrained, exceptions pass | `.ci/run`, 8d23c58 | closed at placement |
 | search cycles per block x lanes | <= 1,792 | 186 x 8 = 1,488 | bench `test=workload_3d`, 8d23c58 | closed |
 | 3D block row | <= 7,111 cycles | 5,911 | bench `test=workload_3d`, 8d23c58 | closed |
 | blend | <= 1,000 cycles per 1,000 pixels | 1,000 | bench `test=workload_3d`, 8d23c58 | closed |
 | cells after synthesis | about 30,000 planned, 60,000 ceiling | 53,384 without buffers (110,962 with) | `make synth`, 6936702 | within the ceiling |
-| outline | 1.4:1, 54% utilization | 2,208.00 x 1,580.04 um, 53.9% | `make place`, 6936702 | closed |
-| pins and layers | west, east, south; signals Metal1 to Metal5 | `make check-floorplan` passes | `make check-floorplan`, 6936702 | closed at placement |
+| outline | 1.4:1, 54% utilization | 2,204 x 1,576 um, 53.9% | `.ci/run`, 8d23c58 | closed |
+| pins and layers | west, east, south; signals Metal1 to Metal5 | `make check-floorplan` passes | `.ci/run`, 8d23c58 | closed at placement |
 | static IR drop | <= 2.5% per rail | not run | | open |
 | clock insertion | <= 2.7 ns, trees within 0.2 ns | no tree yet | | open |
 | standard-cell idle power | <= 15% of full load | not measured | | open |
@@ -32,7 +32,9 @@ The die area that 54% utilization gives follows from the first synthesis: 908,79
 
 ## Closed and open
 
-Closed: the specification, the bit-exact reference model and its tests, the whole RTL at full size with `SAD_LANES` = 8, the testbench with mutants and coverage, the constraints of both modes, and the flow through placement within the placement target.
+Closed: the specification, the bit-exact reference model and its tests, the whole RTL at full size with `SAD_LANES` = 8, the testbench with mutants and coverage, the constraints of both modes, and the flow through placement with setup met at the slow corner.
+
+The `.ci/run` figures come from a run on a clean checkout of commit 8d23c58 with an empty HOME and `NUM_CORES=4`, which took 24.5 minutes; the flow's own runs use 8 threads, and placement results differ slightly between thread counts.
 
 Open: clock trees, routing, GDS, the whole sign-off run, IR drop, the clock insertion and idle power scripts, the scan shift simulation on the final netlist, and the hand-off views. The design is not signed off.
 
