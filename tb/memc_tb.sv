@@ -573,7 +573,8 @@ module memc_tb;
     bit quiet;
     bit input_accepted;
     bit output_accepted;
-    quiet = test_mode ? !rst_n : !core_sync_second;
+    // from a random start the reset pins act at the first edge, so judging begins at the second
+    quiet = test_mode ? !rst_n && cycle > 0 : !core_sync_second;
     core_sync_first <= rst_n;
     core_sync_second <= core_sync_first;
     cycle <= cycle + 1;
@@ -887,7 +888,7 @@ module memc_tb;
     bit response_fire;
     bit read_address_fire;
     bit read_fire;
-    quiet = test_mode ? !reg_rst_n : !register_sync_second;
+    quiet = test_mode ? !reg_rst_n && register_cycle > 0 : !register_sync_second;
     register_sync_first <= reg_rst_n;
     register_sync_second <= register_sync_first;
     register_cycle <= register_cycle + 1;
