@@ -15,7 +15,7 @@ run                   what it shows
 ====================  ==========================================================================================
 ``workload_3d``       sustained 3D traffic with neither stream stopped; prints the throughput figures; activity for power
 ``interp_2d``         2D interpolation, three phases per block
-``passthrough``       2D pass-through; idle activity
+``passthrough``       2D pass-through with the input paced at the 2D rate (816 beats in 14,222 cycles); idle activity
 ``blanking``          a pause between pictures with both streams stopped
 ``random``            random output back-pressure, input gaps and register-port timing (seeded)
 ``edges``             left and right engines, top and bottom rows, fast pan

@@ -154,6 +154,8 @@ module memc_tb;
   int unsigned seed = 1;
   bit measure_figures = 1'b0;
   bit passthrough_window = 1'b0;
+  // input paced at a mode's real rate, 816 beats a block row over this many cycles (0: as fast as accepted)
+  longint pace_row_cycles = 0;
   bit reset_core_test = 1'b0;
   bit reset_register_test = 1'b0;
   bit irq_enable = 1'b1;
@@ -553,6 +555,9 @@ module memc_tb;
         return 1'b0;
       end
     end
+    if (pace_row_cycles > 0 && in_next > input_start[in_picture] &&
+        (cycle - first_input_cycle[in_picture]) * 816 < longint'(in_next - input_start[in_picture]) * pace_row_cycles)
+      return 1'b0;
     if (gap_cycles > 0) begin
       gap_cycles--;
       return 1'b0;
@@ -1242,7 +1247,7 @@ module memc_tb;
         if (output_stall_percent > 0 && stalls_read == 0)
           flow_error($sformatf("picture %0d: STALLS 0 under output back-pressure", picture));
         // with the input offered in every cycle of a picture and the output never held, neither flag has a cause
-        if (output_stall_percent == 0 && input_gap_percent == 0 && stalls_read != 0)
+        if (output_stall_percent == 0 && input_gap_percent == 0 && pace_row_cycles == 0 && stalls_read != 0)
           flow_error($sformatf("picture %0d: STALLS %0d with neither stream stopped", picture, stalls_read));
       end
     end
@@ -1284,6 +1289,8 @@ module memc_tb;
       "odd_height": wrong_mark_beat = 1000;
       "passthrough": begin
         passthrough_window = 1'b1;
+        // the frame-store DMA delivers a block row in the 14,222 cycles of a 2D row period
+        pace_row_cycles = 14222;
         irq_enable = 1'b0;
       end
       "blanking": begin
