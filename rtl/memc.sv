@@ -177,6 +177,7 @@ module memc
   regs u_regs (
     .reg_clk(reg_clk),
     .rst_n(reg_core_rst_n),
+    .test_enable(test_enable),
     .s_axil_awaddr(s_axil_awaddr),
     .s_axil_awvalid(s_axil_awvalid),
     .s_axil_awready(s_axil_awready),
@@ -213,6 +214,7 @@ module memc
   pix_in u_pix_in (
     .clk(clk),
     .rst_n(core_rst_n),
+    .test_enable(test_enable),
     .s_axis_tdata(s_axis_tdata),
     .s_axis_tvalid(s_axis_tvalid),
     .s_axis_tready(s_axis_tready),
@@ -347,6 +349,7 @@ module memc
     .clk(clk),
     .rst_n(core_rst_n),
     .stall(stall_east),
+    .test_enable(test_enable),
     .pixel_valid(pixel_valid),
     .pixel(pixel),
     .pixel_picture_first(pixel_picture_first),

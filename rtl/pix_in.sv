@@ -3,6 +3,7 @@ module pix_in
 (
   input  logic         clk,
   input  logic         rst_n,
+  input  logic         test_enable,
 
   input  logic [63:0]  s_axis_tdata,
   input  logic         s_axis_tvalid,
@@ -33,6 +34,8 @@ module pix_in
   logic        accept;
   logic        push;
   logic        starting;
+  logic        position_clk;
+  logic        settings_clk;
 
   logic        in_picture;
   logic [7:0]  tile_row;
@@ -55,22 +58,30 @@ module pix_in
   assign starting = accept & ~in_picture & s_axis_tuser[0];
   assign push = accept & (in_picture | s_axis_tuser[0]);
 
-  // fifo
-  always_ff @(posedge clk) begin
-    if (push) begin
-      entries[write_pointer] <= s_axis_tdata;
+  // fifo entries, one gate each
+  for (genvar e = 0; e < 8; e++) begin : g_entry
+    logic        entry_clk;
+    logic [63:0] entry_q;
+
+    clock_gate u_entry_gate (
+      .clk(clk),
+      .enable(push & (write_pointer == e[2:0])),
+      .test_enable(test_enable),
+      .gated_clk(entry_clk)
+    );
+
+    always_ff @(posedge entry_clk) begin
+      entry_q <= s_axis_tdata;
     end
+
+    assign entries[e] = entry_q;
   end
 
   always_ff @(posedge clk or negedge rst_n) begin
     if (!rst_n) begin
-      write_pointer <= '0;
       read_pointer <= '0;
       level <= '0;
     end else begin
-      if (push) begin
-        write_pointer <= write_pointer + 3'd1;
-      end
       if (pop) begin
         read_pointer <= read_pointer + 3'd1;
       end
@@ -85,7 +96,25 @@ module pix_in
   assign last_tile = tile == 7'd101;
   assign last_row = tile_row == input_cfg.rows - 8'd1;
 
-  always_ff @(posedge clk or negedge rst_n) begin
+  // write pointer and position
+  // The gates of flops with a reset open in reset, so that a reset present from time zero still acts. The hold
+  // conditions stay behind the gates, because test mode opens every gate and the state must survive it.
+  clock_gate u_position_gate (
+    .clk(clk),
+    .enable(push | ~rst_n),
+    .test_enable(test_enable),
+    .gated_clk(position_clk)
+  );
+
+  always_ff @(posedge position_clk or negedge rst_n) begin
+    if (!rst_n) begin
+      write_pointer <= '0;
+    end else if (push) begin
+      write_pointer <= write_pointer + 3'd1;
+    end
+  end
+
+  always_ff @(posedge position_clk or negedge rst_n) begin
     if (!rst_n) begin
       in_picture <= 1'b0;
       tile_row <= '0;
@@ -136,7 +165,14 @@ module pix_in
   end
 
   // settings of the picture, clamped
-  always_ff @(posedge clk or negedge rst_n) begin
+  clock_gate u_settings_gate (
+    .clk(clk),
+    .enable(starting | ~rst_n),
+    .test_enable(test_enable),
+    .gated_clk(settings_clk)
+  );
+
+  always_ff @(posedge settings_clk or negedge rst_n) begin
     if (!rst_n) begin
       input_cfg <= '0;
     end else if (starting) begin

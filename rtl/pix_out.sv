@@ -2,6 +2,7 @@ module pix_out (
   input  logic        clk,
   input  logic        rst_n,
   input  logic        stall,
+  input  logic        test_enable,
 
   input  logic        pixel_valid,
   input  logic [7:0]  pixel,
@@ -33,6 +34,7 @@ module pix_out (
   logic [55:0] pack_pixels;
   logic [3:0]  pack_user;
   logic [3:0]  beat_user;
+  logic        pack_clk;
 
   logic [63:0] entry_data [8];
   logic [3:0]  entry_user [8];
@@ -51,12 +53,26 @@ module pix_out (
   logic [31:0] now_stalls;
   logic [31:0] start_cycles [2];
   logic [31:0] start_stalls [2];
+  logic        counting;
+  logic        cycles_clk;
+  logic        stalls_clk;
+  logic        start_clk;
+  logic        done_clk;
 
   // packing, eight pixels a beat, first pixel ending in the low byte
   assign beat_user = (pack_count == 3'd0) ? {pixel_phase, pixel_row_first, pixel_picture_first} : pack_user;
   assign push = pixel_valid & (pack_count == 3'd7) & ~stall;
 
-  always_ff @(posedge clk or negedge rst_n) begin
+  // The gates of flops with a reset open in reset, so that a reset present from time zero still acts. Hold
+  // conditions stay on state that must survive test mode, which opens every gate.
+  clock_gate u_pack_gate (
+    .clk(clk),
+    .enable(pixel_valid & ~stall | ~rst_n),
+    .test_enable(test_enable),
+    .gated_clk(pack_clk)
+  );
+
+  always_ff @(posedge pack_clk or negedge rst_n) begin
     if (!rst_n) begin
       pack_count <= '0;
     end else if (pixel_valid & ~stall) begin
@@ -64,21 +80,37 @@ module pix_out (
     end
   end
 
-  always_ff @(posedge clk) begin
-    if (pixel_valid & ~stall) begin
-      pack_pixels <= {pixel, pack_pixels[55:8]};
-      pack_user <= beat_user;
-    end
+  always_ff @(posedge pack_clk) begin
+    pack_pixels <= {pixel, pack_pixels[55:8]};
+    pack_user <= beat_user;
   end
 
-  // fifo
-  always_ff @(posedge clk) begin
-    if (push) begin
-      entry_data[write_pointer] <= {pixel, pack_pixels};
-      entry_user[write_pointer] <= pack_user;
-      entry_last[write_pointer] <= pixel_block_last;
-      entry_picture_last[write_pointer] <= pixel_picture_last;
+  // fifo entries, one gate each
+  for (genvar e = 0; e < 8; e++) begin : g_entry
+    logic        entry_clk;
+    logic [63:0] data_q;
+    logic [3:0]  user_q;
+    logic        last_q;
+    logic        picture_last_q;
+
+    clock_gate u_entry_gate (
+      .clk(clk),
+      .enable(push & (write_pointer == e[2:0])),
+      .test_enable(test_enable),
+      .gated_clk(entry_clk)
+    );
+
+    always_ff @(posedge entry_clk) begin
+      data_q <= {pixel, pack_pixels};
+      user_q <= pack_user;
+      last_q <= pixel_block_last;
+      picture_last_q <= pixel_picture_last;
     end
+
+    assign entry_data[e] = data_q;
+    assign entry_user[e] = user_q;
+    assign entry_last[e] = last_q;
+    assign entry_picture_last[e] = picture_last_q;
   end
 
   assign pop = m_axis_tvalid & m_axis_tready;
@@ -109,19 +141,13 @@ module pix_out (
 
   always_ff @(posedge clk or negedge rst_n) begin
     if (!rst_n) begin
-      now_cycles <= '0;
-      now_stalls <= '0;
       done_event_q <= 1'b0;
       done_event_second <= 1'b0;
       done_pulse <= 1'b0;
       in_flight <= '0;
       start_slot <= 1'b0;
       done_slot <= 1'b0;
-      done_cycles <= '0;
-      done_stalls <= '0;
     end else begin
-      now_cycles <= now_cycles + 32'd1;
-      now_stalls <= now_stalls + {31'd0, stall};
       done_event_q <= done_event;
       done_event_second <= done_event_q;
       done_pulse <= done_event_q | done_event_second;
@@ -131,16 +157,74 @@ module pix_out (
       end
       if (done_event_q) begin
         done_slot <= ~done_slot;
-        done_cycles <= now_cycles - start_cycles[done_slot];
-        done_stalls <= now_stalls - start_stalls[done_slot];
       end
     end
   end
 
-  always_ff @(posedge clk) begin
+  // time counters, stopped while no picture is in flight
+  // Only differences of the counters are used, and they advance at every edge from the one that takes a start to the
+  // one after the last output beat, so a stopped counter changes neither CYCLES nor STALLS.
+  assign counting = picture_start | busy;
+
+  clock_gate u_cycles_gate (
+    .clk(clk),
+    .enable(counting | ~rst_n),
+    .test_enable(test_enable),
+    .gated_clk(cycles_clk)
+  );
+
+  clock_gate u_stalls_gate (
+    .clk(clk),
+    .enable(counting & stall | ~rst_n),
+    .test_enable(test_enable),
+    .gated_clk(stalls_clk)
+  );
+
+  always_ff @(posedge cycles_clk or negedge rst_n) begin
+    if (!rst_n) begin
+      now_cycles <= '0;
+    end else begin
+      now_cycles <= now_cycles + 32'd1;
+    end
+  end
+
+  always_ff @(posedge stalls_clk or negedge rst_n) begin
+    if (!rst_n) begin
+      now_stalls <= '0;
+    end else begin
+      now_stalls <= now_stalls + {31'd0, stall};
+    end
+  end
+
+  // start and finish of a picture
+  clock_gate u_start_gate (
+    .clk(clk),
+    .enable(picture_start),
+    .test_enable(test_enable),
+    .gated_clk(start_clk)
+  );
+
+  always_ff @(posedge start_clk) begin
     if (picture_start) begin
       start_cycles[start_slot] <= now_cycles;
       start_stalls[start_slot] <= now_stalls;
+    end
+  end
+
+  clock_gate u_done_gate (
+    .clk(clk),
+    .enable(done_event_q | ~rst_n),
+    .test_enable(test_enable),
+    .gated_clk(done_clk)
+  );
+
+  always_ff @(posedge done_clk or negedge rst_n) begin
+    if (!rst_n) begin
+      done_cycles <= '0;
+      done_stalls <= '0;
+    end else if (done_event_q) begin
+      done_cycles <= now_cycles - start_cycles[done_slot];
+      done_stalls <= now_stalls - start_stalls[done_slot];
     end
   end
 

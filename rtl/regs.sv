@@ -1,6 +1,7 @@
 module regs (
   input  logic        reg_clk,
   input  logic        rst_n,
+  input  logic        test_enable,
 
   input  logic [11:0] s_axil_awaddr,
   input  logic        s_axil_awvalid,
@@ -61,6 +62,14 @@ module regs (
   logic        clear_done;
   logic        clear_framing;
   logic [31:0] read_value;
+  logic        address_fire;
+  logic        data_fire;
+  logic        read_fire;
+  logic        address_clk;
+  logic        data_clk;
+  logic        config_clk;
+  logic        count_clk;
+  logic        read_clk;
 
   // handshakes
   assign s_axil_awready = rst_n & ~aw_held & ~s_axil_bvalid;
@@ -69,6 +78,9 @@ module regs (
   assign s_axil_bresp = 2'b00;
   assign s_axil_rresp = 2'b00;
   assign write_now = aw_held & w_held;
+  assign address_fire = s_axil_awvalid & s_axil_awready;
+  assign data_fire = s_axil_wvalid & s_axil_wready;
+  assign read_fire = s_axil_arvalid & s_axil_arready;
 
   always_ff @(posedge reg_clk or negedge rst_n) begin
     if (!rst_n) begin
@@ -76,12 +88,12 @@ module regs (
       w_held <= 1'b0;
       s_axil_bvalid <= 1'b0;
     end else begin
-      if (s_axil_awvalid & s_axil_awready) begin
+      if (address_fire) begin
         aw_held <= 1'b1;
       end else if (write_now) begin
         aw_held <= 1'b0;
       end
-      if (s_axil_wvalid & s_axil_wready) begin
+      if (data_fire) begin
         w_held <= 1'b1;
       end else if (write_now) begin
         w_held <= 1'b0;
@@ -94,18 +106,45 @@ module regs (
     end
   end
 
-  always_ff @(posedge reg_clk) begin
-    if (s_axil_awvalid & s_axil_awready) begin
+  // held write, gated by its handshakes
+  // The hold conditions stay behind every gate in this unit, because test mode opens the gates and the registers
+  // must keep their contents through it. The gates of flops with a reset also open in reset.
+  clock_gate u_address_gate (
+    .clk(reg_clk),
+    .enable(address_fire),
+    .test_enable(test_enable),
+    .gated_clk(address_clk)
+  );
+
+  clock_gate u_data_gate (
+    .clk(reg_clk),
+    .enable(data_fire),
+    .test_enable(test_enable),
+    .gated_clk(data_clk)
+  );
+
+  always_ff @(posedge address_clk) begin
+    if (address_fire) begin
       write_addr <= s_axil_awaddr[11:2];
     end
-    if (s_axil_wvalid & s_axil_wready) begin
+  end
+
+  always_ff @(posedge data_clk) begin
+    if (data_fire) begin
       write_data <= s_axil_wdata;
       write_strb <= s_axil_wstrb;
     end
   end
 
   // configuration registers
-  always_ff @(posedge reg_clk or negedge rst_n) begin
+  clock_gate u_config_gate (
+    .clk(reg_clk),
+    .enable(write_now | ~rst_n),
+    .test_enable(test_enable),
+    .gated_clk(config_clk)
+  );
+
+  always_ff @(posedge config_clk or negedge rst_n) begin
     if (!rst_n) begin
       mode <= 2'd0;
       phase <= 2'd2;
@@ -145,19 +184,31 @@ module regs (
     if (!rst_n) begin
       done <= 1'b0;
       framing <= 1'b0;
-      pictures <= '0;
-      cycles <= '0;
-      stalls <= '0;
       irq <= 1'b0;
     end else begin
       done <= done_pulse | (done & ~clear_done);
       framing <= framing_pulse | (framing & ~clear_framing);
-      if (done_pulse) begin
-        pictures <= pictures + 32'd1;
-        cycles <= done_cycles;
-        stalls <= done_stalls;
-      end
       irq <= done & irq_enable;
+    end
+  end
+
+  // picture counts
+  clock_gate u_count_gate (
+    .clk(reg_clk),
+    .enable(done_pulse | ~rst_n),
+    .test_enable(test_enable),
+    .gated_clk(count_clk)
+  );
+
+  always_ff @(posedge count_clk or negedge rst_n) begin
+    if (!rst_n) begin
+      pictures <= '0;
+      cycles <= '0;
+      stalls <= '0;
+    end else if (done_pulse) begin
+      pictures <= pictures + 32'd1;
+      cycles <= done_cycles;
+      stalls <= done_stalls;
     end
   end
 
@@ -179,17 +230,24 @@ module regs (
   always_ff @(posedge reg_clk or negedge rst_n) begin
     if (!rst_n) begin
       s_axil_rvalid <= 1'b0;
-    end else if (s_axil_arvalid & s_axil_arready) begin
+    end else if (read_fire) begin
       s_axil_rvalid <= 1'b1;
     end else if (s_axil_rready) begin
       s_axil_rvalid <= 1'b0;
     end
   end
 
-  always_ff @(posedge reg_clk or negedge rst_n) begin
+  clock_gate u_read_gate (
+    .clk(reg_clk),
+    .enable(read_fire | ~rst_n),
+    .test_enable(test_enable),
+    .gated_clk(read_clk)
+  );
+
+  always_ff @(posedge read_clk or negedge rst_n) begin
     if (!rst_n) begin
       s_axil_rdata <= '0;
-    end else if (s_axil_arvalid & s_axil_arready) begin
+    end else if (read_fire) begin
       s_axil_rdata <= read_value;
     end
   end

@@ -163,6 +163,10 @@ module memc_tb;
   int input_gap_percent = 0;
   int output_stall_percent = 0;
   int response_ready_percent = 100;
+  // a write may end once both halves are accepted, so the next one is offered while its response is still held
+  bit pipeline_writes = 1'b0;
+  int responses_owed = 0;
+  bit own_response;
   int blank_cycles = 0;
   int wrong_mark_beat = -1;
   bit loaded = 1'b0;
@@ -921,6 +925,11 @@ module memc_tb;
     write_address_fire = s_axil_awvalid && s_axil_awready;
     write_data_fire = s_axil_wvalid && s_axil_wready;
     response_fire = s_axil_bvalid && s_axil_bready;
+    own_response = response_fire;
+    if (response_fire && responses_owed > 0) begin
+      responses_owed--;
+      own_response = 1'b0;
+    end
     read_address_fire = s_axil_arvalid && s_axil_arready;
     read_fire = s_axil_rvalid && s_axil_rready;
 
@@ -1086,7 +1095,7 @@ module memc_tb;
             read_accept_cycle = register_cycle;
             model_value(command.address, read_expected, read_mask);
           end
-          if (response_fire)
+          if (own_response)
             response_done = 1'b1;
           if (read_fire) begin
             read_done = 1'b1;
@@ -1110,6 +1119,10 @@ module memc_tb;
           if ((command.kind == COMMAND_READ && read_done) || (command.kind == COMMAND_WRITE && response_done) ||
               (command.kind == COMMAND_READ_WRITE && response_done && read_done))
             finish_command();
+          else if (pipeline_writes && command.kind == COMMAND_WRITE && write_held_cycle >= 0 && register_random[7]) begin
+            responses_owed++;
+            finish_command();
+          end
           else if (register_cycle - command_start > RESPONSE_LIMIT)
             stop_run($sformatf("watchdog: register access to 0x%03h unanswered for %0d cycles", command.address,
                                RESPONSE_LIMIT));
@@ -1302,6 +1315,7 @@ module memc_tb;
         output_stall_percent = 30;
         response_ready_percent = 60;
         random_write_order = 1'b1;
+        pipeline_writes = 1'b1;
         case_names = "settings_change";
       end
       "reset_core": begin
