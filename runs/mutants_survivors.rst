@@ -25,3 +25,5 @@ Each remaining survivor was also run by hand as a patched copy of the RTL agains
 * ``vec_post`` filtered dx loaded every cycle (seed 2): the median's inputs do not change between the end of the read and the next slide, so the register holds the same value through its users.
 
 The arguments are reasoning over the RTL and the patched runs, not proofs.
+
+After the fine clock gates on pix_in, pix_out and regs, the default draw gave a new survivor in ``regs.sv:82``, the write-data handshake taken without ``wready``. It shows only when a master offers write data while ``wready`` is low, which the bench never did, since each write waited for its response before the next began. The random run now ends some writes once both halves are accepted, so the next write is offered while the response is still held; a patched copy of ``regs.sv`` with that mutant fails the run with five errors. The default draw then left two survivors, both lost resets in ``search`` (``control_q`` and ``vector_write_q``), and passed with 30 of 30 and 18 of 20 (``signoff run ... --only lock,design,bench,coverage,mutants -j 4``, 2026-12-20 02:30). ``control_q`` is loaded from reset state at the first edge inside the reset, as ``control_d`` is, so the argument above holds for it too.
