@@ -15,11 +15,16 @@ FLOW_SDC = constraints/memc_flow.sdc constraints/memc_func.sdc constraints/memc_
 FLOW_SETUP = flow/memc/config.mk flow/lib/setup.tcl
 FLOORPLAN_SCRIPTS = flow/lib/outline.tcl flow/lib/scan.tcl flow/lib/floorplan.tcl flow/lib/pdn.tcl
 
-.PHONY: synth floorplan place early check-floorplan clean-flow bench model-test four-state function ci
+.PHONY: all synth floorplan place cts route final views early check-floorplan clock-tree scan-shift idle-power signoff clean-flow bench model-test four-state function ci
+
+all: final views
 
 synth: $(FLOW_RESULTS)/1_synth.odb
 floorplan: $(FLOW_RESULTS)/2_floorplan.odb
 place: $(FLOW_RESULTS)/3_place.odb
+cts: $(FLOW_RESULTS)/4_cts.odb
+route: $(FLOW_RESULTS)/5_route.odb
+final: $(FLOW_RESULTS)/6_final.gds
 
 # each stage starts again when its own scripts change
 $(FLOW_RESULTS)/1_synth.odb: $(RTL_FILES) $(FLOW_SDC) $(FLOW_SETUP)
@@ -30,10 +35,53 @@ $(FLOW_RESULTS)/2_floorplan.odb: $(FLOW_RESULTS)/1_synth.odb $(FLOORPLAN_SCRIPTS
 	$(ORFS) clean_floorplan
 	$(ORFS) floorplan
 
-$(FLOW_RESULTS)/3_place.odb: $(FLOW_RESULTS)/2_floorplan.odb flow/lib/chains.tcl
+$(FLOW_RESULTS)/3_place.odb: $(FLOW_RESULTS)/2_floorplan.odb flow/lib/global_place.tcl flow/lib/chains.tcl flow/lib/ties.tcl flow/lib/supply.tcl
 	$(ORFS) clean_place
 	$(ORFS) place
 	$(ORFS) run RUN_SCRIPT=$(PROJECT_ROOT)/flow/lib/report.tcl RUN_LOG_NAME_STEM=3_timing
+
+$(FLOW_RESULTS)/4_cts.odb: $(FLOW_RESULTS)/3_place.odb flow/lib/clock.tcl
+	$(ORFS) clean_cts
+	$(ORFS) cts
+
+$(FLOW_RESULTS)/5_route.odb: $(FLOW_RESULTS)/4_cts.odb flow/lib/constraints.tcl flow/lib/fill.tcl
+	$(ORFS) clean_route
+	$(ORFS) route
+
+$(FLOW_RESULTS)/6_final.gds: $(FLOW_RESULTS)/5_route.odb
+	$(ORFS) clean_finish
+	$(ORFS) finish
+
+# hand-off views, each written in an openroad session of its own
+VIEWS = build/views
+CORNER_NAMES = slow typ fast
+VIEW_FILES = $(VIEWS)/memc.gds $(VIEWS)/memc.lef $(VIEWS)/memc.v $(VIEWS)/memc_func.sdc $(VIEWS)/memc_shift.sdc \
+	$(foreach corner,$(CORNER_NAMES),$(VIEWS)/memc_$(corner).spef $(VIEWS)/memc_$(corner).lib)
+VIEW = FINAL_ODB=$(FLOW_RESULTS)/6_final.odb VIEWS_DIR=$(VIEWS) openroad -no_init -no_splash -exit flow/lib/views.tcl
+
+views: $(VIEW_FILES)
+
+$(VIEWS)/memc.gds: $(FLOW_RESULTS)/6_final.gds
+	mkdir -p $(VIEWS)
+	cp $< $@
+
+$(VIEWS)/memc.v: $(FLOW_RESULTS)/6_final.gds
+	mkdir -p $(VIEWS)
+	cp $(FLOW_RESULTS)/6_final.v $@
+
+$(VIEWS)/memc.lef: $(FLOW_RESULTS)/6_final.gds flow/lib/views.tcl
+	mkdir -p $(VIEWS)
+	VIEW=lef $(VIEW)
+
+$(VIEWS)/memc_%.spef: $(FLOW_RESULTS)/6_final.gds flow/lib/views.tcl
+	mkdir -p $(VIEWS)
+	VIEW=spef VIEW_CORNER=$* $(VIEW)
+
+$(VIEWS)/memc_%.lib: $(VIEWS)/memc_%.spef constraints/memc_func.sdc constraints/memc_common.sdc
+	VIEW=lib VIEW_CORNER=$* $(VIEW)
+
+$(VIEWS)/memc_func.sdc $(VIEWS)/memc_shift.sdc: $(VIEWS)/memc_%.sdc: $(VIEWS)/memc_typ.spef constraints/memc_%.sdc constraints/memc_common.sdc
+	VIEW=sdc VIEW_MODE=$* $(VIEW)
 
 early: $(FLOW_RESULTS)/3_place.odb
 	signoff run signoff/memc.toml -j $(NUM_CORES) --early $(FLOW_RESULTS)/3_place.odb --out build/signoff/early
@@ -42,8 +90,35 @@ check-floorplan: $(FLOW_RESULTS)/3_place.odb
 	PLACED_ODB=$(FLOW_RESULTS)/3_place.odb SYNTH_ODB=$(FLOW_RESULTS)/1_synth.odb \
 		openroad -no_init -no_splash -exit scripts/check_floorplan.tcl
 
+# insertion delay and the two trees' balance, one corner a session
+clock-tree: $(foreach corner,$(CORNER_NAMES),$(VIEWS)/memc_$(corner).spef)
+	status=0; \
+	for corner in $(CORNER_NAMES); do \
+		CLOCK_TREE_CORNER=$$corner openroad -no_init -no_splash -exit scripts/clock_tree.tcl || status=1; \
+	done; \
+	exit $$status
+
+# scan chains shifted on the final netlist
+scan-shift: $(FLOW_RESULTS)/6_final.gds
+	scripts/scan_shift/run.sh $(FLOW_RESULTS)/6_final.odb
+
+# standard-cell idle power against full load, with the typical corner's extracted parasitics
+idle-power: $(VIEWS)/memc_typ.spef
+	scripts/power/run.sh $(FLOW_RESULTS)/6_final.odb $(VIEWS)/memc_typ.spef
+
+# the whole sign-off from a clean build, then the project's own checks
+# each further project check is a make target named in PROJECT_CHECKS
+PROJECT_CHECKS = check-floorplan clock-tree scan-shift idle-power four-state
+
+signoff: final views
+	status=0; \
+	signoff run signoff/memc.toml -j $(NUM_CORES) --out build/signoff/memc || status=1; \
+	for check in $(PROJECT_CHECKS); do $(MAKE) --no-print-directory $$check || status=1; done; \
+	exit $$status
+
 clean-flow:
 	$(ORFS) clean_all
+	rm -rf $(VIEWS)
 
 # verification
 bench:

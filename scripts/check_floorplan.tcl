@@ -104,6 +104,65 @@ if {$chroma_prev ne "" && $chroma_next ne ""} {
         orientation "u_chroma_prev [$chroma_prev getOrient] above u_chroma_next [$chroma_next getOrient]"
 }
 
+# macros inside the die, on the manufacturing grid and apart
+set grid [[ord::get_db_tech] getManufacturingGrid]
+foreach inst $macros {
+    set box [$inst getBBox]
+    set inside [expr {[$box xMin] >= [$die xMin] && [$box yMin] >= [$die yMin] && [$box xMax] <= [$die xMax] && [$box yMax] <= [$die yMax]}]
+    lassign [$inst getOrigin] origin_x origin_y
+    set off_grid {}
+    foreach {label value} [list x $origin_x y $origin_y] {
+        if {$value % $grid} { lappend off_grid $label }
+    }
+    set overlaps {}
+    foreach other $macros {
+        if {$other eq $inst} continue
+        set other_box [$other getBBox]
+        if {[$box xMin] < [$other_box xMax] && [$other_box xMin] < [$box xMax] && [$box yMin] < [$other_box yMax] && [$other_box yMin] < [$box yMax]} {
+            lappend overlaps [$other getName]
+        }
+    }
+    verdict [expr {$inside && ![llength $off_grid] && ![llength $overlaps]}] macro_legal \
+        [format "%s at (%.3f, %.3f) um, %s the die, %s, overlaps %s" [$inst getName] [expr {double($origin_x) / $dbu}] [expr {double($origin_y) / $dbu}] \
+            [expr {$inside ? "inside" : "outside"}] [expr {[llength $off_grid] ? "off the ${grid}-unit grid in $off_grid" : "on the grid"}] \
+            [expr {[llength $overlaps] ? $overlaps : "nothing"}]]
+}
+
+# legal placement of every instance
+set placement_clean [expr {![catch {check_placement -verbose} placement_message]}]
+verdict $placement_clean placement [expr {$placement_clean ? "check_placement clean" : "check_placement: $placement_message"}]
+
+# supply pins on VDD and VSS, macros included
+set supply_pins [dict create]
+set off_supply {}
+set supply_count 0
+foreach inst [$block getInsts] {
+    set master [$inst getMaster]
+    set master_name [$master getName]
+    if {![dict exists $supply_pins $master_name]} {
+        set pins {}
+        foreach mterm [$master getMTerms] {
+            switch [$mterm getSigType] {
+                POWER { lappend pins [$mterm getName] VDD }
+                GROUND { lappend pins [$mterm getName] VSS }
+            }
+        }
+        dict set supply_pins $master_name $pins
+    }
+    foreach {pin expected} [dict get $supply_pins $master_name] {
+        incr supply_count
+        set net [[$inst findITerm $pin] getNet]
+        if {$net eq "NULL" || [$net getName] ne $expected} {
+            lappend off_supply "[$inst getName]/$pin on [expr {$net eq "NULL" ? "nothing" : [$net getName]}]"
+        }
+    }
+}
+verdict [expr {![llength $off_supply]}] supply "$supply_count supply pins, [llength $off_supply] not on VDD or VSS [lrange $off_supply 0 3]"
+foreach net {VDD VSS} {
+    set grid_clean [expr {![catch {check_power_grid -net $net} grid_message]}]
+    verdict $grid_clean supply [expr {$grid_clean ? "check_power_grid $net clean" : "check_power_grid $net: $grid_message"}]
+}
+
 # halos and keep-outs: no cell within 20 um of a macro
 set halo [expr {round(20.0 * $dbu)}]
 foreach inst $macros {

@@ -91,7 +91,10 @@ foreach inst $macros {
 }
 
 # blockages in channels narrower than 40 um, between macros and between a macro and the core edge
+# rows beside a macro are cut, and a row segment reaches the supply only where it spans a whole TopMetal1 strap of each net,
+# so a channel between macros side by side is blocked unless its rows span one strap pitch and a strap width (75.6 and 5 um)
 set narrow [expr {round(40.0 * $dbu)}]
+set narrow_rows [expr {round((2 * $halo + 75.6 + 5.0) * $dbu)}]
 set boxes {}
 foreach inst $macros {
     set box [$inst getBBox]
@@ -101,6 +104,26 @@ set edges [list [list [$core xMin] [$core yMin] [$core xMin] [$core yMax]] \
                 [list [$core xMax] [$core yMin] [$core xMax] [$core yMax]] \
                 [list [$core xMin] [$core yMin] [$core xMax] [$core yMin]] \
                 [list [$core xMin] [$core yMax] [$core xMax] [$core yMax]]]
+# rows under such a channel are cut too, since a rail piece there would reach no strap of its net
+proc cut_rows_under {x1 y1 x2 y2} {
+    set block [ord::get_db_block]
+    foreach row [$block getRows] {
+        set box [$row getBBox]
+        if {[$box yMin] >= $y2 || [$box yMax] <= $y1 || [$box xMin] >= $x2 || [$box xMax] <= $x1} continue
+        set site [$row getSite]
+        set width [$site getWidth]
+        set name [$row getName]
+        set orientation [$row getOrient]
+        lassign [$row getOrigin] origin_x origin_y
+        set west_sites [expr {max(0, ($x1 - [$box xMin]) / $width)}]
+        set east_x [expr {[$box xMin] + int(ceil(double($x2 - [$box xMin]) / $width)) * $width}]
+        set east_sites [expr {max(0, ([$box xMax] - $east_x) / $width)}]
+        odb::dbRow_destroy $row
+        if {$west_sites} { odb::dbRow_create $block ${name}_west $site $origin_x $origin_y $orientation HORIZONTAL $west_sites $width }
+        if {$east_sites} { odb::dbRow_create $block ${name}_east $site $east_x $origin_y $orientation HORIZONTAL $east_sites $width }
+    }
+}
+
 set channels 0
 for {set i 0} {$i < [llength $boxes]} {incr i} {
     lassign [lindex $boxes $i] x1 y1 x2 y2
@@ -110,8 +133,12 @@ for {set i 0} {$i < [llength $boxes]} {incr i} {
         set overlap_x2 [expr {min($x2, $u2)}]
         set overlap_y1 [expr {max($y1, $v1)}]
         set overlap_y2 [expr {min($y2, $v2)}]
-        if {$overlap_y2 > $overlap_y1 && $overlap_x1 > $overlap_x2 && $overlap_x1 - $overlap_x2 < $narrow} {
-            odb::dbBlockage_create $block $overlap_x2 $overlap_y1 $overlap_x1 $overlap_y2
+        if {$overlap_y2 > $overlap_y1 && $overlap_x1 > $overlap_x2 && $overlap_x1 - $overlap_x2 < max($narrow, $narrow_rows)} {
+            # the halos cut the rows above and below the facing edges too
+            set bottom [expr {max([$core yMin], $overlap_y1 - $halo_dbu)}]
+            set top [expr {min([$core yMax], $overlap_y2 + $halo_dbu)}]
+            odb::dbBlockage_create $block $overlap_x2 $bottom $overlap_x1 $top
+            cut_rows_under $overlap_x2 $bottom $overlap_x1 $top
             incr channels
         }
         if {$overlap_x2 > $overlap_x1 && $overlap_y1 > $overlap_y2 && $overlap_y1 - $overlap_y2 < $narrow} {

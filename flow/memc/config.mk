@@ -16,12 +16,15 @@ export REMOVE_ABC_BUFFERS = 1
 
 # libraries, slow corner for setup and fast for hold
 export ADDITIONAL_LEFS = $(foreach macro,$(MACROS),$(SRAM)/lef/$(macro).lef)
+export ADDITIONAL_GDS = $(foreach macro,$(MACROS),$(SRAM)/gds/$(macro).gds)
 export ADDITIONAL_LIBS = $(foreach macro,$(MACROS),$(SRAM)/lib/$(macro)_slow_1p08V_125C.lib)
 export LIB_FILES = $(PLATFORM_DIR)/lib/sg13g2_stdcell_slow_1p08V_125C.lib $(ADDITIONAL_LIBS)
 export CORNERS = slow fast
 export SLOW_LIB_FILES = $(LIB_FILES)
 export FAST_LIB_FILES = $(PLATFORM_DIR)/lib/sg13g2_stdcell_fast_1p32V_m40C.lib \
                         $(foreach macro,$(MACROS),$(SRAM)/lib/$(macro)_fast_1p32V_m55C.lib)
+export TYP_LIB_FILES = $(PLATFORM_DIR)/lib/sg13g2_stdcell_typ_1p20V_25C.lib \
+                       $(foreach macro,$(MACROS),$(SRAM)/lib/$(macro)_typ_1p20V_25C.lib)
 
 # floorplan
 export CORE_UTILIZATION_TARGET = 54
@@ -40,12 +43,23 @@ export MAX_ROUTING_LAYER = Metal5
 export PLACE_DENSITY = 0.62
 export GPL_TIMING_DRIVEN = 1
 export GPL_ROUTABILITY_DRIVEN = 1
-export POST_GLOBAL_PLACE_TCL = $(FLOW_LIB)/chains.tcl
+export POST_GLOBAL_PLACE_TCL = $(FLOW_LIB)/global_place.tcl
+export POST_DETAIL_PLACE_TCL = $(FLOW_LIB)/supply.tcl
 export SKIP_REPORT_METRICS = 1
 
 # clock tree
 export CTS_CLUSTER_SIZE = 8
-export CTS_BUF_DISTANCE = 100
+export CTS_BUF_DISTANCE = 200
 export SKIP_CTS_REPAIR_TIMING = 1
 export POST_CTS_TCL = $(FLOW_LIB)/clock.tcl
 export MEMC_SDC = $(SDC_FILE)
+export SETUP_SLACK_MARGIN = 0.05
+export HOLD_SLACK_MARGIN = 0.1
+
+# routing
+# repair at global route takes the worst 5% of failing endpoints, because a pass over all of them (2,070 after the tree) is too slow here
+export TNS_END_PERCENT = 5
+export PRE_GLOBAL_ROUTE_TCL = $(FLOW_LIB)/constraints.tcl
+export MAX_REPAIR_ANTENNAS_ITER_GRT = 5
+export PRE_DETAIL_ROUTE_TCL = $(FLOW_LIB)/fill.tcl
+export FILL_CELLS = sg13g2_fill_1 sg13g2_fill_2

@@ -1,0 +1,2 @@
+source $::env(PROJECT_ROOT)/flow/lib/chains.tcl
+source $::env(PROJECT_ROOT)/flow/lib/ties.tcl
