@@ -1,7 +1,7 @@
 First routed layout
 ===================
 
-The flow was taken from placement to a routed GDS on the RTL of commit 8d23c58, in which the SRAM wrappers' capture rows are clock-gated. Every stage ran in ORFS with ``WORK_HOME`` at ``build/flow`` on 8 cores. The runs are listed in :doc:`README`.
+The flow was taken from placement to a routed GDS on the RTL of commit 8d23c58, in which the SRAM wrappers' capture rows are clock-gated. Every stage ran in ORFS with ``WORK_HOME`` at ``build/flow`` on 8 cores. The runs are listed in ``index.rst``.
 
 Tie cells
 ---------

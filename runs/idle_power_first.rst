@@ -13,13 +13,13 @@ All three runs gave ``BENCH PASS`` on the netlist, with the same cycle counts as
 Results
 -------
 
-==============  ==========  =============  ===========  ========  ==========  =============  ========
-run             window      standard cells  sequential   combin.   clock net   macros         ratio
-==============  ==========  =============  ===========  ========  ==========  =============  ========
-workload_3d     652.1 us    37.46 mW       25.00 mW     11.81 mW  0.65 mW     8.63 mW
-passthrough     147.7 us    17.62 mW       14.77 mW     2.43 mW   0.42 mW     1.21 mW        0.470
-blanking        33.3 us     11.52 mW       11.14 mW     0.37 mW   0.01 mW     0.01 mW        0.307
-==============  ==========  =============  ===========  ========  ==========  =============  ========
+==============  ==========  ==============  ===========  ========  ==========  =============  ========
+run             window      standard cells   sequential   combin.   clock net   macros         ratio
+==============  ==========  ==============  ===========  ========  ==========  =============  ========
+workload_3d     652.1 us    37.46 mW        25.00 mW     11.81 mW  0.65 mW     8.63 mW
+passthrough     147.7 us    17.62 mW        14.77 mW     2.43 mW   0.42 mW     1.21 mW        0.470
+blanking        33.3 us     11.52 mW        11.14 mW     0.37 mW   0.01 mW     0.01 mW        0.307
+==============  ==========  ==============  ===========  ========  ==========  =============  ========
 
 ::
 
@@ -35,15 +35,15 @@ Diagnosis
 
 In the blanking pause 11.1 of the 11.5 mW are flip-flops that are clocked on every edge. The 2,012 scan flops whose clock pin sits on ``clk`` itself take 10.6 mW there, and the 193 on ``reg_clk`` take 0.5 mW. The flops behind the 42 clock gates take almost nothing. The ungated flops alone are 28% of the full-load figure, so the limit cannot be met while they stay on the free clock.
 
-==================================  =====
-owner of the ungated ``clk`` flops  flops
-==================================  =====
-``u_pix_out``                       896
-``u_pix_in``                        575
-SRAM capture rows (7 wrappers)      439
-``u_search.u_sequencer``            83
-``u_stall``, ``u_win_write``, other  19
-==================================  =====
+====================================  =====
+owner of the ungated ``clk`` flops    flops
+====================================  =====
+``u_pix_out``                         896
+``u_pix_in``                          575
+SRAM capture rows (7 wrappers)        439
+``u_search.u_sequencer``              83
+``u_stall``, ``u_win_write``, other    19
+====================================  =====
 
 The two FIFOs' storage and the SRAM capture rows hold about 1,900 of them. Gating their clocks by the push and by the read enable would take most of the 10.6 mW away. The per-flop cost is about 5.3 uW at 120 MHz for ``sg13g2_sdfrbpq_1`` at the typical corner.
 

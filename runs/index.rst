@@ -1,21 +1,30 @@
 Runs
 ====
 
-Every run that decided something, newest last. Figures are at the slow corner in ``func`` unless stated; WNS and TNS in ns; area is the core.
+Every run that decided something, newest last. Slack is in ns at the slow corner in ``func`` (setup) and the worse of slow and fast (hold), from the stage's own estimate unless the row says otherwise; slack at placement is with ideal clocks. Overflow is the global router's total, DRC the detailed router's markers, and area the core.
 
-===================  ==========  ==========  ===========  ========  ==============  ========  ===========  ========================
-run                  commit      stage       WNS          TNS       hold (slow)     overflow  DRC          core (mm2)
-===================  ==========  ==========  ===========  ========  ==============  ========  ===========  ========================
-trial synthesis      6936702     synthesis   not timed                                                     3.489 (sized from it)
-first placement      6936702     placement   -0.098       -0.274    -0.439 (ideal)  not run   not run      3.489
-CI, gated capture    8d23c58     placement   +0.487       0.000     -0.527 (ideal)  not run   not run      3.474
-===================  ==========  ==========  ===========  ========  ==============  ========  ===========  ========================
+=============================  =======  ================  =======  ========  ==============  ========  ======  ==========
+run                            commit   stage reached     WNS      TNS       hold            overflow  DRC     core (mm2)
+=============================  =======  ================  =======  ========  ==============  ========  ======  ==========
+trial synthesis, 12-19 23:17   6936702  synthesis         n/a      n/a       n/a             n/a       n/a     3.489
+first placement, 12-20 00:17   6936702  placement         -0.098   -0.274    -0.439          n/a       n/a     3.489
+CI on a clean clone, 00:40     8d23c58  placement         +0.487   0.000     -0.527          n/a       n/a     3.474
+first route, 01:12             8d23c58  placement         +0.340   0.000     -0.549          n/a       n/a     3.474
+same run, after the tree       8d23c58  global route      -1.275   -919.5    n/a             0         n/a     3.474
+same run                       8d23c58  detailed route    n/a      n/a       n/a             0         4,088   3.474
+power placement, 02:27         b464d8e  placement         +0.661   0.000     -0.507          n/a       n/a     3.474
+=============================  =======  ================  =======  ========  ==============  ========  ======  ==========
+
+The global-route row is the stage's estimate before repair, with 2,070 failing endpoints; its repair was cut short to reach routing in this session. The detailed-route row gives the router's markers after its third pass. The CI and power placements ran on 4 threads, the flow's own runs on 8.
 
 Records:
 
 * ``trial_synthesis.rst``: cell counts, lane count and outline
 * ``placement_first.rst``: grid, halos, fences and the SRAM capture paths
 * ``ci_first.rst``: the first whole CI run on a clean checkout
+* ``first_route.rst``: ties, supplies, the vector-chroma channel, the clock tree and routing
+* ``scan_shift_first.rst``: the first scan shift through all eight chains
+* ``idle_power_first.rst`` and ``idle_power_gating.rst``: idle power before and after the fine clock gates
 * ``mutants_packing.rst``: the output packing that Yosys read differently
 * ``mutants_survivors.rst``: the tall case and the remaining survivors
 * ``review_probes.rst``: review findings put back into patched RTL
