@@ -10,11 +10,11 @@ The placed design of commit 6936702 (`make place`): P luma banks along the north
 
 | target | limit | measured | run, commit | state |
 | --- | --- | --- | --- | --- |
-| core clock, slow corner, func | 8.333 ns, WNS >= 0 at sign-off | +0.487 ns placed (ideal clocks); -1.275 ns at global route after the tree, before repair | `.ci/run` and `make route`, 8d23c58 | open: routing not finished |
-| register clock | 16.666 ns, synchronous | +2.07 ns placed | `.ci/run`, 8d23c58 | open |
+| core clock, slow corner, func | 8.333 ns, WNS >= 0 at sign-off | +0.661 ns placed (ideal clocks, eaf4603); -1.275 ns at global route after the tree, before repair (8d23c58) | `.ci/run`; `make route` | open: routing not finished |
+| register clock | 16.666 ns, synchronous | +1.67 ns placed | `.ci/run`, eaf4603 | open |
 | hold, fast and slow corners | >= 0 | -0.549 ns placed, before repair; 1,152 hold buffers after the tree | `make route`, 8d23c58 | open |
 | scan shift | 40 ns, full scan, 8 chains | 10,827 scan flip-flops on 8 chains; every chain shifts with its traced length (`scripts/scan_shift`) | `scripts/scan_shift/run.sh` on `4_cts.odb`, 8d23c58 | open: shift mode not yet timed |
-| port budgets, uncertainty, derates | the specification's SDC limits | `signoff --early`: sdc, constrained, exceptions pass | `.ci/run`, 8d23c58 | closed at placement |
+| port budgets, uncertainty, derates | the specification's SDC limits | `signoff --early`: sdc, constrained, exceptions pass | `.ci/run`, eaf4603 | closed at placement |
 | clock insertion | <= 2.7 ns, trees within 0.2 ns | 3.94 ns for `clk` at the slow corner (placement parasitics); trees 0.095 ns apart | `make cts`, 8d23c58 | open |
 | standard-cell idle power | <= 15% of full load | blanking 7.3%, pass-through 23.4% (placement estimate) | `scripts/power/run.sh`, b464d8e | open: pass-through |
 | static IR drop | <= 2.5% per rail | not run | | open |
@@ -22,15 +22,15 @@ The placed design of commit 6936702 (`make place`): P luma banks along the north
 | 3D block row | <= 7,111 cycles | 5,911 | bench `test=workload_3d`, b464d8e | closed |
 | blend | <= 1,000 cycles per 1,000 pixels | 1,000 | bench `test=workload_3d`, b464d8e | closed |
 | cells after synthesis | about 30,000 planned, 60,000 ceiling | 53,384 without buffers (110,962 with) | `make synth`, 6936702 | within the ceiling |
-| outline | 1.4:1, 54% utilization | 2,204 x 1,576 um, 53.9% | `.ci/run`, 8d23c58 | closed |
-| pins and layers | west, east, south; signals Metal1 to Metal5 | `make check-floorplan` passes | `.ci/run`, 8d23c58 | closed at placement |
+| outline | 1.4:1, 54% utilization | 2,193 x 1,569 um, 53.9% | `.ci/run`, eaf4603 | closed |
+| pins, layers, macros, supplies | west, east, south; signals Metal1 to Metal5; legal macros; every supply pin connected | `make check-floorplan` passes | `.ci/run`, eaf4603 | closed at placement |
 | testbench | every run passes | 12 of 12 runs | `signoff --only bench`, b464d8e | closed |
 | mutants | 85% of 30, 70% of 20 | 30 of 30, 18 of 20 | `signoff --only mutants`, b464d8e | closed |
 | coverage | 90% lines and branches | 97.0% lines, 94.7% branches | `signoff --only coverage`, b464d8e | closed |
 
-The die area that 54% utilization gives follows from the first synthesis: 908,798 um2 of standard cells without buffers and 971,464 um2 of macros over 0.54 is a core of 3,481,968 um2, which at 1.4:1 and rounded to whole sites and rows is 2,208.00 x 1,580.04 um (`runs/trial_synthesis.rst`). The flow recomputes it from each synthesis; the current RTL gives 2,204 x 1,576 um.
+The die area that 54% utilization gives follows from the first synthesis: 908,798 um2 of standard cells without buffers and 971,464 um2 of macros over 0.54 is a core of 3,481,968 um2, which at 1.4:1 and rounded to whole sites and rows is 2,208.00 x 1,580.04 um (`runs/trial_synthesis.rst`). The flow recomputes it from each synthesis; the RTL of eaf4603 gives 2,193 x 1,569 um.
 
-The `.ci/run` figures come from a run on a clean checkout with an empty HOME and `NUM_CORES=4`; the flow's own runs use 8 threads, and placement results differ slightly between thread counts. The routing run of `runs/first_route.rst` uses the RTL of 8d23c58; commit b464d8e added clock gates for idle power, which changes no output in any cycle but has not been routed yet.
+The `.ci/run` figures come from a run on a clean checkout of eaf4603 with an empty HOME and `NUM_CORES=6`, which passed in 21 minutes; the flow's own runs use 8 threads, and placement results differ slightly between thread counts. The routing run of `runs/first_route.rst` uses the RTL of 8d23c58; commit b464d8e added clock gates for idle power, which changes no output in any cycle but has not been routed yet.
 
 ## Closed and open
 
