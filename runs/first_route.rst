@@ -88,7 +88,7 @@ Fill cells (``sg13g2_fill_1`` and ``sg13g2_fill_2``, no decap) are placed before
     [INFO DRT-0199]   Number of violations = 4817.
     [INFO DRT-0199]   Number of violations = 4088.
 
-Detailed routing was started with timing not met, because the session had a fixed end, and was still running when this record was written. The GDS, the whole sign-off run (``build/signoff/memc``), the hand-off views and the clock-tree script follow it in that order, and their results are not in this record.
+Detailed routing was started with timing not met, because the session had a fixed end. The router stopped at 03:04, ten per cent into its fourth pass, when the processes that ran it ended with their session; its log ends at ``Start 3rd optimization iteration`` with 4,088 markers, and no ``5_route.odb`` was written. So no GDS, whole sign-off run, hand-off view or routed clock-tree figure exists from this run. The next run starts from ``4_cts.odb`` with the committed scripts, once the RTL changes for pass-through power and a clock tree within the insertion limit are in.
 
 Open
 ----

@@ -11,12 +11,12 @@ first placement, 12-20 00:17   6936702  placement         -0.098   -0.274    -0.
 CI on a clean clone, 00:40     8d23c58  placement         +0.487   0.000     -0.527          n/a       n/a     3.474
 first route, 01:12             8d23c58  placement         +0.340   0.000     -0.549          n/a       n/a     3.474
 same run, after the tree       8d23c58  global route      -1.275   -919.5    n/a             0         n/a     3.474
-same run                       8d23c58  detailed route    n/a      n/a       n/a             0         4,088   3.474
-power placement, 02:27         b464d8e  placement         +0.661   0.000     -0.507          n/a       n/a     3.474
+same run, stopped              8d23c58  detailed, pass 3  n/a      n/a       n/a             0         4,088   3.474
+power placement, 02:27         b464d8e  placement         +0.661   0.000     -0.507          n/a       n/a     3.441
 CI on a clean clone, 03:05     eaf4603  placement         +0.661   0.000     -0.507          n/a       n/a     3.441
 =============================  =======  ================  =======  ========  ==============  ========  ======  ==========
 
-The global-route row is the stage's estimate before repair, with 2,070 failing endpoints; its repair was cut short to reach routing in this session. The detailed-route row gives the router's markers after its third pass. The CI and power placements ran on 4 or 6 threads, the flow's own runs on 8. The CI run of eaf4603 took 21 minutes and passed every step, with the floorplan check's new macro and supply items.
+The global-route row is the stage's estimate before repair, with 2,070 failing endpoints; its repair was cut short to reach routing in this session. The detailed-route row gives the router's markers after its third pass; the router stopped early in its fourth pass when its session ended, and wrote no routed database. The CI and power placements ran on 4 or 6 threads, the flow's own runs on 8. The CI run of eaf4603 took 21 minutes and passed every step, with the floorplan check's new macro and supply items.
 
 Records:
 

@@ -36,7 +36,7 @@ The `.ci/run` figures come from a run on a clean checkout of eaf4603 with an emp
 
 Closed: the specification and its review, the bit-exact reference model and its tests, the whole RTL at full size with `SAD_LANES` = 8, the testbench with mutants and coverage, the four-state simulation, the constraints of both modes, the flow through placement with setup met at the slow corner, and the throughput goals.
 
-Open, and listed in `signoff/pending` where a check or a project script measures them: the clock insertion limit, pass-through idle power, detailed routing, GDS, the whole sign-off run with its DRC, LVS, IR drop and extracted timing, and the hand-off views. RTL freeze is not declared, because the pass-through power calls for a change in the compensator. The design is not signed off.
+Open, and listed in `signoff/pending` where a check or a project script measures them: the clock insertion limit, pass-through idle power, detailed routing (the first run stopped in its fourth pass with 4,088 markers and wrote no routed database), GDS, the whole sign-off run with its DRC, LVS, IR drop and extracted timing, and the hand-off views. RTL freeze is not declared, because the pass-through power calls for a change in the compensator. The design is not signed off.
 
 ## Using the repository
 
