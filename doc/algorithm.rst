@@ -30,6 +30,8 @@ Each searched block gets a forward and a backward search. The forward search tak
 Candidates and cost
 ~~~~~~~~~~~~~~~~~~~
 
+The per-pixel validity masks and the MAD normalized by a Q15 reciprocal table follow N. Beucher, *Conception et mise en oeuvre de processeurs configurables pour la conversion de taux de trames vidéos avec compensation de mouvement* (École Polytechnique de Montréal, 2007), section 3.2.3, which handles the picture's borders this way.
+
 A candidate is an integer vector ``(dx, dy)``. For current pixel ``(x, y)`` of block ``(b, n)`` the reference pixel is ``(x + dx, y + dy)``. Current pixels of a searched block are always valid. The pair counts when the reference pixel is valid. With ``count`` the number of counted pairs (0 to 64) and ``SAD`` the sum of absolute differences over them:
 
 * ``MAD = (SAD * RECIP[count]) >> 15``, with ``RECIP[0] = 0`` and ``RECIP[k] = floor(32768 / k)`` for ``k`` from 1 to 64. MAD never exceeds 255.
