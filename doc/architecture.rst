@@ -154,6 +154,8 @@ Compensation
 
 For each output block the compensator first fetches the 9x9 luma pixels of P and of N around the displaced block, and the 5x5 pixels of Cb and Cr of both frames, into a buffer, with each coordinate clamped as the algorithm states. It then blends one pixel per cycle with no gap for the block's 96 pixels. A luma row fetch reads two words from the two banks of a frame. The next block's fetch starts when the blend has finished reading the buffer.
 
+In pass-through the vector is zero and the class is covered, so the output is P at the block's own position. Only the P fetch engines run. The N engines make no request, the blend starts when the P buffers are filled, and the N half of the bilinear stages holds its contents while its weight of zero gives a product of zero.
+
 Stall
 -----
 
@@ -171,4 +173,24 @@ Each reset port passes through two flip-flops of its domain for both assertion a
 Clock gating and scan
 ---------------------
 
-Integrated clock gates (``sg13g2_slgcp_1`` in the ``clock_gate`` wrapper) sit near the root, one per unit (search, vector post-processor, compensator, window writer), with finer gates on register banks. The test enable is ``scan_en`` or ``test_mode``, so every gate is transparent in test mode. Scan replaces every flip-flop with a scan flip-flop and stitches eight chains by placement, each in one clock domain.
+Integrated clock gates (``sg13g2_slgcp_1`` in the ``clock_gate`` wrapper) sit near the root, with one or more per unit, and finer gates sit on register banks that load less often than their unit runs. Every enable is low while the stall is raised. The gates of flip-flops with a reset are open in reset, so that a reset present from time zero still acts. The test enable is ``scan_en`` or ``test_mode``, so every gate is transparent in test mode, and the hold conditions stay in the RTL behind the gates for that reason.
+
+================================  ===============================================  ====================================================================
+gate                              flip-flops                                       open while
+================================  ===============================================  ====================================================================
+``u_search.u_sequencer_gate``     search sequencer and settings copy               a picture is searched, its vector writes are pending, the datapath drains, or a new picture waits
+``u_search.u_gate``               search datapath                                  a block row is filled or run, and 20 cycles after
+``u_vec_post.u_gate``             vector post-processor                            a block is filtered or classified
+``u_comp.u_gate``                 job sequence, P fetch engines, blend, P stages   a job, a fetch or a blend is in progress
+``u_comp.u_job_gate``             scaled vector, job and blend parameters          a job is scaled or placed, or a blend starts
+``u_comp.u_next_gate``            N fetch engines, N half of the stages            an N fetch runs, or a blend that uses N is in the select, across or down stage
+``u_win_write.u_gate``            window writer                                    a beat is buffered or written
+================================  ===============================================  ====================================================================
+
+Below these, each fetch engine has a gate for its column offsets and read span, opened in its setup cycle and when read data arrives, and gates for its buffer rows. The search's current-block buffer has one gate per stored row.
+
+No gate is clocked by another. A finer gate takes the free clock with its unit's enable folded into its own, and each fetch engine has its own copy of its unit's gate, placed beside the engine's registers, so that every gated branch starts at the first level of the tree. A chain of two gates adds a gate delay and a buffered branch across the die to the insertion delay, which the limit of 2.7 ns does not allow. Each FIFO entry of ``pix_in`` and ``pix_out`` has a gate opened by its write, as have the output packing, the picture accounting, the register bank and the SRAM wrappers' capture rows. The cycle and stall counters of ``pix_out`` clock their upper 28 bits only at the carry out of the lower four. In pass-through the search sequencer, the search datapath, the vector post-processor and the N side of the compensator stay stopped.
+
+The input data is held at zero while ``s_axis_tvalid`` is low, because the source may change it freely then and it reaches the 512 flip-flops of the input FIFO. Each pixel of an output beat is written straight to its byte of the packing register, so a byte changes once a beat.
+
+Scan replaces every flip-flop with a scan flip-flop and stitches eight chains by placement, each in one clock domain.

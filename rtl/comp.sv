@@ -61,6 +61,11 @@ module comp
   job_state_t  job_state;
   logic        gated_clk;
   logic        gate_enable;
+  logic        next_clk;
+  logic        next_enable;
+  logic        job_clk;
+  logic        job_enable;
+  logic        fetch_next;
   logic        starting;
   logic        ready;
   logic        job_work;
@@ -152,6 +157,7 @@ module comp
 
   // blend
   logic        blend_active;
+  logic        blend_next;
   logic        blend_start;
   logic [6:0]  blend_count;
   logic        blend_luma;
@@ -183,6 +189,7 @@ module comp
   logic [71:0] next_second;
 
   logic        select_valid;
+  logic        select_next_on;
   logic [7:0]  select_prev [4];
   logic [7:0]  select_next [4];
   logic [1:0]  select_prev_u;
@@ -193,6 +200,7 @@ module comp
   logic [2:0]  select_next_weight;
   logic [5:0]  select_marks;
   logic        across_valid;
+  logic        across_next_on;
   logic [9:0]  across_prev [2];
   logic [9:0]  across_next [2];
   logic [1:0]  across_prev_t;
@@ -220,8 +228,9 @@ module comp
   assign job_work = starting
                   || (job_state == JOB_WAIT && !job_valid && (ready || next_phase != first_phase))
                   || (job_state != JOB_IDLE && job_state != JOB_WAIT);
-  assign blend_start = job_valid && !blend_active && luma_prev_filled && luma_next_filled
-                     && chroma_prev_filled && chroma_next_filled;
+  assign fetch_next = ~comp_cfg.pass_through;
+  assign blend_start = job_valid && !blend_active && luma_prev_filled && chroma_prev_filled
+                     && (luma_next_filled && chroma_next_filled || !fetch_next);
   // open in reset, so a simulator that starts with the reset already low still resets the flops behind it
   assign gate_enable = ~rst_n | ~stall & (job_work | blend_start | blend_active | select_valid | across_valid | sample_valid
                                  | weigh_valid | pixel_valid | luma_prev_active | luma_next_active
@@ -232,6 +241,28 @@ module comp
     .enable(gate_enable),
     .test_enable(test_enable),
     .gated_clk(gated_clk)
+  );
+
+  // job parameter gate
+  assign job_enable = ~stall & (job_state == JOB_SCALE | job_state == JOB_PLACE | blend_start);
+
+  clock_gate u_job_gate (
+    .clk(clk),
+    .enable(job_enable),
+    .test_enable(test_enable),
+    .gated_clk(job_clk)
+  );
+
+  // n frame gate
+  // Pass-through sends P unchanged, so the N fetch engines and the N half of the bilinear stages stay stopped.
+  assign next_enable = ~rst_n | ~stall_south & (luma_next_active | chroma_next_active | blend_active & blend_next
+                                                | select_next_on | across_next_on);
+
+  clock_gate u_next_gate (
+    .clk(clk),
+    .enable(next_enable),
+    .test_enable(test_enable),
+    .gated_clk(next_clk)
   );
 
   // job sequence
@@ -345,7 +376,7 @@ module comp
                   : (next_phase == 2'd2) ? 6'(vector_dy) <<< 1
                   : 6'(vector_dy) + (6'(vector_dy) <<< 1);
 
-  always_ff @(posedge gated_clk) begin
+  always_ff @(posedge job_clk) begin
     if (job_state == JOB_SCALE) begin
       prev_x <= -scaled_x;
       prev_y <= -scaled_y;
@@ -359,7 +390,7 @@ module comp
   assign half_prev_y = prev_y >>> 1;
   assign half_next_y = next_y >>> 1;
 
-  always_ff @(posedge gated_clk) begin
+  always_ff @(posedge job_clk) begin
     if (job_state == JOB_PLACE) begin
       job_block <= next_block;
       job_row <= next_row;
@@ -410,7 +441,8 @@ module comp
   assign last_chroma_line = {comp_cfg.rows, 2'd0} - 10'd1;
 
   comp_luma_fetch u_luma_prev (
-    .clk(gated_clk),
+    .clk(clk),
+    .clock_enable(gate_enable),
     .rst_n(rst_n),
     .stall(stall_north),
     .test_enable(test_enable),
@@ -438,11 +470,12 @@ module comp
   );
 
   comp_luma_fetch u_luma_next (
-    .clk(gated_clk),
+    .clk(clk),
+    .clock_enable(next_enable),
     .rst_n(rst_n),
     .stall(stall_south),
     .test_enable(test_enable),
-    .job_valid(job_valid),
+    .job_valid(job_valid & fetch_next),
     .origin_x(luma_next_x),
     .origin_y(luma_next_y),
     .row_line(job_line8),
@@ -466,7 +499,8 @@ module comp
   );
 
   comp_chroma_fetch u_chroma_prev (
-    .clk(gated_clk),
+    .clk(clk),
+    .clock_enable(gate_enable),
     .rst_n(rst_n),
     .stall(stall_north),
     .test_enable(test_enable),
@@ -496,11 +530,12 @@ module comp
   );
 
   comp_chroma_fetch u_chroma_next (
-    .clk(gated_clk),
+    .clk(clk),
+    .clock_enable(next_enable),
     .rst_n(rst_n),
     .stall(stall_south),
     .test_enable(test_enable),
-    .job_valid(job_valid),
+    .job_valid(job_valid & fetch_next),
     .origin_x(chroma_next_x),
     .origin_y(chroma_next_y),
     .row_line(job_line4),
@@ -539,6 +574,7 @@ module comp
   always_ff @(posedge gated_clk or negedge rst_n) begin
     if (!rst_n) begin
       blend_active <= 1'b0;
+      blend_next <= 1'b0;
       blend_count <= '0;
       comp_progress <= '0;
     end else begin
@@ -550,6 +586,7 @@ module comp
       end
       if (blend_start) begin
         blend_active <= 1'b1;
+        blend_next <= fetch_next;
         blend_count <= '0;
         if (job_last_phase) begin
           comp_progress.block <= job_block + 6'd1;
@@ -570,7 +607,7 @@ module comp
     end
   end
 
-  always_ff @(posedge gated_clk) begin
+  always_ff @(posedge job_clk) begin
     if (blend_start) begin
       blend_luma_prev_u <= job_luma_prev_u;
       blend_luma_prev_t <= job_luma_prev_t;
@@ -598,13 +635,17 @@ module comp
   always_ff @(posedge gated_clk or negedge rst_n) begin
     if (!rst_n) begin
       select_valid <= 1'b0;
+      select_next_on <= 1'b0;
       across_valid <= 1'b0;
+      across_next_on <= 1'b0;
       sample_valid <= 1'b0;
       weigh_valid <= 1'b0;
       pixel_valid <= 1'b0;
     end else begin
       select_valid <= blend_active;
+      select_next_on <= blend_active & blend_next;
       across_valid <= select_valid;
+      across_next_on <= select_next_on;
       sample_valid <= across_valid;
       weigh_valid <= sample_valid;
       pixel_valid <= weigh_valid;
@@ -616,14 +657,8 @@ module comp
     select_prev[1] <= prev_top[(blend_column + 4'd1)*8 +: 8];
     select_prev[2] <= prev_second[blend_column*8 +: 8];
     select_prev[3] <= prev_second[(blend_column + 4'd1)*8 +: 8];
-    select_next[0] <= next_top[blend_column*8 +: 8];
-    select_next[1] <= next_top[(blend_column + 4'd1)*8 +: 8];
-    select_next[2] <= next_second[blend_column*8 +: 8];
-    select_next[3] <= next_second[(blend_column + 4'd1)*8 +: 8];
     select_prev_u <= blend_luma ? blend_luma_prev_u : blend_chroma_prev_u;
     select_prev_t <= blend_luma ? blend_luma_prev_t : blend_chroma_prev_t;
-    select_next_u <= blend_luma ? blend_luma_next_u : blend_chroma_next_u;
-    select_next_t <= blend_luma ? blend_luma_next_t : blend_chroma_next_t;
     select_prev_weight <= blend_prev_weight;
     select_next_weight <= blend_next_weight;
     select_marks <= {blend_picture_last & blend_count == 7'd95,
@@ -637,27 +672,50 @@ module comp
   always_ff @(posedge gated_clk) begin
     across_prev[0] <= comp_lerp(select_prev[0], select_prev[1], select_prev_u);
     across_prev[1] <= comp_lerp(select_prev[2], select_prev[3], select_prev_u);
-    across_next[0] <= comp_lerp(select_next[0], select_next[1], select_next_u);
-    across_next[1] <= comp_lerp(select_next[2], select_next[3], select_next_u);
     across_prev_t <= select_prev_t;
-    across_next_t <= select_next_t;
     across_prev_weight <= select_prev_weight;
     across_next_weight <= select_next_weight;
     across_marks <= select_marks;
 
     sample_prev <= comp_down(across_prev[0], across_prev[1], across_prev_t);
-    sample_next <= comp_down(across_next[0], across_next[1], across_next_t);
     sample_prev_weight <= across_prev_weight;
     sample_next_weight <= across_next_weight;
     sample_marks <= across_marks;
 
-    weigh_prev <= 10'(sample_prev) * 10'(sample_prev_weight);
-    weigh_next <= 10'(sample_next) * 10'(sample_next_weight);
+    weigh_prev <= comp_weigh(sample_prev, sample_prev_weight);
+    weigh_next <= comp_weigh(sample_next, sample_next_weight);
     weigh_marks <= sample_marks;
 
     pixel <= 8'((11'(weigh_prev) + 11'(weigh_next) + 11'd2) >> 2);
     {pixel_picture_last, pixel_block_last, pixel_phase, pixel_row_first, pixel_picture_first} <= weigh_marks;
   end
+
+  // n half of the select, across and down stages
+  always_ff @(posedge next_clk) begin
+    select_next[0] <= next_top[blend_column*8 +: 8];
+    select_next[1] <= next_top[(blend_column + 4'd1)*8 +: 8];
+    select_next[2] <= next_second[blend_column*8 +: 8];
+    select_next[3] <= next_second[(blend_column + 4'd1)*8 +: 8];
+    select_next_u <= blend_luma ? blend_luma_next_u : blend_chroma_next_u;
+    select_next_t <= blend_luma ? blend_luma_next_t : blend_chroma_next_t;
+
+    across_next[0] <= comp_lerp(select_next[0], select_next[1], select_next_u);
+    across_next[1] <= comp_lerp(select_next[2], select_next[3], select_next_u);
+    across_next_t <= select_next_t;
+
+    sample_next <= comp_down(across_next[0], across_next[1], across_next_t);
+  end
+
+  // A zero weight gives zero without the sample, which is left unknown in simulation until N is first fetched.
+  function automatic logic [9:0] comp_weigh(input logic [7:0] sample, input logic [2:0] weight);
+    case (weight)
+      3'd0: comp_weigh = '0;
+      3'd1: comp_weigh = 10'(sample);
+      3'd2: comp_weigh = 10'(sample) << 1;
+      3'd3: comp_weigh = 10'(sample) + (10'(sample) << 1);
+      default: comp_weigh = 10'(sample) << 2;
+    endcase
+  endfunction
 
   function automatic logic [9:0] comp_lerp(input logic [7:0] left, input logic [7:0] right, input logic [1:0] fraction);
     comp_lerp = 10'(left) * (10'd4 - 10'(fraction)) + 10'(right) * 10'(fraction);

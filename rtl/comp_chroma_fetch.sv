@@ -1,5 +1,6 @@
 module comp_chroma_fetch (
   input  logic              clk,
+  input  logic              clock_enable,
   input  logic              rst_n,
   input  logic              stall,
   input  logic              test_enable,
@@ -73,6 +74,8 @@ module comp_chroma_fetch (
   logic [127:0] span;
   logic [39:0] fetched_row;
 
+  logic        unit_clk;
+  logic        load_clk;
   logic        blue_clk;
   logic        red_clk;
   logic        blue_enable;
@@ -100,6 +103,14 @@ module comp_chroma_fetch (
     end
   end
 
+  // unit gate, a copy of the compensator's own beside this engine's registers
+  clock_gate u_unit_gate (
+    .clk(clk),
+    .enable(clock_enable),
+    .test_enable(test_enable),
+    .gated_clk(unit_clk)
+  );
+
   assign first_column = column[0];
 
   assign clamped_y = (origin_y < 11'sd0) ? 11'sd0
@@ -114,7 +125,7 @@ module comp_chroma_fetch (
   assign line_slot = {slot, plane};
   assign addr = {line_slot, 4'd0} + {4'd0, line_slot} + {4'd0, first_word} + {8'd0, second_word};
 
-  always_ff @(posedge clk or negedge rst_n) begin
+  always_ff @(posedge unit_clk or negedge rst_n) begin
     if (!rst_n) begin
       state <= IDLE;
       done <= 1'b0;
@@ -204,7 +215,15 @@ module comp_chroma_fetch (
     end
   end
 
-  always_ff @(posedge clk) begin
+  // column offsets and read span
+  clock_gate u_load_gate (
+    .clk(clk),
+    .enable(clock_enable & (state == SETUP | flight[1])),
+    .test_enable(test_enable),
+    .gated_clk(load_clk)
+  );
+
+  always_ff @(posedge load_clk) begin
     if (state == SETUP) begin
       for (int c = 0; c < 5; c++) begin
         index[c] <= 4'(column[c] - {first_column[8:3], 3'd0});
@@ -213,7 +232,7 @@ module comp_chroma_fetch (
   end
 
   // read data tracking
-  always_ff @(posedge clk or negedge rst_n) begin
+  always_ff @(posedge unit_clk or negedge rst_n) begin
     if (!rst_n) begin
       flight[0] <= 1'b0;
       flight[1] <= 1'b0;
@@ -225,13 +244,16 @@ module comp_chroma_fetch (
     end
   end
 
-  always_ff @(posedge clk) begin
+  always_ff @(posedge unit_clk) begin
     flight_second[0] <= second_word;
     flight_second[1] <= flight_second[0];
     flight_end[0] <= row_end;
     flight_end[1] <= flight_end[0];
     flight_plane[0] <= plane;
     flight_plane[1] <= flight_plane[0];
+  end
+
+  always_ff @(posedge load_clk) begin
     if (flight[1] & ~flight_second[1]) begin
       span_low <= rdata;
     end
@@ -257,14 +279,14 @@ module comp_chroma_fetch (
 
   clock_gate u_blue_gate (
     .clk(clk),
-    .enable(blue_enable),
+    .enable(clock_enable & blue_enable),
     .test_enable(test_enable),
     .gated_clk(blue_clk)
   );
 
   clock_gate u_red_gate (
     .clk(clk),
-    .enable(red_enable),
+    .enable(clock_enable & red_enable),
     .test_enable(test_enable),
     .gated_clk(red_clk)
   );

@@ -1,5 +1,6 @@
 module comp_luma_fetch (
   input  logic              clk,
+  input  logic              clock_enable,
   input  logic              rst_n,
   input  logic              stall,
   input  logic              test_enable,
@@ -40,6 +41,8 @@ module comp_luma_fetch (
   logic        starting;
   logic        chain_clk;
   logic        chain_enable;
+  logic        unit_clk;
+  logic        load_clk;
 
   logic [9:0]  low_x;
   logic [9:0]  high_x;
@@ -79,6 +82,14 @@ module comp_luma_fetch (
     end
   end
 
+  // unit gate, a copy of the compensator's own beside this engine's registers
+  clock_gate u_unit_gate (
+    .clk(clk),
+    .enable(clock_enable),
+    .test_enable(test_enable),
+    .gated_clk(unit_clk)
+  );
+
   assign first_column = column[0];
 
   assign clamped_y = (origin_y < 12'sd0) ? 12'sd0
@@ -86,7 +97,7 @@ module comp_luma_fetch (
                    : origin_y;
   assign slot_sum = $signed({7'd0, row_slot}) + clamped_y - $signed({1'b0, row_line});
 
-  always_ff @(posedge clk or negedge rst_n) begin
+  always_ff @(posedge unit_clk or negedge rst_n) begin
     if (!rst_n) begin
       state <= IDLE;
       done <= 1'b0;
@@ -154,7 +165,7 @@ module comp_luma_fetch (
   assign addr_odd = slot_addr + {4'd0, first_word[5:1]};
   assign addr_even = slot_addr + {4'd0, first_word[5:1]} + {8'd0, first_word[0]};
 
-  always_ff @(posedge clk or negedge rst_n) begin
+  always_ff @(posedge unit_clk or negedge rst_n) begin
     if (!rst_n) begin
       flight[0] <= 1'b0;
       flight[1] <= 1'b0;
@@ -166,7 +177,15 @@ module comp_luma_fetch (
     end
   end
 
-  always_ff @(posedge clk) begin
+  // column offsets and read span
+  clock_gate u_load_gate (
+    .clk(clk),
+    .enable(clock_enable & (state == SETUP | flight[1])),
+    .test_enable(test_enable),
+    .gated_clk(load_clk)
+  );
+
+  always_ff @(posedge load_clk) begin
     if (state == SETUP) begin
       for (int c = 0; c < 9; c++) begin
         index[c] <= 4'(column[c] - {first_column[9:3], 3'd0});
@@ -174,7 +193,7 @@ module comp_luma_fetch (
     end
   end
 
-  always_ff @(posedge clk) begin
+  always_ff @(posedge load_clk) begin
     if (flight[1]) begin
       span <= first_word[0] ? {rdata_even, rdata_odd} : {rdata_odd, rdata_even};
     end
@@ -191,7 +210,7 @@ module comp_luma_fetch (
 
   clock_gate u_chain_gate (
     .clk(clk),
-    .enable(chain_enable),
+    .enable(clock_enable & chain_enable),
     .test_enable(test_enable),
     .gated_clk(chain_clk)
   );

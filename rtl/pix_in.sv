@@ -29,6 +29,7 @@ module pix_in
 );
 
   logic [63:0] entries [8];
+  logic [63:0] offered_data;
   logic [2:0]  write_pointer;
   logic [2:0]  read_pointer;
   logic        accept;
@@ -59,6 +60,10 @@ module pix_in
   assign push = accept & (in_picture | s_axis_tuser[0]);
 
   // fifo entries, one gate each
+  // The data is held at zero while tvalid is low, because the source may change it freely then and it reaches
+  // the inputs of all 512 entry flops.
+  assign offered_data = s_axis_tdata & {64{s_axis_tvalid}};
+
   for (genvar e = 0; e < 8; e++) begin : g_entry
     logic        entry_clk;
     logic [63:0] entry_q;
@@ -71,7 +76,7 @@ module pix_in
     );
 
     always_ff @(posedge entry_clk) begin
-      entry_q <= s_axis_tdata;
+      entry_q <= offered_data;
     end
 
     assign entries[e] = entry_q;

@@ -56,6 +56,8 @@ module pix_out (
   logic        counting;
   logic        cycles_clk;
   logic        stalls_clk;
+  logic        cycles_high_clk;
+  logic        stalls_high_clk;
   logic        start_clk;
   logic        done_clk;
 
@@ -80,8 +82,13 @@ module pix_out (
     end
   end
 
+  // each pixel goes straight to its byte, so a byte changes once a beat
   always_ff @(posedge pack_clk) begin
-    pack_pixels <= {pixel, pack_pixels[55:8]};
+    for (int k = 0; k < 7; k++) begin
+      if (pack_count == 3'(k)) begin
+        pack_pixels[k*8 +: 8] <= pixel;
+      end
+    end
     pack_user <= beat_user;
   end
 
@@ -182,17 +189,48 @@ module pix_out (
 
   always_ff @(posedge cycles_clk or negedge rst_n) begin
     if (!rst_n) begin
-      now_cycles <= '0;
+      now_cycles[3:0] <= '0;
     end else begin
-      now_cycles <= now_cycles + 32'd1;
+      now_cycles[3:0] <= now_cycles[3:0] + 4'd1;
     end
   end
 
   always_ff @(posedge stalls_clk or negedge rst_n) begin
     if (!rst_n) begin
-      now_stalls <= '0;
-    end else begin
-      now_stalls <= now_stalls + {31'd0, stall};
+      now_stalls[3:0] <= '0;
+    end else if (stall) begin
+      now_stalls[3:0] <= now_stalls[3:0] + 4'd1;
+    end
+  end
+
+  // upper counter bits, clocked at the carry out of the lower four
+  clock_gate u_cycles_high_gate (
+    .clk(clk),
+    .enable(counting & now_cycles[3:0] == 4'hf | ~rst_n),
+    .test_enable(test_enable),
+    .gated_clk(cycles_high_clk)
+  );
+
+  clock_gate u_stalls_high_gate (
+    .clk(clk),
+    .enable(counting & stall & now_stalls[3:0] == 4'hf | ~rst_n),
+    .test_enable(test_enable),
+    .gated_clk(stalls_high_clk)
+  );
+
+  always_ff @(posedge cycles_high_clk or negedge rst_n) begin
+    if (!rst_n) begin
+      now_cycles[31:4] <= '0;
+    end else if (now_cycles[3:0] == 4'hf) begin
+      now_cycles[31:4] <= now_cycles[31:4] + 28'd1;
+    end
+  end
+
+  always_ff @(posedge stalls_high_clk or negedge rst_n) begin
+    if (!rst_n) begin
+      now_stalls[31:4] <= '0;
+    end else if (stall & now_stalls[3:0] == 4'hf) begin
+      now_stalls[31:4] <= now_stalls[31:4] + 28'd1;
     end
   end
 

@@ -66,7 +66,7 @@ module search #(
     logic [4:0] load_half;
   } address_t;
 
-  // sequencer, on the free-running clock
+  // sequencer, on its own gate
   picture_cfg_t cfg;
   progress_t    progress;
   logic         fill_active;
@@ -82,12 +82,21 @@ module search #(
   logic         first_block;
   logic         last_block;
   logic [5:0]   block_last;
+  logic         sequencer_enable;
+  logic         sequencer_clk;
   logic         gate_enable;
   logic         datapath_clk;
   logic         block_written;
 
-  search_sequencer u_sequencer (
+  clock_gate u_sequencer_gate (
     .clk(clk),
+    .enable(sequencer_enable),
+    .test_enable(test_enable),
+    .gated_clk(sequencer_clk)
+  );
+
+  search_sequencer u_sequencer (
+    .clk(sequencer_clk),
     .rst_n(rst_n),
     .stall(stall),
     .write_cfg(write_cfg),
@@ -108,6 +117,7 @@ module search #(
     .first_block(first_block),
     .last_block(last_block),
     .block_last(block_last),
+    .sequencer_enable(sequencer_enable),
     .gate_enable(gate_enable)
   );
 
@@ -595,7 +605,8 @@ module search #(
   assign backward_data = stage2.load_odd ? luma_rdata[3] : luma_rdata[2];
 
   search_buffer u_buffer (
-    .clk(datapath_clk),
+    .clk(clk),
+    .clock_enable(gate_enable),
     .test_enable(test_enable),
     .load_forward(stage2.load_forward),
     .load_backward(stage2.load_backward),

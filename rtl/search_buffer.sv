@@ -1,5 +1,6 @@
 module search_buffer (
   input  logic        clk,
+  input  logic        clock_enable,
   input  logic        test_enable,
   input  logic        load_forward,
   input  logic        load_backward,
@@ -16,6 +17,7 @@ module search_buffer (
   logic [63:0] row_data [2][2][8];
 
   // one gate per stored row, since each row is written once per block
+  // the gates take the free clock with the search enable folded in, so that no gate sits behind another in the tree
   for (genvar d = 0; d < 2; d++) begin : g_direction
     for (genvar s = 0; s < 2; s++) begin : g_buffer
       for (genvar r = 0; r < 8; r++) begin : g_row
@@ -23,7 +25,8 @@ module search_buffer (
         logic        row_clk;
         logic [63:0] stored_q;
 
-        assign row_enable = ((d == 0) ? load_forward : load_backward)
+        assign row_enable = clock_enable
+                          & ((d == 0) ? load_forward : load_backward)
                           & (load_buffer == s[0])
                           & (load_row == r[2:0]);
 

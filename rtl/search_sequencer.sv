@@ -20,6 +20,7 @@ module search_sequencer (
   output logic                   first_block,
   output logic                   last_block,
   output logic [5:0]             block_last,
+  output logic                   sequencer_enable,
   output logic                   gate_enable
 );
 
@@ -187,6 +188,10 @@ module search_sequencer (
       end
     end
   end
+
+  // own gate, closed while idle between pictures and through pass-through
+  assign sequencer_enable = ~rst_n | ~stall & (state_q != IDLE | progress_q.busy | drain_q != '0
+                                              | write_progress.seq != progress_q.seq);
 
   // open in reset, so a simulator that starts with the reset already low still resets the flops behind it
   assign gate_enable = ~rst_n | ~stall & (issuing | (drain_q != '0));
