@@ -8,8 +8,8 @@ if {![llength [[ord::get_db_block] getTrackGrids]]} {
     make_tracks TopMetal2 -x_offset 2.0 -x_pitch 4.0 -y_offset 2.0 -y_pitch 4.0
 }
 
-# signal layers
-set_routing_layers -signal $::env(MIN_ROUTING_LAYER)-$::env(MAX_ROUTING_LAYER)
+# signal layers, clock nets on the two upper ones
+set_routing_layers -signal $::env(MIN_ROUTING_LAYER)-$::env(MAX_ROUTING_LAYER) -clock Metal4-$::env(MAX_ROUTING_LAYER)
 
 # global routing capacity
 # Metal2 carries the cells' pin access, so it keeps the most room

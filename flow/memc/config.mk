@@ -48,8 +48,10 @@ export POST_DETAIL_PLACE_TCL = $(FLOW_LIB)/supply.tcl
 export SKIP_REPORT_METRICS = 1
 
 # clock tree
-export CTS_CLUSTER_SIZE = 8
-export CTS_BUF_DISTANCE = 200
+# CTS_ARGS replaces the flow's own arguments, so the library's fanout limit of 8 is repeated as the cluster size
+# buffers 400 um apart suit clock wires on Metal4 and Metal5
+export PRE_CTS_TCL = $(FLOW_LIB)/clock_gates.tcl
+export CTS_ARGS = -sink_clustering_enable -repair_clock_nets -sink_clustering_size 8 -distance_between_buffers 400 -balance_levels
 export SKIP_CTS_REPAIR_TIMING = 1
 export POST_CTS_TCL = $(FLOW_LIB)/clock.tcl
 export MEMC_SDC = $(SDC_FILE)
