@@ -173,7 +173,7 @@ Each reset port passes through two flip-flops of its domain for both assertion a
 Clock gating and scan
 ---------------------
 
-Integrated clock gates (``sg13g2_slgcp_1`` in the ``clock_gate`` wrapper) sit near the root, with one or more per unit, and finer gates sit on register banks that load less often than their unit runs. Every enable is low while the stall is raised. The gates of flip-flops with a reset are open in reset, so that a reset present from time zero still acts. The test enable is ``scan_en`` or ``test_mode``, so every gate is transparent in test mode, and the hold conditions stay in the RTL behind the gates for that reason.
+Integrated clock gates (``sg13g2_slgcp_1`` in the ``clock_gate`` wrapper) sit near the root, with one or more per unit, and finer gates sit on register banks that load less often than their unit runs. Every enable is low while the stall is raised. The gates of flip-flops with a reset are open in reset, so that a reset present from time zero still acts. The test enable is ``scan_en`` or ``test_mode``, so every gate is transparent in test mode. Many registers behind a gate (the search buffer rows, the N stages of the compensator, the upper counter bits) have no hold condition of their own and load in every cycle while the gate is transparent, so pictures are processed correctly only with ``test_mode`` low.
 
 ================================  ===============================================  ====================================================================
 gate                              flip-flops                                       open while

@@ -230,6 +230,7 @@ def all_cases():
     cases.append(case)
 
     cases.append(tall_case())
+    cases.append(mode_change_case())
     return cases
 
 
@@ -291,6 +292,21 @@ def tall_case():
     case.pictures.append(Picture(ctrl(phase=3, right_edge=True), 11, thresh(4, 8), layers, 1310, 0,
                                  note="right engine"))
     case.pictures.append(Picture(ctrl(mode=1), 9, thresh(3, 10), layers, 1311, 1))
+    return case
+
+
+def mode_change_case():
+    layers = [Layer("background", (1, 1), 1400)]
+    motions = [(3, -1), (-2, 2), (5, 1), (-1, -3), (2, 3), (-3, 1), (6, -2), (1, -2)]
+    for index, motion in enumerate(motions):
+        layers.append(Layer(f"band {index}", motion, 1401 + index, (8 + 32 * index, -100, 24, 300)))
+    case = Case("mode_change", "3D, pass-through, 2D interpolation, pass-through and 3D sent back to back, with "
+                               "bands of different motion, so the quarter-pel fractions change from block to block.")
+    case.pictures.append(Picture(ctrl(mode=0, phase=1), 3, thresh(4, 8), layers, 1410, 0))
+    case.pictures.append(Picture(ctrl(mode=2), 3, thresh(4, 8), layers, 1411, 1))
+    case.pictures.append(Picture(ctrl(mode=1), 3, thresh(4, 8), layers, 1412, 2))
+    case.pictures.append(Picture(ctrl(mode=3), 3, thresh(4, 8), layers, 1413, 3))
+    case.pictures.append(Picture(ctrl(mode=0, phase=3), 3, thresh(4, 8), layers, 1414, 4))
     return case
 
 

@@ -27,3 +27,23 @@ Each remaining survivor was also run by hand as a patched copy of the RTL agains
 The arguments are reasoning over the RTL and the patched runs, not proofs.
 
 After the fine clock gates on pix_in, pix_out and regs, the default draw gave a new survivor in ``regs.sv:82``, the write-data handshake taken without ``wready``. It shows only when a master offers write data while ``wready`` is low, which the bench never did, since each write waited for its response before the next began. The random run now ends some writes once both halves are accepted, so the next write is offered while the response is still held; a patched copy of ``regs.sv`` with that mutant fails the run with five errors. The default draw then left two survivors, both lost resets in ``search`` (``control_q`` and ``vector_write_q``), and passed with 30 of 30 and 18 of 20 (``signoff run ... --only lock,design,bench,coverage,mutants -j 4``, 2026-12-20 02:30). ``control_q`` is loaded from reset state at the first edge inside the reset, as ``control_d`` is, so the argument above holds for it too.
+
+Mode changes and the survivors behind clock gates
+-------------------------------------------------
+
+Run: ``signoff run signoff/memc.toml -j 3 --only lock,design,bench,coverage,mutants`` on the RTL of commit 02dbc82 (pass-through gating and gates without chains), 2026-12-20 04:40, and again with the ``mode_change`` case below.
+
+No case sent pictures of different modes back to back, which is where the N gate of the compensator could keep N contents or weights from a 3D picture into pass-through, or start a 3D picture after pass-through with stale N state. The ``mode_change`` case sends five pictures of three block rows: 3D at phase 1/4, pass-through with mode field 2, 2D interpolation, pass-through with mode field 3, and 3D at phase 3/4. Eight bands move with their own motion over a background of (1, 1), so the quarter-pel fractions change along each block row, with 10 distinct luma fraction sets in each 3D picture and 14 in the 2D picture. The design check accepts at most 12 bench runs (``fail bench/runs: 13 runs (at most 12)``), so the case is loaded after ``settings_change`` in the ``settings_change`` run and in the ``random`` run, which adds input gaps and output back-pressure across the mode changes. Both runs pass with 8 pictures each. No fault was planted to show that the case catches a mode-change error.
+
+::
+
+    PASS  mutants      2 of 2 items passed, 381 s
+    100 % (at least 85), 30 of 30 caught (1 others proved equivalent)
+    85 % (at least 70), 17 of 20 caught (2 others proved equivalent)
+    note: survivor 95 (control): rtl/search.sv:758: u_search.vector_write_q is never reset
+    note: survivor 110 (control): rtl/comp.sv:611: u_comp.blend_start stuck at 1 as the condition of 'if (blend_start) begin', in the logic of u_comp.blend_phase_mark
+    note: survivor 111 (control): rtl/regs.sv:251: u_regs.read_fire stuck at 1 as the condition of 's_axil_rdata <= read_value;', in the logic of u_regs.s_axil_rdata
+
+Coverage in the same run: 97.09% of lines (1,502 of 1,547) and 94.47% of branches (785 of 831).
+
+The two new survivors are hold conditions behind a clock gate whose enable already implies them. Patched copies of ``comp.sv`` and of ``regs.sv`` passed all 12 runs. ``u_regs.u_read_gate`` opens only on ``read_fire`` or in reset, so ``s_axil_rdata`` sees an edge only when ``read_fire`` holds. ``u_comp.u_job_gate`` opens only in ``JOB_SCALE``, in ``JOB_PLACE`` and at a blend start, so the mutant adds loads at the scale and place edges only. The job parameters are written only at the place edge, and a job leaves ``JOB_WAIT`` only after the blend start that copies them into the blend parameters, so at every scale and place edge the job parameters still hold the values of the blend in progress. Pass-through and the later phases of 2D interpolation go from ``JOB_WAIT`` to ``JOB_SCALE`` directly, with the same pair of edges. After a core reset the first scale edge can load a job that was placed but never blended, but ``blend_active`` and every stage valid are then low, and the first blend start of the new picture loads its own values. A probe in an unpatched copy compared the two register sets at every extra edge over the 12 runs: 7,408 edges during a blend and 4,232 outside one, none with a differing value. Both conditions matter only while the gates are transparent, in test mode, where pictures are not processed correctly anyway (a trial with ``test_mode`` held high gave 20 errors on the unchanged RTL, see the architecture chapter's clock gating section). This is reasoning over the RTL and the patched runs, not a proof.

@@ -1298,7 +1298,8 @@ module memc_tb;
     void'($value$plusargs("error_limit=%d", error_limit));
     case (test_name)
       "workload_3d": measure_figures = 1'b1;
-      "interp_2d", "edges", "settings_change", "tall": ;
+      "interp_2d", "edges", "tall": ;
+      "settings_change": case_names = "settings_change,mode_change";
       "odd_height": wrong_mark_beat = 1000;
       "passthrough": begin
         passthrough_window = 1'b1;
@@ -1316,7 +1317,7 @@ module memc_tb;
         response_ready_percent = 60;
         random_write_order = 1'b1;
         pipeline_writes = 1'b1;
-        case_names = "settings_change";
+        case_names = "settings_change,mode_change";
       end
       "reset_core": begin
         reset_core_test = 1'b1;
