@@ -15,7 +15,7 @@ FLOW_SDC = constraints/memc_flow.sdc constraints/memc_func.sdc constraints/memc_
 FLOW_SETUP = flow/memc/config.mk flow/lib/setup.tcl
 FLOORPLAN_SCRIPTS = flow/lib/outline.tcl flow/lib/scan.tcl flow/lib/floorplan.tcl flow/lib/pdn.tcl
 
-.PHONY: all synth floorplan place cts route final views early check-floorplan clock-tree scan-shift idle-power signoff clean-flow bench model-test four-state function ci
+.PHONY: all synth floorplan place cts route final eco views early check-floorplan clock-tree scan-shift idle-power signoff clean-flow bench model-test four-state function ci
 
 all: final views
 
@@ -44,13 +44,25 @@ $(FLOW_RESULTS)/4_cts.odb: $(FLOW_RESULTS)/3_place.odb flow/lib/clock_gates.tcl 
 	$(ORFS) clean_cts
 	$(ORFS) cts
 
-$(FLOW_RESULTS)/5_route.odb: $(FLOW_RESULTS)/4_cts.odb flow/lib/constraints.tcl flow/lib/fill.tcl
+$(FLOW_RESULTS)/5_route.odb: $(FLOW_RESULTS)/4_cts.odb flow/lib/constraints.tcl flow/lib/fill.tcl flow/lib/antennas.tcl
 	$(ORFS) clean_route
 	$(ORFS) route
 
 $(FLOW_RESULTS)/6_final.gds: $(FLOW_RESULTS)/5_route.odb
 	$(ORFS) clean_finish
 	$(ORFS) finish
+
+# timing repair on the routed database, written as the routed database of the eco variant, which is then finished
+ECO_RESULTS = $(FLOW_WORK)/results/ihp-sg13g2/memc/eco
+
+eco: $(ECO_RESULTS)/6_final.gds
+
+$(ECO_RESULTS)/5_route.odb: $(FLOW_RESULTS)/5_route.odb flow/lib/eco.tcl
+	mkdir -p $(ECO_RESULTS)
+	$(ORFS) run RUN_SCRIPT=$(PROJECT_ROOT)/flow/lib/eco.tcl RUN_LOG_NAME_STEM=5_4_eco ECO_OUTPUT=$(PROJECT_ROOT)/$@
+
+$(ECO_RESULTS)/6_final.gds: $(ECO_RESULTS)/5_route.odb
+	$(ORFS) FLOW_VARIANT=eco do-finish do-gds
 
 # hand-off views, each written in an openroad session of its own
 VIEWS = build/views

@@ -64,4 +64,8 @@ export TNS_END_PERCENT = 5
 export PRE_GLOBAL_ROUTE_TCL = $(FLOW_LIB)/constraints.tcl
 export MAX_REPAIR_ANTENNAS_ITER_GRT = 5
 export PRE_DETAIL_ROUTE_TCL = $(FLOW_LIB)/fill.tcl
+# the flow's own repair after routing cannot place a diode among the fill, so the project's hook does it
+export SKIP_ANTENNA_REPAIR_POST_DRT = 1
+export MAX_REPAIR_ANTENNAS_ITER_DRT = 5
+export POST_DETAIL_ROUTE_TCL = $(FLOW_LIB)/antennas.tcl
 export FILL_CELLS = sg13g2_fill_1 sg13g2_fill_2
