@@ -47,9 +47,20 @@ Metal1 follow-pin rails drop straight to vertical TopMetal1 straps, 5 um wide at
 Clock tree
 ----------
 
-``clk`` enters on the south edge and ``reg_clk`` on the west edge. The unit clock gates and the gates of the SRAM capture rows are the roots of the gated branches. The insertion delay, SRAM clock pins included, is limited to 2.7 ns at every corner, and the two trees' mean insertion delays must lie within 0.2 ns of each other, because paths between the two clocks are timed as synchronous.
+``clk`` enters on the south edge and ``reg_clk`` on the west edge. The insertion delay, SRAM clock pins included, is limited to 2.7 ns at every corner, and the two trees' mean insertion delays must lie within 0.2 ns of each other, because paths between the two clocks are timed as synchronous.
+
+Every clock gate is clocked by the free clock, so each gated branch starts at the first level of the tree. Before the tree is built, ``flow/lib/clock_gates.tcl`` places each gate at the centre of its loads and puts a ``sg13g2_buf_16`` beside it to drive the branch, since ``sg13g2_slgcp_1`` has a single weak output stage. The tree builder then balances the gated branches, the free-running registers and the SRAM clock pins, with clusters of at most 8 sinks (the library's fanout limit) and buffers 400 um apart. Clock nets are routed on Metal4 and Metal5, whose resistance per micrometre is about a quarter of Metal2's, and the tree is built and repaired against that resistance.
+
+After the tree, ``flow/lib/clock.tcl`` reads the constraints again with the tree built and places buffers ahead of the ``reg_clk`` tree until its mean insertion delay equals that of ``clk`` at the slow corner. The register tree reaches 193 flip-flops, so it is short by itself.
 
 Scan
 ----
 
 Every flip-flop is replaced by ``sg13g2_sdfrbpq_1`` at the floorplan, before the grid is built. After global placement ``flow/lib/chains.tcl`` stitches eight chains by location, seven in the ``clk`` domain and one in the ``reg_clk`` domain, from ``scan_in[i]`` to ``scan_out[i]``. ``scan_en`` selects the scan input; ``test_mode`` opens every clock gate, forces the SRAM enables low and takes every flip-flop's reset from its reset port.
+
+Routing
+-------
+
+Signals are routed on Metal2 to Metal5, and Metal1 carries only the cells' own pins and rails. The global router keeps 35% of Metal2's tracks, 50% of Metal3's and 85% of Metal4's and Metal5's, because Metal2 carries the cells' pin access. Fill cells (``sg13g2_fill_1`` and ``sg13g2_fill_2``, no decap) are placed before detailed routing, so the router sees them. Antenna violations are repaired with ``sg13g2_antennanp`` diodes after global routing, and again after detailed routing, where the fill is taken out while the diodes are placed and their nets routed again.
+
+The last setup and hold misses are repaired on the routed database by ``make eco`` (``flow/lib/eco.tcl``), with parasitics extracted by the flow's rules. New and resized cells are legalized around the others, which stay in place, and only the nets whose pins changed are routed again.
