@@ -27,8 +27,21 @@ proc slack_report {label} {
     }
 }
 
+# a net named as an instance makes the written netlist illegal, so such nets take a suffix
+set renamed 0
+foreach net [[ord::get_db_block] getNets] {
+    if {[[ord::get_db_block] findInst [$net getName]] ne "NULL"} {
+        $net rename "[$net getName]_net"
+        incr renamed
+    }
+}
+puts "eco: $renamed nets renamed apart from instances"
+
 extract 5_4_eco_before
 slack_report before
+report_checks -path_delay max -group_path_count 20 -endpoint_path_count 1 -format end
+report_checks -path_delay min -group_path_count 20 -endpoint_path_count 1 -format end
+report_checks -path_delay max -fields {slew capacitance fanout} -digits 3
 
 # pins and places of every net before the repair
 proc net_signatures {} {
@@ -47,29 +60,33 @@ proc net_signatures {} {
 
 set before [net_signatures]
 
-# only new and resized cells move
+# cells as they were, so that only new and resized ones move
 set block [ord::get_db_block]
-set fixed {}
+set placed [dict create]
 foreach inst [$block getInsts] {
     if {[$inst getPlacementStatus] eq "PLACED"} {
-        lappend fixed $inst
+        dict set placed [$inst getName] [list [[$inst getMaster] getName] [$inst getLocation]]
     }
 }
 
 remove_fillers
 global_route -start_incremental
-repair_timing -setup -setup_margin $::env(SETUP_SLACK_MARGIN) -sequence "SizeUpMove SwapPinsMove BufferMove" -skip_last_gasp
+# the reset tree's buffers met their slew limits at global route, and the extracted wires load them far more
+repair_design
+repair_timing -setup -setup_margin $::env(SETUP_SLACK_MARGIN) -skip_last_gasp
 repair_timing -hold -hold_margin $::env(HOLD_SLACK_MARGIN)
-foreach inst $fixed {
-    if {![catch {$inst getName}]} {
+set kept {}
+foreach inst [$block getInsts] {
+    set name [$inst getName]
+    if {[dict exists $placed $name] && [dict get $placed $name] eq [list [[$inst getMaster] getName] [$inst getLocation]]} {
         $inst setPlacementStatus LOCKED
+        lappend kept $inst
     }
 }
+puts "eco: [expr {[llength [$block getInsts]] - [llength $kept]}] cells new, resized or not placed"
 detailed_placement
-foreach inst [$block getInsts] {
-    if {[$inst getPlacementStatus] eq "LOCKED"} {
-        $inst setPlacementStatus PLACED
-    }
+foreach inst $kept {
+    $inst setPlacementStatus PLACED
 }
 
 # rip up every net whose pins changed, and route those again
