@@ -8,6 +8,8 @@ export RTL_FILES
 
 FLOW_WORK = build/flow
 FLOW_RESULTS = $(FLOW_WORK)/results/ihp-sg13g2/memc/base
+FINAL_RESULTS = $(FLOW_WORK)/results/ihp-sg13g2/memc/final
+ECO_RESULTS = $(FLOW_WORK)/results/ihp-sg13g2/memc/eco
 ORFS = $(MAKE) --no-print-directory -f $(FLOW_HOME)/Makefile DESIGN_CONFIG=$(PROJECT_ROOT)/flow/memc/config.mk \
 	WORK_HOME=$(PROJECT_ROOT)/$(FLOW_WORK)
 
@@ -24,7 +26,7 @@ floorplan: $(FLOW_RESULTS)/2_floorplan.odb
 place: $(FLOW_RESULTS)/3_place.odb
 cts: $(FLOW_RESULTS)/4_cts.odb
 route: $(FLOW_RESULTS)/5_route.odb
-final: $(FLOW_RESULTS)/6_final.gds
+final: $(FINAL_RESULTS)/6_final.gds
 
 # each stage starts again when its own scripts change
 $(FLOW_RESULTS)/1_synth.odb: $(RTL_FILES) $(FLOW_SDC) $(FLOW_SETUP)
@@ -48,13 +50,15 @@ $(FLOW_RESULTS)/5_route.odb: $(FLOW_RESULTS)/4_cts.odb flow/lib/constraints.tcl 
 	$(ORFS) clean_route
 	$(ORFS) route
 
-$(FLOW_RESULTS)/6_final.gds: $(FLOW_RESULTS)/5_route.odb
-	$(ORFS) clean_finish
-	$(ORFS) finish
+# the routed database with its names made legal for a netlist, finished as the final variant, which is the hand-off
+$(FINAL_RESULTS)/5_route.odb: $(FLOW_RESULTS)/5_route.odb flow/lib/names.tcl
+	mkdir -p $(FINAL_RESULTS)
+	$(ORFS) run RUN_SCRIPT=$(PROJECT_ROOT)/flow/lib/names.tcl RUN_LOG_NAME_STEM=5_4_names NAMES_OUTPUT=$(PROJECT_ROOT)/$@
 
-# timing repair on the routed database, written as the routed database of the eco variant, which is then finished
-ECO_RESULTS = $(FLOW_WORK)/results/ihp-sg13g2/memc/eco
+$(FINAL_RESULTS)/6_final.gds: $(FINAL_RESULTS)/5_route.odb
+	$(ORFS) FLOW_VARIANT=final do-finish do-gds
 
+# timing repair on the routed database with extracted parasitics, written as the eco variant
 eco: $(ECO_RESULTS)/6_final.gds
 
 $(ECO_RESULTS)/5_route.odb: $(FLOW_RESULTS)/5_route.odb flow/lib/eco.tcl
@@ -69,23 +73,23 @@ VIEWS = build/views
 CORNER_NAMES = slow typ fast
 VIEW_FILES = $(VIEWS)/memc.gds $(VIEWS)/memc.lef $(VIEWS)/memc.v $(VIEWS)/memc_func.sdc $(VIEWS)/memc_shift.sdc \
 	$(foreach corner,$(CORNER_NAMES),$(VIEWS)/memc_$(corner).spef $(VIEWS)/memc_$(corner).lib)
-VIEW = FINAL_ODB=$(FLOW_RESULTS)/6_final.odb VIEWS_DIR=$(VIEWS) openroad -no_init -no_splash -exit flow/lib/views.tcl
+VIEW = FINAL_ODB=$(FINAL_RESULTS)/6_final.odb VIEWS_DIR=$(VIEWS) openroad -no_init -no_splash -exit flow/lib/views.tcl
 
 views: $(VIEW_FILES)
 
-$(VIEWS)/memc.gds: $(FLOW_RESULTS)/6_final.gds
+$(VIEWS)/memc.gds: $(FINAL_RESULTS)/6_final.gds
 	mkdir -p $(VIEWS)
 	cp $< $@
 
-$(VIEWS)/memc.v: $(FLOW_RESULTS)/6_final.gds
+$(VIEWS)/memc.v: $(FINAL_RESULTS)/6_final.gds
 	mkdir -p $(VIEWS)
-	cp $(FLOW_RESULTS)/6_final.v $@
+	cp $(FINAL_RESULTS)/6_final.v $@
 
-$(VIEWS)/memc.lef: $(FLOW_RESULTS)/6_final.gds flow/lib/views.tcl
+$(VIEWS)/memc.lef: $(FINAL_RESULTS)/6_final.gds flow/lib/views.tcl
 	mkdir -p $(VIEWS)
 	VIEW=lef $(VIEW)
 
-$(VIEWS)/memc_%.spef: $(FLOW_RESULTS)/6_final.gds flow/lib/views.tcl
+$(VIEWS)/memc_%.spef: $(FINAL_RESULTS)/6_final.gds flow/lib/views.tcl
 	mkdir -p $(VIEWS)
 	VIEW=spef VIEW_CORNER=$* $(VIEW)
 
@@ -106,17 +110,17 @@ check-floorplan: $(FLOW_RESULTS)/3_place.odb
 clock-tree: $(foreach corner,$(CORNER_NAMES),$(VIEWS)/memc_$(corner).spef)
 	status=0; \
 	for corner in $(CORNER_NAMES); do \
-		CLOCK_TREE_CORNER=$$corner openroad -no_init -no_splash -exit scripts/clock_tree.tcl || status=1; \
+		CLOCK_TREE_CORNER=$$corner CLOCK_TREE_ODB=$(FINAL_RESULTS)/6_final.odb openroad -no_init -no_splash -exit scripts/clock_tree.tcl || status=1; \
 	done; \
 	exit $$status
 
 # scan chains shifted on the final netlist
-scan-shift: $(FLOW_RESULTS)/6_final.gds
-	scripts/scan_shift/run.sh $(FLOW_RESULTS)/6_final.odb
+scan-shift: $(FINAL_RESULTS)/6_final.gds
+	scripts/scan_shift/run.sh $(FINAL_RESULTS)/6_final.odb
 
 # standard-cell idle power against full load, with the typical corner's extracted parasitics
 idle-power: $(VIEWS)/memc_typ.spef
-	scripts/power/run.sh $(FLOW_RESULTS)/6_final.odb $(VIEWS)/memc_typ.spef
+	scripts/power/run.sh $(FINAL_RESULTS)/6_final.odb $(VIEWS)/memc_typ.spef
 
 # the whole sign-off from a clean build, then the project's own checks
 # each further project check is a make target named in PROJECT_CHECKS
@@ -124,7 +128,7 @@ PROJECT_CHECKS = check-floorplan clock-tree scan-shift idle-power four-state
 
 signoff: final views
 	status=0; \
-	signoff run signoff/memc.toml -j $(NUM_CORES) --out build/signoff/memc || status=1; \
+	signoff run signoff/memc.toml -j $(NUM_CORES) --out build/signoff/memc $(SIGNOFF_ARGS) || status=1; \
 	for check in $(PROJECT_CHECKS); do $(MAKE) --no-print-directory $$check || status=1; done; \
 	exit $$status
 

@@ -25,6 +25,8 @@ set_output_delay {*}$outside -min 0.0 [get_ports {scan_out[0] scan_out[1] scan_o
 # clk: reset
 # in test mode rst_n drives every clk flop's reset pin directly, so bound that tree instead of giving the port a budget
 set_max_delay -ignore_clock_latency 10.0 -from [get_ports rst_n]
+# the bypassed reset also reaches s_axis_tready, whose output budget of 10 ns is subtracted from this bound, so the port-to-port path gets the 30 ns that the 40 ns period leaves after the input's 10 ns
+set_max_delay -ignore_clock_latency 30.0 -from [get_ports rst_n] -to [all_outputs]
 # the tester holds rst_n steady around each shift edge, so it has no hold requirement
 set_false_path -hold -from [get_ports rst_n]
 
@@ -46,5 +48,7 @@ set_output_delay {*}$outside -min 0.0 [get_ports {scan_out[7]}]
 # reg_clk: reset
 # in test mode reg_rst_n drives every reg_clk flop's reset pin directly, so bound that tree instead of giving the port a budget
 set_max_delay -ignore_clock_latency 10.0 -from [get_ports reg_rst_n]
+# the bypassed reset also reaches the register port's ready outputs, which get the same port-to-port bound as rst_n
+set_max_delay -ignore_clock_latency 30.0 -from [get_ports reg_rst_n] -to [all_outputs]
 # the tester holds reg_rst_n steady around each shift edge, so it has no hold requirement
 set_false_path -hold -from [get_ports reg_rst_n]

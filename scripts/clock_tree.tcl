@@ -2,7 +2,7 @@ proc setting {name default} {
     return [expr {[info exists ::env($name)] ? $::env($name) : $default}]
 }
 set corner [setting CLOCK_TREE_CORNER slow]
-set odb [setting CLOCK_TREE_ODB build/flow/results/ihp-sg13g2/memc/base/6_final.odb]
+set odb [setting CLOCK_TREE_ODB build/flow/results/ihp-sg13g2/memc/final/6_final.odb]
 set spef [setting CLOCK_TREE_SPEF build/views/memc_$corner.spef]
 set max_insertion [setting CLOCK_TREE_MAX_INSERTION_NS 2.7]
 set max_gap [setting CLOCK_TREE_MAX_GAP_NS 0.2]

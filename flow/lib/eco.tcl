@@ -2,18 +2,22 @@
 # ECO_OUTPUT names the database to write; the routed database itself is left as it is
 source $::env(SCRIPTS_DIR)/load.tcl
 load_design 5_route.odb 5_route.sdc
+source $::env(PROJECT_ROOT)/flow/lib/setup.tcl
 set ::clock_tree_built 1
 read_sdc $::env(MEMC_SDC)
 set_propagated_clock [all_clocks]
 
-# extracted parasitics, the same for both corners
+# extracted parasitics
+# the kit's rules are nominal, so the slow corner takes 1.12 times their capacitance and the fast corner 0.88, as sign-off does
 proc extract {name} {
     define_process_corner -ext_model_index 0 X
     extract_parasitics -ext_model_file $::env(RCX_RULES)
-    set spef $::env(RESULTS_DIR)/$name.spef
-    write_spef $spef
+    adjust_rc -cc_factor 1.12 -gndc_factor 1.12
+    write_spef $::env(RESULTS_DIR)/${name}_slow.spef
+    adjust_rc -cc_factor [expr {0.88 / 1.12}] -gndc_factor [expr {0.88 / 1.12}]
+    write_spef $::env(RESULTS_DIR)/${name}_fast.spef
     foreach corner {slow fast} {
-        read_spef -corner $corner $spef
+        read_spef -corner $corner $::env(RESULTS_DIR)/${name}_$corner.spef
     }
 }
 
@@ -71,8 +75,82 @@ foreach inst [$block getInsts] {
 
 remove_fillers
 global_route -start_incremental
-# the reset tree's buffers met their slew limits at global route, and the extracted wires load them far more
-repair_design
+
+# clock nets over the library's fanout limit of 8, or with sinks far from their driver
+# the tree builder gives a small gated branch one buffer for all of its sinks, and left some leaf nets of the free-running
+# registers over 1 mm long, so the sinks are grouped by place, at most 8 within 100 um, and each group gets a buffer of its own
+set split_master [[ord::get_db] findMaster sg13g2_buf_16]
+set reach [expr {round(100.0 * [$block getDbUnitsPerMicron])}]
+set far_limit [expr {round(200.0 * [$block getDbUnitsPerMicron])}]
+set split 0
+foreach net [$block getNets] {
+    if {[$net getSigType] ne "CLOCK" || [llength [$net getBTerms]]} continue
+    set driver ""
+    set loads {}
+    foreach iterm [$net getITerms] {
+        if {[$iterm isOutputSignal]} {
+            set driver $iterm
+        } else {
+            lassign [[$iterm getInst] getLocation] x y
+            lappend loads [list $x $y $iterm]
+        }
+    }
+    if {$driver eq ""} continue
+    lassign [[$driver getInst] getLocation] driver_x driver_y
+    set far 0
+    foreach load $loads {
+        set far [expr {max($far, abs([lindex $load 0] - $driver_x) + abs([lindex $load 1] - $driver_y))}]
+    }
+    if {[llength $loads] <= 8 && $far <= $far_limit} continue
+
+    # groups: the westmost free sink and its nearest free neighbours within reach
+    set free [lsort -integer -index 0 $loads]
+    set group_index 0
+    while {[llength $free]} {
+        lassign [lindex $free 0] seed_x seed_y
+        set near {}
+        foreach load $free {
+            set distance [expr {abs([lindex $load 0] - $seed_x) + abs([lindex $load 1] - $seed_y)}]
+            if {$distance <= $reach} { lappend near [list $distance $load] }
+        }
+        set members {}
+        foreach entry [lrange [lsort -integer -index 0 $near] 0 7] { lappend members [lindex $entry 1] }
+        set remaining {}
+        foreach load $free {
+            if {[lsearch -exact $members $load] < 0} { lappend remaining $load }
+        }
+        set free $remaining
+
+        set name "[$net getName]_group$group_index"
+        set buffer [odb::dbInst_create $block $split_master "${name}_buffer"]
+        set group_net [odb::dbNet_create $block $name]
+        $group_net setSigType CLOCK
+        set sum_x 0
+        set sum_y 0
+        foreach member $members {
+            lassign $member x y iterm
+            incr sum_x $x
+            incr sum_y $y
+            $iterm disconnect
+            $iterm connect $group_net
+        }
+        [$buffer findITerm A] connect $net
+        [$buffer findITerm X] connect $group_net
+        $buffer setLocation [expr {$sum_x / [llength $members]}] [expr {$sum_y / [llength $members]}]
+        $buffer setPlacementStatus PLACED
+        incr group_index
+    }
+    if {$group_index > 8} {
+        puts "eco: [$net getName] drives $group_index groups"
+    }
+    incr split
+}
+puts "eco: $split clock nets split into groups of at most 8 sinks within 100 um"
+global_connect
+
+# slew and capacitance against the extracted wires
+# global routing underestimated the reset tree's wires; the slew margin covers the SRAM inputs, whose limit at the typical corner, which the flow does not load, is tighter than the fast corner's slew there
+repair_design -slew_margin 25 -cap_margin 10
 repair_timing -setup -setup_margin $::env(SETUP_SLACK_MARGIN) -skip_last_gasp
 repair_timing -hold -hold_margin $::env(HOLD_SLACK_MARGIN)
 set kept {}
@@ -103,7 +181,16 @@ foreach net [$block getNets] {
 }
 puts "eco: $changed nets to route again"
 global_route -end_incremental
-detailed_route -output_drc $::env(REPORTS_DIR)/5_4_eco_drc.rpt -verbose 1
+set route_arguments [list -output_drc $::env(REPORTS_DIR)/5_4_eco_drc.rpt -verbose 1]
+detailed_route {*}$route_arguments
+
+# antenna diodes for the rerouted nets, while the fill is out
+set rounds 0
+while {[check_antennas] && $rounds < $::env(MAX_REPAIR_ANTENNAS_ITER_DRT)} {
+    repair_antennas
+    detailed_route {*}$route_arguments
+    incr rounds
+}
 filler_placement $::env(FILL_CELLS)
 global_connect
 check_antennas -report_file $::env(REPORTS_DIR)/5_4_eco_antennas.log

@@ -4,7 +4,7 @@
 set -e
 cd "$(dirname "$0")/../.."
 
-results=build/flow/results/ihp-sg13g2/memc/base
+results=build/flow/results/ihp-sg13g2/memc/final
 if [ $# -eq 0 ]; then
   database=$results/6_final.odb
   spef=$results/6_final.spef

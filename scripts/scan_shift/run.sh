@@ -3,7 +3,7 @@
 set -e
 cd "$(dirname "$0")/../.."
 
-database=${1:-build/flow/results/ihp-sg13g2/memc/base/6_final.odb}
+database=${1:-build/flow/results/ihp-sg13g2/memc/final/6_final.odb}
 build=build/scripts/scan_shift
 sram=$PDK_ROOT/ihp-sg13g2/libs.ref/sg13g2_sram/verilog
 cells=$PDK_ROOT/ihp-sg13g2/libs.ref/sg13g2_stdcell/verilog
