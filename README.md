@@ -1,42 +1,51 @@
 # Conebill-MEMC
 
-Conebill-MEMC is one stripe engine of a 3D TV frame-rate converter. It takes the luma and chroma of two consecutive frames for a 272-pixel window, estimates a forward and a backward vector for every 8x8 block with a bank of eight SAD lanes, filters and classifies the vectors (normal, covered, uncovered), and blends quarter-pel bilinear fetches from both frames into the 240-pixel stripe that it owns. It is built flat in IHP SG13G2 at 120 MHz with seven SRAM macros, and is not signed off yet.
+Conebill-MEMC is one stripe engine of a 3D TV frame-rate converter. It takes the luma and chroma of two consecutive frames for a 272-pixel window, estimates a forward and a backward vector for every 8x8 block with a bank of eight SAD lanes, filters and classifies the vectors (normal, covered, uncovered), and blends quarter-pel bilinear fetches from both frames into the 240-pixel stripe that it owns. It is built flat in IHP SG13G2 at 120 MHz with seven SRAM macros. It is routed, and it is not signed off.
 
-![Placed layout: P luma macros on the north edge, N luma macros on the south edge, the vector memory at the centre, the chroma pair at centre-east](doc/pictures/placement.png)
+![Routed layout: P luma macros on the north edge, N luma macros on the south edge, the vector memory at the centre, the chroma pair at centre-east](doc/pictures/routed.png)
 
-The placed design of commit 6936702 (`make place`): P luma banks along the north edge, N luma banks along the south edge with the clock entry between them, the vector memory at the centre and the chroma pair at centre-east.
+The routed design of release 2 (RTL of commit 02dbc82, flow of 7594baa and 3666c6e), drawn from its DEF with the fill cells: P luma banks along the north edge, N luma banks along the south edge with the clock entry between them, the vector memory at the centre and the chroma pair at centre-east.
 
 ## Targets and results
 
+Unless a row says otherwise, the figures come from the whole sign-off run on the routed hand-off database of release 2 (`signoff run signoff/memc.toml -j 8 --record`, commit a5d6c46, 2026-12-20 08:05, `runs/release_first.rst`), with parasitics extracted from the layout at the slow, typical and fast corners.
+
 | target | limit | measured | run, commit | state |
 | --- | --- | --- | --- | --- |
-| core clock, slow corner, func | 8.333 ns, WNS >= 0 at sign-off | +0.661 ns placed (ideal clocks, eaf4603); -1.275 ns at global route after the tree, before repair (8d23c58) | `.ci/run`; `make route` | open: routing not finished |
-| register clock | 16.666 ns, synchronous | +1.67 ns placed | `.ci/run`, eaf4603 | open |
-| hold, fast and slow corners | >= 0 | -0.549 ns placed, before repair; 1,152 hold buffers after the tree | `make route`, 8d23c58 | open |
-| scan shift | 40 ns, full scan, 8 chains | 10,827 scan flip-flops on 8 chains; every chain shifts with its traced length (`scripts/scan_shift`) | `scripts/scan_shift/run.sh` on `4_cts.odb`, 8d23c58 | open: shift mode not yet timed |
-| port budgets, uncertainty, derates | the specification's SDC limits | `signoff --early`: sdc, constrained, exceptions pass | `.ci/run`, eaf4603 | closed at placement |
-| clock insertion | <= 2.7 ns, trees within 0.2 ns | 3.94 ns for `clk` at the slow corner (placement parasitics); trees 0.095 ns apart | `make cts`, 8d23c58 | open |
-| standard-cell idle power | <= 15% of full load | blanking 7.3%, pass-through 23.4% (placement estimate) | `scripts/power/run.sh`, b464d8e | open: pass-through |
-| static IR drop | <= 2.5% per rail | not run | | open |
-| search cycles per block x lanes | <= 1,792 | 186 x 8 = 1,488 | bench `test=workload_3d`, b464d8e | closed |
-| 3D block row | <= 7,111 cycles | 5,911 | bench `test=workload_3d`, b464d8e | closed |
-| blend | <= 1,000 cycles per 1,000 pixels | 1,000 | bench `test=workload_3d`, b464d8e | closed |
-| cells after synthesis | about 30,000 planned, 60,000 ceiling | 53,384 without buffers (110,962 with) | `make synth`, 6936702 | within the ceiling |
-| outline | 1.4:1, 54% utilization | 2,193 x 1,569 um, 53.9% | `.ci/run`, eaf4603 | closed |
-| pins, layers, macros, supplies | west, east, south; signals Metal1 to Metal5; legal macros; every supply pin connected | `make check-floorplan` passes | `.ci/run`, eaf4603 | closed at placement |
-| testbench | every run passes | 12 of 12 runs | `signoff --only bench`, b464d8e | closed |
-| mutants | 85% of 30, 70% of 20 | 30 of 30, 18 of 20 | `signoff --only mutants`, b464d8e | closed |
-| coverage | 90% lines and branches | 97.0% lines, 94.7% branches | `signoff --only coverage`, b464d8e | closed |
+| core clock, slow corner, func | 8.333 ns, slack >= 0 | setup -1.526 ns, 85 of 22,314 endpoints (the clock gates' enables through the reset tree) | sign-off, a5d6c46 | open |
+| register clock | 16.666 ns, synchronous | met within the same run; the worst path is in `clk` | sign-off, a5d6c46 | open with the core clock |
+| hold, every corner, both modes | slack >= 0 | -0.221 ns at fast, 61 endpoints (SRAM read data into the compensator); -0.119 ns at typical | sign-off, a5d6c46 | open |
+| scan shift | 40 ns, full scan, 8 chains | setup met in `shift`; hold as above; 10,830 of 10,830 scan flip-flops in 8 chains, each shifted on the final netlist | sign-off and `make scan-shift`, a5d6c46 | open with hold |
+| slew, capacitance, fanout | Liberty's, fanout 8 on clocks too | 108 slew, 75 capacitance and 40 fanout violations at the slow corner | sign-off, a5d6c46 | open |
+| clock insertion | <= 2.7 ns at every corner, trees within 0.2 ns | `clk` 4.124 ns at slow (2.897 typical, 2.142 fast), means 2.888 and 2.382 ns, 0.506 ns apart | `make clock-tree`, a5d6c46 | open |
+| clock-pin slew | <= 150 ps at typical | 1,384 ps on 59 pins (leaf nets over 1 mm) | sign-off, a5d6c46 | open |
+| standard-cell idle power | <= 15% of full load | pass-through 14.3% (9.35 of 65.61 mW), blanking 8.3% (5.43 mW), typical corner with extracted parasitics; activity in `runs/activity` | `make idle-power`, a5d6c46 | closed |
+| static IR drop | <= 2.5% per rail | see the sign-off run | sign-off, a5d6c46 | see below |
+| DRC, LVS | clean | LVS 11 of 11 items on the same geometry (base run, 07:00); DRC see below | sign-off | see below |
+| routing, antennas, grid, placement, macros | clean | all pass; 0 router markers, 0 antenna violations | sign-off, a5d6c46 | closed |
+| equivalence | netlist equals the RTL | 6 of 6 items | sign-off, a5d6c46 | closed |
+| constraints | the specification's SDC limits | sdc 21 of 21, constrained 19 of 19, exceptions 3 of 3 | sign-off, a5d6c46 | closed |
+| search cycles per block x lanes | <= 1,792 | 186 x 8 = 1,488 | bench `test=workload_3d`, 02dbc82 | closed |
+| 3D block row | <= 7,111 cycles | 5,911 | bench `test=workload_3d`, 02dbc82 | closed |
+| blend | <= 1,000 cycles per 1,000 pixels | 1,000 | bench `test=workload_3d`, 02dbc82 | closed |
+| cells | about 30,000 planned, 60,000 ceiling | 103,919 standard cells after synthesis, 50,325 of them not buffers; sign-off's size check passes | `make synth` and sign-off, 7594baa and a5d6c46 | within the ceiling |
+| outline | 1.4:1, 54% utilization | 2,194.56 x 1,568.70 um core, 53.94% | release 2, 7594baa | closed |
+| pins, layers, macros, supplies | west, east, south; signals Metal1 to Metal5; legal macros; every supply pin connected | `make check-floorplan` passes | release 2, a5d6c46 | closed |
+| testbench | every run passes | 12 of 12 runs, on RTL and netlists | sign-off, a5d6c46 | closed |
+| mutants | 85% of 30, 70% of 20 | 30 of 30, 17 of 20 | `make function`, 562dee4 | closed |
+| coverage | 90% lines and branches | 97.09% lines, 94.47% branches | `make function`, 562dee4 | closed |
 
-The die area that 54% utilization gives follows from the first synthesis: 908,798 um2 of standard cells without buffers and 971,464 um2 of macros over 0.54 is a core of 3,481,968 um2, which at 1.4:1 and rounded to whole sites and rows is 2,208.00 x 1,580.04 um (`runs/trial_synthesis.rst`). The flow recomputes it from each synthesis; the RTL of eaf4603 gives 2,193 x 1,569 um.
+The die area that 54% utilization gives follows from synthesis: the standard cells without ABC's buffers (885,463 um2 for the RTL of 02dbc82) and the macros (971,464 um2) over 0.54 give 3,438,754 um2 of core, which at 1.4:1 and rounded up to whole sites (0.48 um) and rows (3.78 um) is 2,194.56 x 1,568.70 um (3,442,606 um2, `flow/lib/outline.tcl`), inside a die of 2,214.72 x 1,591.38 um. The first synthesis gave 2,208.00 x 1,580.04 um by the same rule (`runs/trial_synthesis.rst`).
 
-The `.ci/run` figures come from a run on a clean checkout of eaf4603 with an empty HOME and `NUM_CORES=6`, which passed in 21 minutes; the flow's own runs use 8 threads, and placement results differ slightly between thread counts. The routing run of `runs/first_route.rst` uses the RTL of 8d23c58; commit b464d8e added clock gates for idle power, which changes no output in any cycle but has not been routed yet.
+CI (`.ci/run`) passed on a clean checkout of 3666c6e with an empty HOME and `NUM_CORES=6` in 20 minutes: model tests, `signoff --only lock,design,bench,coverage,mutants`, the four-state simulation, synthesis through placement (setup +0.551 ns at the slow corner with ideal clocks), `signoff --early` and the floorplan check.
 
 ## Closed and open
 
-Closed: the specification and its review, the bit-exact reference model and its tests, the whole RTL at full size with `SAD_LANES` = 8, the testbench with mutants and coverage, the four-state simulation, the constraints of both modes, the flow through placement with setup met at the slow corner, and the throughput goals.
+RTL freeze is declared at the RTL of commit 02dbc82: pass-through gating and gates without chains, with the bench, four-state simulation, mutants and coverage above. Later RTL changes need a reason from a report, a review or a failing test.
 
-Open, and listed in `signoff/pending` where a check or a project script measures them: the clock insertion limit, pass-through idle power, detailed routing (the first run stopped in its fourth pass with 4,088 markers and wrote no routed database), GDS, the whole sign-off run with its DRC, LVS, IR drop and extracted timing, and the hand-off views. RTL freeze is not declared, because the pass-through power calls for a change in the compensator. The design is not signed off.
+Closed: the specification and its review, the bit-exact reference model, the RTL at full size, the testbench with mutants and coverage, the four-state simulation, the constraints of both modes, the floorplan, power grid, scan chains, routing with 0 markers and 0 antenna violations, LVS, equivalence, and the throughput goals.
+
+Open, and listed in `signoff/pending` with their figures: setup and hold at sign-off, slew, capacitance and fanout, the clock insertion limit and the clock-pin slew, the port-register skew, and the items below. The routed-block ECO (`make eco`) that repairs them on the estimate (setup +0.053 ns, 505 hold buffers, every clock net split to 8 sinks within 100 um) stopped in detailed routing with DRT-1010 and wrote no database (`runs/release_first.rst`). The design is not signed off.
 
 ## Using the repository
 
@@ -44,7 +53,7 @@ The test command, which CI runs through `.ci/run`, is
 
     make ci
 
-It runs the model's tests, `signoff run signoff/memc.toml --only lock,design,bench,coverage,mutants`, the four-state simulation, synthesis through placement, `signoff run --early` on the placed database and the floorplan check, which also fails on an illegal macro or an unconnected supply. `make signoff` builds from a clean checkout to GDS, writes the hand-off views (`make views`: GDS, LEF, Liberty and SPEF for each corner, the scan-inserted netlist and the SDC of both modes, under `build/views`) and runs the sign-off command and the project's own checks (floorplan, clock tree, scan shift, idle power, four-state). Other targets: `make bench`, `make synth`, `make place`, `make cts`, `make route`, `make final`, `make early`.
+It runs the model's tests, `signoff run signoff/memc.toml --only lock,design,bench,coverage,mutants`, the four-state simulation, synthesis through placement, `signoff run --early` on the placed database and the floorplan check, which also fails on an illegal macro or an unconnected supply. `make signoff` builds from a clean checkout to GDS, writes the hand-off views (`make views`: GDS, LEF, Liberty and SPEF for each corner, the scan-inserted netlist and the SDC of both modes, under `build/views`) and runs the sign-off command and the project's own checks (floorplan, clock tree, scan shift, idle power, four-state). Other targets: `make bench`, `make synth`, `make place`, `make cts`, `make route`, `make final` (the routed database with legal net names, the hand-off), `make eco` (timing repair on the routed database, a separate variant), `make early`.
 
 Tools that the project needs, as installed on the build machine: the `signoff` command (the sign-off; only its SIGNOFF PASS signs the design off), OpenROAD with OpenROAD-flow-scripts in `$FLOW_HOME`, Yosys with `read_slang`, Verilator 5, Icarus Verilog 13, KLayout with its Python module, Python 3.11 with NumPy, and the IHP SG13G2 kit in `$PDK_ROOT`.
 
