@@ -129,3 +129,10 @@ The project's own checks ran on the same database: the floorplan check passes, t
     ok   fast  clk     sinks 10644  insertion 2.142 ns (limit 2.70) ...
 
 At placement parasitics the tree's mean was 2.400 ns and its latest pin 2.665 ns. The routed wires and the slow corner's capacitance factor added about 0.5 ns to the mean, and the leaf nets of over 1 mm, which the placement estimate rated at under 0.2 ns, set the latest pins. The ``reg_clk`` tree was delayed to the ``clk`` mean of the estimate, so the two means drifted 0.5 ns apart.
+
+The four-state simulation was also run once on a bad input: a copy of the RTL in which ``pix_out`` keeps ``level`` through the reset instead of clearing it (``BUILD=build/four_state_bad/build tests/four_state/run.sh build/four_state_bad/rtl``). It failed as it should::
+
+    ERROR 37.5 ns: clk edge 5: unknown m_axis_tvalid m_axis_tlast m_axis_tuser
+    ERROR 129.2 ns: clk edge 16: unknown s_axis_tready m_axis_tvalid m_axis_tlast m_axis_tuser
+    60072 clk edges, 0 of 1632 input beats, 0 of 720 output beats, 90100 errors
+    FOUR STATE FAIL
