@@ -8,7 +8,7 @@ The routed design of release 2 (RTL of commit 02dbc82, flow of 7594baa and 3666c
 
 ## Targets and results
 
-Unless a row says otherwise, the figures come from the whole sign-off run on the routed hand-off database of release 2 (`signoff run signoff/memc.toml -j 8 --record`, commit a5d6c46, 2026-12-20 08:05, `runs/release_first.rst`), with parasitics extracted from the layout at the slow, typical and fast corners.
+Unless a row says otherwise, the figures come from the sign-off run on the routed hand-off database of release 2, in which every check but DRC had finished when this landed (`signoff run signoff/memc.toml -j 8 --record`, commit a5d6c46, 2026-12-20 08:05, `runs/release_first.rst`), with parasitics extracted from the layout at the slow, typical and fast corners.
 
 | target | limit | measured | run, commit | state |
 | --- | --- | --- | --- | --- |
@@ -20,8 +20,9 @@ Unless a row says otherwise, the figures come from the whole sign-off run on the
 | clock insertion | <= 2.7 ns at every corner, trees within 0.2 ns | `clk` 4.124 ns at slow (2.897 typical, 2.142 fast), means 2.888 and 2.382 ns, 0.506 ns apart | `make clock-tree`, a5d6c46 | open |
 | clock-pin slew | <= 150 ps at typical | 1,384 ps on 59 pins (leaf nets over 1 mm) | sign-off, a5d6c46 | open |
 | standard-cell idle power | <= 15% of full load | pass-through 14.3% (9.35 of 65.61 mW), blanking 8.3% (5.43 mW), typical corner with extracted parasitics; activity in `runs/activity` | `make idle-power`, a5d6c46 | closed |
-| static IR drop | <= 2.5% per rail | see the sign-off run | sign-off, a5d6c46 | see below |
-| DRC, LVS | clean | LVS 11 of 11 items on the same geometry (base run, 07:00); DRC see below | sign-off | see below |
+| static IR drop | <= 2.5% per rail | ir passes 2 of 2 items (VDD and VSS over their 29 TopMetal1 pins each); the flow's own analysis gave 0.56% | sign-off and the final report, a5d6c46 | closed |
+| LVS | clean | 11 of 11 items | sign-off, a5d6c46 | closed |
+| DRC | clean, no waiver | not finished when this landed: three of the seven deck runs had ended, each with 0 items, after up to 40 minutes; the kit's main deck and three others were still running | sign-off, a5d6c46 | open |
 | routing, antennas, grid, placement, macros | clean | all pass; 0 router markers, 0 antenna violations | sign-off, a5d6c46 | closed |
 | equivalence | netlist equals the RTL | 6 of 6 items | sign-off, a5d6c46 | closed |
 | constraints | the specification's SDC limits | sdc 21 of 21, constrained 19 of 19, exceptions 3 of 3 | sign-off, a5d6c46 | closed |
@@ -43,9 +44,9 @@ CI (`.ci/run`) passed on a clean checkout of 3666c6e with an empty HOME and `NUM
 
 RTL freeze is declared at the RTL of commit 02dbc82: pass-through gating and gates without chains, with the bench, four-state simulation, mutants and coverage above. Later RTL changes need a reason from a report, a review or a failing test.
 
-Closed: the specification and its review, the bit-exact reference model, the RTL at full size, the testbench with mutants and coverage, the four-state simulation, the constraints of both modes, the floorplan, power grid, scan chains, routing with 0 markers and 0 antenna violations, LVS, equivalence, and the throughput goals.
+Closed: the specification and its review, the bit-exact reference model, the RTL at full size, the testbench with mutants and coverage, the four-state simulation, the constraints of both modes, the floorplan, power grid and IR drop, scan chains and their shift, routing with 0 markers and 0 antenna violations, LVS, equivalence with synthesis, standard-cell idle power, and the throughput goals.
 
-Open, and listed in `signoff/pending` with their figures: setup and hold at sign-off, slew, capacitance and fanout, the clock insertion limit and the clock-pin slew, the port-register skew, and the items below. The routed-block ECO (`make eco`) that repairs them on the estimate (setup +0.053 ns, 505 hold buffers, every clock net split to 8 sinks within 100 um) stopped in detailed routing with DRT-1010 and wrote no database (`runs/release_first.rst`). The design is not signed off.
+Open, and listed in `signoff/pending` with their figures: setup and hold at sign-off, slew, capacitance and fanout, the clock insertion limit, the two trees' balance and the clock-pin slew, the port-register skew, one net with partial parasitics, and the register-by-register comparison of the final netlist with the RTL, in which 1,533 registers that synthesis merged or renamed found no partner. The routed-block ECO (`make eco`) that repairs them on the estimate (setup +0.053 ns, 505 hold buffers, every clock net split to 8 sinks within 100 um) stopped in detailed routing with DRT-1010 and wrote no database (`runs/release_first.rst`). The design is not signed off.
 
 ## Using the repository
 
