@@ -13,7 +13,7 @@ Unless a row says otherwise, the figures come from the sign-off run on the route
 | target | limit | measured | run, commit | state |
 | --- | --- | --- | --- | --- |
 | core clock, slow corner, func | 8.333 ns, slack >= 0 | setup -1.526 ns, 85 of 22,314 endpoints (the clock gates' enables through the reset tree) | sign-off, a5d6c46 | open |
-| register clock | 16.666 ns, synchronous | met within the same run; the worst path is in `clk` | sign-off, a5d6c46 | open with the core clock |
+| register clock | 16.666 ns, synchronous | no failing endpoint of the run is clocked by `reg_clk`; its worst slack was not read out on its own | sign-off, a5d6c46 | open with the core clock |
 | hold, every corner, both modes | slack >= 0 | -0.221 ns at fast, 61 endpoints (SRAM read data into the compensator); -0.119 ns at typical | sign-off, a5d6c46 | open |
 | scan shift | 40 ns, full scan, 8 chains | setup met in `shift`; hold as above; 10,830 of 10,830 scan flip-flops in 8 chains, each shifted on the final netlist | sign-off and `make scan-shift`, a5d6c46 | open with hold |
 | slew, capacitance, fanout | Liberty's, fanout 8 on clocks too | 108 slew, 75 capacitance and 40 fanout violations at the slow corner | sign-off, a5d6c46 | open |
@@ -24,7 +24,7 @@ Unless a row says otherwise, the figures come from the sign-off run on the route
 | LVS | clean | 11 of 11 items | sign-off, a5d6c46 | closed |
 | DRC | clean, no waiver | not finished when this landed: three of the seven deck runs had ended, each with 0 items, after up to 40 minutes; the kit's main deck and three others were still running | sign-off, a5d6c46 | open |
 | routing, antennas, grid, placement, macros | clean | all pass; 0 router markers, 0 antenna violations | sign-off, a5d6c46 | closed |
-| equivalence | netlist equals the RTL | 6 of 6 items | sign-off, a5d6c46 | closed |
+| equivalence | final netlist equals synthesis and the RTL | equiv (against synthesis) 6 of 6 items; rtl (against the RTL) 4 of 6, with 1,533 RTL registers that synthesis merged or renamed left without a partner | sign-off, a5d6c46 | open: rtl |
 | constraints | the specification's SDC limits | sdc 21 of 21, constrained 19 of 19, exceptions 3 of 3 | sign-off, a5d6c46 | closed |
 | search cycles per block x lanes | <= 1,792 | 186 x 8 = 1,488 | bench `test=workload_3d`, 02dbc82 | closed |
 | 3D block row | <= 7,111 cycles | 5,911 | bench `test=workload_3d`, 02dbc82 | closed |
@@ -44,9 +44,9 @@ CI (`.ci/run`) passed on a clean checkout of 3666c6e with an empty HOME and `NUM
 
 RTL freeze is declared at the RTL of commit 02dbc82: pass-through gating and gates without chains, with the bench, four-state simulation, mutants and coverage above. Later RTL changes need a reason from a report, a review or a failing test.
 
-Closed: the specification and its review, the bit-exact reference model, the RTL at full size, the testbench with mutants and coverage, the four-state simulation, the constraints of both modes, the floorplan, power grid and IR drop, scan chains and their shift, routing with 0 markers and 0 antenna violations, LVS, equivalence with synthesis, standard-cell idle power, and the throughput goals.
+Closed: the specification and its review, the bit-exact reference model, the RTL at full size, the testbench with mutants and coverage, the four-state simulation, the constraints of both modes, the floorplan, power grid and IR drop, scan chains and their shift, routing with 0 markers and 0 antenna violations, LVS, the final netlist's equivalence with synthesis, standard-cell idle power, and the throughput goals.
 
-Open, and listed in `signoff/pending` with their figures: setup and hold at sign-off, slew, capacitance and fanout, the clock insertion limit, the two trees' balance and the clock-pin slew, the port-register skew, one net with partial parasitics, and the register-by-register comparison of the final netlist with the RTL, in which 1,533 registers that synthesis merged or renamed found no partner. The routed-block ECO (`make eco`) that repairs them on the estimate (setup +0.053 ns, 505 hold buffers, every clock net split to 8 sinks within 100 um) stopped in detailed routing with DRT-1010 and wrote no database (`runs/release_first.rst`). The design is not signed off.
+Open, and listed in `signoff/pending` with their figures: setup and hold at sign-off, slew, capacitance and fanout, the clock insertion limit, the two trees' balance and the clock-pin slew, the port-register skew, one net with partial parasitics, DRC, which had not finished, and the register-by-register comparison of the final netlist with the RTL, in which 1,533 registers that synthesis merged or renamed found no partner. The routed-block ECO (`make eco`) that repairs them on the estimate (setup +0.053 ns, 505 hold buffers, every clock net split to 8 sinks within 100 um) stopped in detailed routing with DRT-1010 and wrote no database (`runs/release_first.rst`). The design is not signed off.
 
 ## Using the repository
 
