@@ -20,6 +20,7 @@ same run, global route         7594baa  global route      +0.041   n/a       n/a
 same run, sign-off 08:05       a5d6c46  sign-off          -1.526   -69.13    -0.221          0         0       3.443
 ECO trial on release 2, 07:13  e799a44  ECO, estimate     +0.053   0.000     +0.100          n/a       n/a     3.443
 CI on a clean clone, 05:36     3666c6e  placement         +0.551   0.000     -0.518          n/a       n/a     3.443
+CI on a clean clone, 09:07     f82102b  placement         +0.551   0.000     -0.518          n/a       n/a     3.443
 =============================  =======  ================  =======  ========  ==============  ========  ======  ==========
 
 Release 1's placement and route rows are its own stage figures; its detailed route reached 0 markers and stopped in the flow's antenna repair, so it wrote no routed database. Release 2's global-route row is after the stage's repair, and its sign-off row is the whole sign-off run with extracted parasitics (hold at the fast corner). The ECO row is the script's own estimate after repair, with margins of 0.05 ns for setup and 0.1 ns for hold, before detailed routing stopped with DRT-1010. The first route's global-route row is the stage's estimate before repair, with 2,070 failing endpoints; its repair was cut short to reach routing in this session. The detailed-route row gives the router's markers after its third pass; the router stopped early in its fourth pass when its session ended, and wrote no routed database. The CI and power placements ran on 4 or 6 threads, the flow's own runs on 8. The CI run of eaf4603 took 21 minutes and passed every step, with the floorplan check's new macro and supply items.

@@ -38,7 +38,7 @@ Unless a row says otherwise, the figures come from the sign-off run on the route
 
 The die area that 54% utilization gives follows from synthesis: the standard cells without ABC's buffers (885,463 um2 for the RTL of 02dbc82) and the macros (971,464 um2) over 0.54 give 3,438,754 um2 of core, which at 1.4:1 and rounded up to whole sites (0.48 um) and rows (3.78 um) is 2,194.56 x 1,568.70 um (3,442,606 um2, `flow/lib/outline.tcl`), inside a die of 2,214.72 x 1,591.38 um. The first synthesis gave 2,208.00 x 1,580.04 um by the same rule (`runs/trial_synthesis.rst`).
 
-CI (`.ci/run`) passed on a clean checkout of 3666c6e with an empty HOME and `NUM_CORES=6` in 20 minutes: model tests, `signoff --only lock,design,bench,coverage,mutants`, the four-state simulation, synthesis through placement (setup +0.551 ns at the slow corner with ideal clocks), `signoff --early` and the floorplan check.
+CI (`.ci/run`) passed on a clean checkout of f82102b with an empty HOME and `NUM_CORES=6` in 21 minutes, beside the running sign-off (and on 3666c6e in 20 minutes): model tests, `signoff --only lock,design,bench,coverage,mutants`, the four-state simulation, synthesis through placement (setup +0.551 ns at the slow corner with ideal clocks), `signoff --early` and the floorplan check.
 
 ## Closed and open
 
