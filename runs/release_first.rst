@@ -89,7 +89,7 @@ Hand-off database
 Sign-off of the hand-off database
 ---------------------------------
 
-``signoff run signoff/memc.toml -j 8 --record`` on the ``final`` variant of release 2, commit a5d6c46, 2026-12-20 08:05. Every check but DRC had finished, in both modes and at the three corners, when this record was written. DRC started at 08:24 as KLayout runs of the kit's decks. At 09:17 five had ended, each with 0 items (``back``, ``wells`` and three extra rule sets), and five were still running, among them two density and filler rule sets that had run 53 minutes. In the earlier run of 07:00 the same two sets had not ended after 115 minutes when that run was stopped. So this run has no verdict yet, and ``runs/signoff.csv`` was not written.
+``signoff run signoff/memc.toml -j 8 --record`` on the ``final`` variant of release 2, commit a5d6c46, 2026-12-20 08:05. Every check but DRC had finished, in both modes and at the three corners, when this record was written. DRC started at 08:24 as KLayout runs of the kit's decks. At 09:38 six had ended, each with 0 items (``front``, ``back``, ``wells`` and three extra rule sets), and three were still running, among them two density and filler rule sets that had run 74 minutes. In the earlier run of 07:00 the same two sets had not ended after 115 minutes when that run was stopped. So this run has no verdict yet, and ``runs/signoff.csv`` was not written.
 
 ===========  ==========  ===============================================================================
 check        result      figure or cause
@@ -110,7 +110,7 @@ antenna      pass
 power        pass        4 of 4
 ir           pass        2 of 2, VDD and VSS fed over their 29 TopMetal1 pins each
 lvs          pass        11 of 11
-drc          running     5 of 10 KLayout runs ended at 09:17, each with 0 items
+drc          running     6 KLayout runs ended by 09:38, each with 0 items; 3 running
 parasitics   fail        net30333 partial at every corner
 slack        fail        setup -1.526 ns (slow, func), hold -0.221 ns (fast), -0.119 ns (typical)
 clocks       fail        clock-pin slew 1,384 ps at typical; port-register skew 0.84 ns at slow

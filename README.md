@@ -22,7 +22,7 @@ Unless a row says otherwise, the figures come from the sign-off run on the route
 | standard-cell idle power | <= 15% of full load | pass-through 14.3% (9.35 of 65.61 mW), blanking 8.3% (5.43 mW), typical corner with extracted parasitics; activity in `runs/activity` | `make idle-power`, a5d6c46 | closed |
 | static IR drop | <= 2.5% per rail | ir passes 2 of 2 items (VDD and VSS over their 29 TopMetal1 pins each); the flow's own analysis gave 0.56% | sign-off and the final report, a5d6c46 | closed |
 | LVS | clean | 11 of 11 items | sign-off, a5d6c46 | closed |
-| DRC | clean, no waiver | not finished when this landed: of ten KLayout runs started from 08:24, five had ended at 09:17, each with 0 items, and five were still running, two of them (density and filler rule sets) for 53 minutes | sign-off, a5d6c46 | open |
+| DRC | clean, no waiver | not finished when this landed: at 09:38, six KLayout runs of the kit's decks had ended with 0 items each, and three were still running, two of them (density and filler rule sets) for 74 minutes | sign-off, a5d6c46 | open |
 | routing, antennas, grid, placement, macros | clean | all pass; 0 router markers, 0 antenna violations | sign-off, a5d6c46 | closed |
 | equivalence | final netlist equals synthesis and the RTL | equiv (against synthesis) 6 of 6 items; rtl (against the RTL) 4 of 6, with 1,533 RTL registers that synthesis merged or renamed left without a partner | sign-off, a5d6c46 | open: rtl |
 | constraints | the specification's SDC limits | sdc 21 of 21, constrained 19 of 19, exceptions 3 of 3 | sign-off, a5d6c46 | closed |
