@@ -49,9 +49,17 @@ Clock tree
 
 ``clk`` enters on the south edge and ``reg_clk`` on the west edge. The insertion delay, SRAM clock pins included, is limited to 2.7 ns at every corner, and the two trees' mean insertion delays must lie within 0.2 ns of each other, because paths between the two clocks are timed as synchronous.
 
-Every clock gate is clocked by the free clock, so each gated branch starts at the first level of the tree. Before the tree is built, ``flow/lib/clock_gates.tcl`` places each gate at the centre of its loads and puts a ``sg13g2_buf_16`` beside it to drive the branch, since ``sg13g2_slgcp_1`` has a single weak output stage. The tree builder then balances the gated branches, the free-running registers and the SRAM clock pins, with clusters of at most 8 sinks (the library's fanout limit) and buffers 400 um apart. Clock nets are routed on Metal4 and Metal5, whose resistance per micrometre is about a quarter of Metal2's, and the tree is built and repaired against that resistance.
+Every clock gate is clocked by the free clock, so each gated branch starts at the first level of the tree. The ``clk`` tree is built by ``flow/lib/clock_tree.tcl`` before the flow's tree builder runs, which then builds only the small ``reg_clk`` tree above the branches that the same script has built for that clock. The script works from the sinks upward:
 
-After the tree, ``flow/lib/clock.tcl`` reads the constraints again with the tree built and places buffers ahead of the ``reg_clk`` tree until its mean insertion delay equals that of ``clk`` at the slow corner. The register tree reaches 193 flip-flops, so it is short by itself.
+#. Each clock gate is placed at the centre of its registers. Its registers are grouped by recursive bisection across the wider side of their spread, at most 8 to a group (the library's fanout limit) and within 120 um of half-perimeter, and each group gets a ``sg13g2_buf_8`` at its centre. The buffers are grouped again, at most 8 to a ``sg13g2_buf_16``, until 8 or fewer remain, and a ``sg13g2_buf_16`` beside the gate drives them, because ``sg13g2_slgcp_1`` has a single weak output stage.
+#. Every gated branch is brought to the depth of the deepest one by buffers beside its gate, so that every gated register has the same number of stages below its gate.
+#. The free-running registers and the SRAM clock pins are grouped in the same way under ``sg13g2_buf_8`` leaves, each behind a chain as deep as a gated branch.
+#. The gates and the chain heads are grouped upward to a centre buffer, which a root buffer beside the ``clk`` port drives.
+#. With the placement's parasitics at the slow corner, each free-running group and each SRAM clock pin gets further buffers ahead of its chain until its arrival meets the mean arrival of the gated registers of its clock, within one buffer delay (0.14 ns).
+
+The flow's tree builder, given the whole clock, balanced its branches with chains of up to 12 buffers and placed 10 to 12 stages ahead of most registers, and it left sparse free-running registers on leaf nets of up to 1.4 mm (``runs/clock_tree_own.rst``). Clock nets are routed on Metal4 and Metal5, whose resistance per micrometre is about a quarter of Metal2's, and the tree is built and repaired against that resistance. Each buffer that a project script adds and its output net have different names, since a Verilog netlist cannot give both one name.
+
+After the tree, ``flow/lib/clock.tcl`` reads the constraints again with the tree built, gives any clock net with more than 8 loads or with a register or macro more than 150 um from its driver buffers of its own, and places buffers ahead of the ``reg_clk`` tree until its mean insertion delay equals that of ``clk`` at the slow corner.
 
 Scan
 ----

@@ -38,3 +38,5 @@ Records:
 * ``review_probes.rst``: review findings put back into patched RTL
 * ``clock_tree_gates.rst``: the clock gates' placement, drive and chains, and the tree's figures
 * ``release_first.rst``: the two release runs, the whole sign-off run on the routed block, and the ECO trial
+* ``clock_tree_own.rst``: where the tree builder's insertion delay went, and the tree built by place
+* ``rtl_registers.rst``: arrays, merged registers and a recoded state machine in the comparison with the RTL

@@ -11,6 +11,9 @@ export VERILOG_FILES = $(RTL_FILES)
 export SDC_FILE = $(PROJECT_ROOT)/constraints/memc_flow.sdc
 export ABC_CLOCK_PERIOD_IN_PS = 8333
 export SYNTH_HDL_FRONTEND = slang
+# state machines keep the RTL's encoding, so that the final netlist compares with the RTL register by register
+export SYNTH_ARGS = -nofsm
+export SYNTH_CANONICALIZE_TCL = $(FLOW_LIB)/registers.tcl
 export ABC_AREA = 1
 export REMOVE_ABC_BUFFERS = 1
 
@@ -48,14 +51,17 @@ export POST_DETAIL_PLACE_TCL = $(FLOW_LIB)/supply.tcl
 export SKIP_REPORT_METRICS = 1
 
 # clock tree
+# the core clock's tree comes from the project's hook, so the tree builder is given only the register port
 # CTS_ARGS replaces the flow's own arguments, so the library's fanout limit of 8 is repeated as the cluster size
-# buffers 400 um apart suit clock wires on Metal4 and Metal5
-export PRE_CTS_TCL = $(FLOW_LIB)/clock_gates.tcl
-export CTS_ARGS = -sink_clustering_enable -repair_clock_nets -sink_clustering_size 8 -distance_between_buffers 400 -balance_levels
+export PRE_CTS_TCL = $(FLOW_LIB)/clock_tree.tcl
+export CTS_ARGS = -clk_nets reg_clk -sink_clustering_enable -repair_clock_nets -sink_clustering_size 8 -distance_between_buffers 400
 export SKIP_CTS_REPAIR_TIMING = 1
 export POST_CTS_TCL = $(FLOW_LIB)/clock.tcl
 export MEMC_SDC = $(SDC_FILE)
 export SETUP_SLACK_MARGIN = 0.05
+# sign-off extracts 1.12 times the nominal capacitance at the slow corner, and the routed wires run longer than estimated
+export CAP_MARGIN = 20
+export SLEW_MARGIN = 20
 export HOLD_SLACK_MARGIN = 0.1
 
 # routing
