@@ -180,6 +180,37 @@ foreach net [$block getNets] {
     incr changed
 }
 puts "eco: $changed nets to route again"
+
+# wires with a diagonal segment
+# in the first trial the router stopped on such wires (DRT-1010) of nets whose pins had not changed, so they are
+# found and routed again too
+proc bent_nets {} {
+    set bent {}
+    set decoder [odb::dbWireDecoder]
+    foreach net [[ord::get_db_block] getNets] {
+        if {[$net isSpecial] || [$net getWire] eq "NULL"} continue
+        $decoder begin [$net getWire]
+        set last {}
+        while {[set op [$decoder next]] != $odb::dbWireDecoder_END_DECODE} {
+            if {$op == $odb::dbWireDecoder_POINT || $op == $odb::dbWireDecoder_POINT_EXT} {
+                set point [lrange [$decoder getPoint] 0 1]
+                if {[llength $last] && [lindex $point 0] != [lindex $last 0] && [lindex $point 1] != [lindex $last 1]} {
+                    lappend bent $net
+                    break
+                }
+                set last $point
+            } elseif {$op ni [list $odb::dbWireDecoder_VIA $odb::dbWireDecoder_TECH_VIA $odb::dbWireDecoder_ITERM $odb::dbWireDecoder_BTERM]} {
+                set last {}
+            }
+        }
+    }
+    return $bent
+}
+set bent [bent_nets]
+foreach net $bent {
+    odb::dbWire_destroy [$net getWire]
+}
+puts "eco: [llength $bent] more nets with diagonal wire segments to route again"
 global_route -end_incremental
 set route_arguments [list -output_drc $::env(REPORTS_DIR)/5_4_eco_drc.rpt -verbose 1]
 detailed_route {*}$route_arguments
