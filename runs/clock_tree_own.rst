@@ -24,3 +24,28 @@ own tree, global route                  2.124       2.750      2.031       2.376
 The global route's estimate followed the extracted mean of the tree builder's tree within 0.09 ns, where the placement estimate was 0.48 ns short, so trees are judged at global route from now on. The longest arrivals of the own tree are the 2,694 registers behind the search engine's gate, whose branch spreads over most of the core: at global route 135 pins lie over 2.5 ns. The routed wires between levels run up to twice their half-perimeter, around the macros and under the Metal5 straps over them; the port's net to the centre buffer, 734 um apart, had 0.216 pF of wire.
 
 The placement-estimate rows of the own tree are from its trial on release 3's placement; the global-route rows were read from a session that loads the tree, routes it globally with the flow's layer settings and reads the arrivals at the slow corner.
+
+Release 4 and the top of the tree
+---------------------------------
+
+Release 4 (commit 5a51d82, 6 threads) carried the own tree through routing. ``make clock-tree`` on its sign-off parasitics::
+
+    FAIL slow  clk     sinks 10861  insertion 3.267 ns (limit 2.70) at u_comp.u_chroma_next.first_word[4]$_DFFE_PN0P_/CLK  earliest 1.845  mean 2.457  skew 1.228  macros 2.885 ns
+    ok   slow  reg_clk sinks   193  insertion 2.160 ns (limit 2.70) at u_regs.s_axil_rdata[23]$_DFFE_PN0P_/CLK  earliest 1.840  mean 2.140  skew 0.126  macros 0.000 ns
+    FAIL slow  mean insertion clk 2.457 ns, reg_clk 2.140 ns, apart 0.318 ns (limit 0.20)
+    ok   typ   clk     sinks 10861  insertion 2.309 ns (limit 2.70) ...
+    ok   fast  clk     sinks 10861  insertion 1.709 ns (limit 2.70) ...
+
+The mean fell from 2.888 to 2.457 ns, every clock net keeps the fanout limit, and sign-off's clock-pin slew and port-register skew items pass. The latest pin still misses at the slow corner. Its path spends 0.53 ns from the root buffer at the port to the centre buffer, whose net of 767 um half-perimeter was routed over 1.83 mm, and 0.69 ns on the next two levels, where a ``sg13g2_buf_16`` drove eight buffers across half the core through 3.5 mm of wire (0.77 pF). Long signal nets show the same: a four-pin net of 885 um half-perimeter was routed over 2.0 mm, although the whole block's detailed wire length (4.26 m) is below the global router's (5.57 m).
+
+Three tops were then built on release 4's placement and compared after a global route, at the slow corner:
+
+==================================================  ==========  =========  ===========  ==========
+top of the ``clk`` tree (global-route estimate)     gated mean  gated max  macros max   free max
+==================================================  ==========  =========  ===========  ==========
+groups of 8 up to a centre buffer (release 4)       2.273       3.100      2.924        2.737
+regional groups within 300 um, then pairs           2.592       2.956      2.849        2.762
+regional groups within 300 um, then groups of 4     2.293       2.739      2.646        2.587
+==================================================  ==========  =========  ===========  ==========
+
+Release 4's own global-route estimate was 0.17 ns short of its extracted latest pin. The groups of 4 keep the mean and take 0.36 ns off the latest pin, so the tree now uses them; the pairs add three levels and 0.32 ns to the mean. The slow corner's latest pin is still expected over 2.7 ns, and the ``reg_clk`` tree is trimmed to the routed ``clk`` tree in the ECO stage.
