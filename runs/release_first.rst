@@ -137,3 +137,28 @@ The four-state simulation was also run once on a bad input: a copy of the RTL in
     ERROR 129.2 ns: clk edge 16: unknown s_axis_tready m_axis_tvalid m_axis_tlast m_axis_tuser
     60072 clk edges, 0 of 1632 input beats, 0 of 720 output beats, 90100 errors
     FOUR STATE FAIL
+
+Release 3: the whole sign-off run
+---------------------------------
+
+Release 3 rebuilt commit 491da4a from a clean work folder on this machine with ``make signoff SIGNOFF_ARGS=--record NUM_CORES=8``, the flow of release 2 unchanged. Synthesis took 1 minute, global placement 5, the tree 2, global routing 20 and detailed routing with two antenna rounds 45. It gave the same tree, slack and violations as release 2. The sign-off run (2026-12-20 11:25 to 13:05) finished every check in both modes and at the three corners, and wrote ``runs/signoff.csv``::
+
+    SIGNOFF FAIL memc (not signed off): 23 passed; failed: drc; open: rtl, parasitics, slack, clocks, electrical
+
+DRC ran 862 KLayout rules of the kit's decks in 5,706 s and found 0 violations, so it failed only on the pending row that it no longer needed. Sign-off notes that it did not check density, and that it did not look inside the two SRAM macros, which are the kit's. The other checks repeat release 2's figures:
+
+===========  ======  =====================================================================
+check        result  figure
+===========  ======  =====================================================================
+drc          pass    0 violations of 862 rules (fails only on its unneeded pending row)
+lvs          pass    11 of 11
+structure    pass    7 of 7
+crossings    pass    3 of 3
+parasitics   open    net30333 partial at every corner
+slack        open    setup -1.526 ns (slow, func, 85 endpoints); hold -0.221 ns (fast)
+clocks       open    clock-pin slew 1,384 ps at typical; port skew 0.844 ns at slow
+electrical   open    108 slew, 75 capacitance, 40 fanout violations at slow
+rtl          open    1,677 of 9,556 registers differ; 1,533 RTL registers without a partner
+===========  ======  =====================================================================
+
+The project's checks on the same database: the floorplan check and the scan shift pass, and the clock-tree check fails as in release 2 (``clk`` 4.124 ns at slow, means 0.506 ns apart).
