@@ -76,12 +76,11 @@ foreach inst [$block getInsts] {
 remove_fillers
 global_route -start_incremental
 
-# clock nets over the library's fanout limit of 8, or with sinks far from their driver
-# the tree builder gives a small gated branch one buffer for all of its sinks, and left some leaf nets of the free-running
-# registers over 1 mm long, so the sinks are grouped by place, at most 8 within 100 um, and each group gets a buffer of its own
+# clock nets over the library's fanout limit of 8, or with a register or macro far from its driver
+# the sinks are grouped by place, at most 8 within 100 um, and each group gets a buffer of its own
 set split_master [[ord::get_db] findMaster sg13g2_buf_16]
 set reach [expr {round(100.0 * [$block getDbUnitsPerMicron])}]
-set far_limit [expr {round(200.0 * [$block getDbUnitsPerMicron])}]
+set far_limit [expr {round(150.0 * [$block getDbUnitsPerMicron])}]
 set split 0
 foreach net [$block getNets] {
     if {[$net getSigType] ne "CLOCK" || [llength [$net getBTerms]]} continue
@@ -99,6 +98,8 @@ foreach net [$block getNets] {
     lassign [[$driver getInst] getLocation] driver_x driver_y
     set far 0
     foreach load $loads {
+        if {[string match sg13g2_buf_* [[[[lindex $load 2] getInst] getMaster] getName]]} continue
+        if {[string match sg13g2_slgcp_* [[[[lindex $load 2] getInst] getMaster] getName]]} continue
         set far [expr {max($far, abs([lindex $load 0] - $driver_x) + abs([lindex $load 1] - $driver_y))}]
     }
     if {[llength $loads] <= 8 && $far <= $far_limit} continue
@@ -146,6 +147,29 @@ foreach net [$block getNets] {
     incr split
 }
 puts "eco: $split clock nets split into groups of at most 8 sinks within 100 um"
+
+# register port's tree against the routed core clock tree
+# the flow matched the two trees' mean insertion with placement parasitics, and the routed clk tree came out later
+set gap [expr {[mean_clock_arrival clk slow] - [mean_clock_arrival reg_clk slow]}]
+set port_net [[$block findBTerm reg_clk] getNet]
+set port_box [[lindex [[$block findBTerm reg_clk] getBPins] 0] getBBox]
+set trims 0
+while {$gap > 0.07 && $trims < 8} {
+    set buffer [odb::dbInst_create $block [[ord::get_db] findMaster sg13g2_buf_4] "reg_clk_trim_$trims"]
+    set net [odb::dbNet_create $block "reg_clk_trim_net_$trims"]
+    $net setSigType CLOCK
+    foreach load [$port_net getITerms] {
+        $load disconnect
+        $load connect $net
+    }
+    [$buffer findITerm A] connect $port_net
+    [$buffer findITerm X] connect $net
+    $buffer setLocation [expr {[$port_box xMax] + round(30.0 * [$block getDbUnitsPerMicron])}] [$port_box yMin]
+    $buffer setPlacementStatus PLACED
+    incr trims
+    set gap [expr {[mean_clock_arrival clk slow] - [mean_clock_arrival reg_clk slow]}]
+}
+puts [format "eco: %d buffers ahead of the reg_clk tree, now %.3f ns from clk at slow" $trims $gap]
 global_connect
 
 # slew and capacitance against the extracted wires
@@ -181,36 +205,29 @@ foreach net [$block getNets] {
 }
 puts "eco: $changed nets to route again"
 
-# wires with a diagonal segment
-# in the first trial the router stopped on such wires (DRT-1010) of nets whose pins had not changed, so they are
-# found and routed again too
-proc bent_nets {} {
-    set bent {}
+# wires with extended ends
+# the router stops on reading back some of its own wires that begin with an extended point (DRT-1010), all of them
+# on nets whose pins had not changed, so every such net is routed again
+proc extended_nets {} {
+    set extended {}
     set decoder [odb::dbWireDecoder]
     foreach net [[ord::get_db_block] getNets] {
         if {[$net isSpecial] || [$net getWire] eq "NULL"} continue
         $decoder begin [$net getWire]
-        set last {}
         while {[set op [$decoder next]] != $odb::dbWireDecoder_END_DECODE} {
-            if {$op == $odb::dbWireDecoder_POINT || $op == $odb::dbWireDecoder_POINT_EXT} {
-                set point [lrange [$decoder getPoint] 0 1]
-                if {[llength $last] && [lindex $point 0] != [lindex $last 0] && [lindex $point 1] != [lindex $last 1]} {
-                    lappend bent $net
-                    break
-                }
-                set last $point
-            } elseif {$op ni [list $odb::dbWireDecoder_VIA $odb::dbWireDecoder_TECH_VIA $odb::dbWireDecoder_ITERM $odb::dbWireDecoder_BTERM]} {
-                set last {}
+            if {$op == $odb::dbWireDecoder_POINT_EXT} {
+                lappend extended $net
+                break
             }
         }
     }
-    return $bent
+    return $extended
 }
-set bent [bent_nets]
-foreach net $bent {
+set extended [extended_nets]
+foreach net $extended {
     odb::dbWire_destroy [$net getWire]
 }
-puts "eco: [llength $bent] more nets with diagonal wire segments to route again"
+puts "eco: [llength $extended] more nets with extended wire ends to route again"
 global_route -end_incremental
 set route_arguments [list -output_drc $::env(REPORTS_DIR)/5_4_eco_drc.rpt -verbose 1]
 detailed_route {*}$route_arguments
