@@ -54,7 +54,7 @@ Every clock gate is clocked by the free clock, so each gated branch starts at th
 #. Each clock gate is placed at the centre of its registers. Its registers are grouped by recursive bisection across the wider side of their spread, at most 8 to a group (the library's fanout limit) and within 120 um of half-perimeter, and each group gets a ``sg13g2_buf_8`` at its centre. The buffers are grouped again, at most 8 to a ``sg13g2_buf_16``, until 8 or fewer remain, and a ``sg13g2_buf_16`` beside the gate drives them, because ``sg13g2_slgcp_1`` has a single weak output stage.
 #. Every gated branch is brought to the depth of the deepest one by buffers beside its gate, so that every gated register has the same number of stages below its gate.
 #. The free-running registers and the SRAM clock pins are grouped in the same way under ``sg13g2_buf_8`` leaves, each behind a chain as deep as a gated branch.
-#. The gates and the chain heads are grouped into regions of at most 8 within 300 um of half-perimeter, each with a ``sg13g2_buf_16``, and the regional buffers are grouped by 4 upward to a single buffer, which a root buffer beside the ``clk`` port drives. Groups of 8 at the top left stars of several millimetres of routed wire.
+#. The gates and the chain heads are grouped upward to a centre buffer, which a root buffer beside the ``clk`` port drives.
 #. With the placement's parasitics at the slow corner, each free-running group and each SRAM clock pin gets further buffers ahead of its chain until its arrival meets the mean arrival of the gated registers of its clock, within one buffer delay (0.14 ns).
 
 The flow's tree builder, given the whole clock, balanced its branches with chains of up to 12 buffers and placed 10 to 12 stages ahead of most registers, and it left sparse free-running registers on leaf nets of up to 1.4 mm (``runs/clock_tree_own.rst``). Clock nets are routed on Metal4 and Metal5, whose resistance per micrometre is about a quarter of Metal2's, and the tree is built and repaired against that resistance. Each buffer that a project script adds and its output net have different names, since a Verilog netlist cannot give both one name.

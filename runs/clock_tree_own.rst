@@ -48,4 +48,16 @@ regional groups within 300 um, then pairs           2.592       2.956      2.849
 regional groups within 300 um, then groups of 4     2.293       2.739      2.646        2.587
 ==================================================  ==========  =========  ===========  ==========
 
-Release 4's own global-route estimate was 0.17 ns short of its extracted latest pin. The groups of 4 keep the mean and take 0.36 ns off the latest pin, so the tree now uses them; the pairs add three levels and 0.32 ns to the mean. The slow corner's latest pin is still expected over 2.7 ns, and the ``reg_clk`` tree is trimmed to the routed ``clk`` tree in the ECO stage.
+Release 4's own global-route estimate was 0.17 ns short of its extracted latest pin. The groups of 4 kept the mean and took 0.36 ns off the latest pin at global route, and the pairs added three levels and 0.32 ns to the mean. Release 5 (commit 8143565, 6 threads) routed the groups of 4 and was signed off in part (``--only slack,clocks,electrical,parasitics``) with ``make clock-tree``::
+
+    FAIL slow  clk     sinks 10861  insertion 3.239 ns (limit 2.70) at u_comp.blend_row_first$_DFFE_PP_/CLK  earliest 2.008  mean 2.614  skew 1.019  macros 2.907 ns
+    FAIL slow  mean insertion clk 2.614 ns, reg_clk 2.139 ns, apart 0.474 ns (limit 0.20)
+
+=========================  =========  =========  ===========  =====================  ============
+routed tree, slow corner   clk mean   clk latest  trees apart  setup (func, slow)     hold (fast)
+=========================  =========  =========  ===========  =====================  ============
+groups of 8 (release 4)    2.457      3.267       0.318        -1.050 ns, 52 paths    -0.076 ns
+groups of 4 (release 5)    2.614      3.239       0.474        -1.607 ns, 28 paths    -0.042 ns
+=========================  =========  =========  ===========  =====================  ============
+
+The routed wires took back what the global route had shown: the latest pin moved by 0.03 ns and the mean grew by 0.16 ns. The flow therefore keeps release 4's top, and the latest pin waits on the routes round the middle macros (``runs/release_fourth.rst``).

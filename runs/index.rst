@@ -21,9 +21,19 @@ same run, sign-off 08:05       a5d6c46  sign-off          -1.526   -69.13    -0.
 ECO trial on release 2, 07:13  e799a44  ECO, estimate     +0.053   0.000     +0.100          n/a       n/a     3.443
 CI on a clean clone, 05:36     3666c6e  placement         +0.551   0.000     -0.518          n/a       n/a     3.443
 CI on a clean clone, 09:07     f82102b  placement         +0.551   0.000     -0.518          n/a       n/a     3.443
+release 3, 10:02               491da4a  global route      +0.041   n/a       -0.049          0         n/a     3.443
+same run, sign-off 11:25       491da4a  sign-off          -1.526   -69.13    -0.221          0         0       3.443
+release 4, 11:37               5a51d82  global route      +0.032   n/a       +0.033          0         n/a     3.471
+same run, sign-off 12:54       5a51d82  sign-off          -1.050   -17.59    -0.076          0         0       3.471
+ECO trial on release 4, 13:15  d8f1281  ECO, extracted    -1.050   -17.78    -0.057          n/a       n/a     3.471
+CI on a clean clone, 13:02     b75c424  placement         n/a      n/a       n/a             n/a       n/a     3.471
+release 5, 13:24               8143565  global route      +0.056   n/a       +0.100          0         n/a     3.471
+same run, sign-off in part     8143565  sign-off          -1.607   -8.609    -0.042          0         0       3.471
 =============================  =======  ================  =======  ========  ==============  ========  ======  ==========
 
 Release 1's placement and route rows are its own stage figures; its detailed route reached 0 markers and stopped in the flow's antenna repair, so it wrote no routed database. Release 2's global-route row is after the stage's repair, and its sign-off row is the whole sign-off run with extracted parasitics (hold at the fast corner). The ECO row is the script's own estimate after repair, with margins of 0.05 ns for setup and 0.1 ns for hold, before detailed routing stopped with DRT-1010. The first route's global-route row is the stage's estimate before repair, with 2,070 failing endpoints; its repair was cut short to reach routing in this session. The detailed-route row gives the router's markers after its third pass; the router stopped early in its fourth pass when its session ended, and wrote no routed database. The CI and power placements ran on 4 or 6 threads, the flow's own runs on 8. The CI run of eaf4603 took 21 minutes and passed every step, with the floorplan check's new macro and supply items.
+
+Release 3 repeated release 2 on this machine; its sign-off row is the first whole run that finished every check, DRC included. Release 4's global-route row is after the stage's repair. The second ECO trial's row is the script's own measure on extracted parasitics before its repair; its detailed route was stopped after a first pass with 568,924 violations. CI on b75c424 ran on 4 threads beside both sign-off runs and passed in 21 minutes. Release 5 tried the top of the clock tree in groups of 4; its sign-off row is from ``--only slack,clocks,electrical,parasitics``, and the flow went back to release 4's tree.
 
 Records:
 
@@ -40,3 +50,4 @@ Records:
 * ``release_first.rst``: the two release runs, the whole sign-off run on the routed block, and the ECO trial
 * ``clock_tree_own.rst``: where the tree builder's insertion delay went, and the tree built by place
 * ``rtl_registers.rst``: arrays, merged registers and a recoded state machine in the comparison with the RTL
+* ``release_fourth.rst``: the own clock tree routed, the detours round the middle macros, and the second ECO trial

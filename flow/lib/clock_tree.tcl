@@ -64,9 +64,9 @@ proc centre {places} {
 }
 
 # one level of buffers under net, one for each group of its places; returns the buffers' inputs as places
-proc buffer_groups {net places master limit {size 8}} {
+proc buffer_groups {net places master limit} {
     set inputs {}
-    foreach group [bisect $places $size $limit] {
+    foreach group [bisect $places 8 $limit] {
         set buffer [clock_buffer $master $net {*}[centre $group]]
         foreach place $group {
             [lindex $place 2] disconnect
@@ -173,14 +173,18 @@ proc build_clock {port_name} {
     return $port_net
 }
 
-# the core clock: branch points in regional groups, then groups of 4 up to a root buffer at the port
-# groups of 8 left a buffer driving stars of up to 3.5 mm of routed wire at the top of the tree
+# the core clock: branch points grouped to a centre buffer, driven from a root buffer at the port
 set clk_net [build_clock clk]
-set places [buffer_groups $clk_net [lmap iterm [loads_of $clk_net] { place_of $iterm }] sg13g2_buf_16 [expr {round(300.0 * $dbu)}]]
-set levels 1
-while {[llength $places] > 1} {
-    set places [buffer_groups $clk_net $places sg13g2_buf_16 [expr {1 << 40}] 4]
+set places [lmap iterm [loads_of $clk_net] { place_of $iterm }]
+set levels 0
+while {[llength $places] > 8} {
+    set places [buffer_groups $clk_net $places sg13g2_buf_16 [expr {1 << 40}]]
     incr levels
+}
+set centre_buffer [clock_buffer sg13g2_buf_16 $clk_net {*}[centre $places]]
+foreach place $places {
+    [lindex $place 2] disconnect
+    [lindex $place 2] connect [[$centre_buffer findITerm X] getNet]
 }
 set port_box [[lindex [[$block findBTerm clk] getBPins] 0] getBBox]
 insert_chain $clk_net 1 [$port_box xMin] [expr {[$port_box yMax] + round(10.0 * $dbu)}]
