@@ -17,6 +17,7 @@ module sram_512x64 (
   logic        write_enable;
   logic        read_pending;
   logic        capture_clk;
+  logic        macro_clk;
   logic [63:0] macro_dout;
   logic [63:0] dout_q;
 
@@ -24,8 +25,16 @@ module sram_512x64 (
   assign read_enable = macro_enable & ~write;
   assign write_enable = macro_enable & write;
 
+  // the macro's clock pin hangs on a branch gated by its own access, so that no idle cycle clocks it
+  clock_gate u_macro_gate (
+    .clk(clk),
+    .enable(macro_enable),
+    .test_enable(test_enable),
+    .gated_clk(macro_clk)
+  );
+
   RM_IHPSG13_1P_512x64_c2_bm_bist u_macro (
-    .A_CLK(clk),
+    .A_CLK(macro_clk),
     .A_MEN(macro_enable),
     .A_WEN(write_enable),
     .A_REN(read_enable),

@@ -101,3 +101,9 @@ max = 7111
 [[goal]]
 figure = "bench_blend_cycles_per_kpixel"
 max = 1000
+
+# outline fixed at RTL freeze: the scan-replaced netlist and the macros fill 54% of a 1.4:1 core
+# core 2,296.80 x 1,644.30 um in a die of 2,316.96 x 1,666.98 um
+[[goal]]
+figure = "die_area_um2"
+max = 3863000
