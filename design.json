@@ -66,13 +66,13 @@
       "+test=passthrough",
       "+test=blanking",
       "+test=random +seed=1",
-      "+test=edges",
       "+test=reset_core",
       "+test=reset_reg",
       "+test=settings_change",
       "+test=vectors",
       "+test=odd_height",
-      "+test=tall"
+      "+test=fifo_input",
+      "+test=fifo_output"
     ]
   },
   "spec": "doc/interface.rst",

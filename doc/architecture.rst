@@ -54,7 +54,9 @@ bits       field
 47:44      filtered forward ``dy``
 =========  ===============================
 
-Each wrapper ties the BIST port off and ``A_DLY`` high, forces the enables low in test mode, and captures ``A_DOUT`` in a register row at the macro's pin edge. Read data is therefore registered two edges after the address.
+Each wrapper ties the BIST port off and ``A_DLY`` high, forces the enables low in test mode, and holds two register rows at the macro's pin edge. The input row registers the enable, the write flag and the address, and in the vector memory also the write data and the bit mask. The output row captures ``A_DOUT``. The window memories take their write data from one data row per frame (``prev_wdata_to_macro``, ``next_wdata_to_macro`` in ``memc``), which loads when the writer is granted a bank of that frame, at the same edge as the input row. The three memories of a frame face one region, between the frame's luma pair and its chroma memory, which is where the row belongs. The window memories always write whole words, so their masks are tied high. Every macro input therefore comes from a flip-flop, or from a tie cell, and no arbitration or address arithmetic lies in front of a pin. Only the AND with the stall and ``test_mode`` sits between the input row and the enable pins.
+
+A request made in the cycle before edge 0 reaches the input row at edge 0, the macro samples it at edge 1, and its read data is registered at edge 2. Every port of a macro passes the same input row, so accesses reach the macro in the order in which they were granted. The window release, the write-back of the class and filtered vector and the writer's dependencies therefore hold as stated below. Search presents its bank decode and its vector port directly to the input rows, so its schedule keeps its edges. The compensator and the vector post-processor receive read data three edges after the grant.
 
 Window release
 ~~~~~~~~~~~~~~
@@ -189,7 +191,7 @@ gate                              flip-flops                                    
 
 Below these, each fetch engine has a gate for its column offsets and read span, opened in its setup cycle and when read data arrives, and gates for its buffer rows. The search's current-block buffer has one gate per stored row.
 
-No gate is clocked by another. A finer gate takes the free clock with its unit's enable folded into its own, and each fetch engine has its own copy of its unit's gate, placed beside the engine's registers, so that every gated branch starts at the first level of the tree. A chain of two gates adds a gate delay and a buffered branch across the die to the insertion delay, which the limit of 2.7 ns does not allow. Each FIFO entry of ``pix_in`` and ``pix_out`` has a gate opened by its write, as have the output packing, the picture accounting, the register bank and the SRAM wrappers' capture rows. The cycle and stall counters of ``pix_out`` clock their upper 28 bits only at the carry out of the lower four. In pass-through the search sequencer, the search datapath, the vector post-processor and the N side of the compensator stay stopped.
+No gate is clocked by another. A finer gate takes the free clock with its unit's enable folded into its own, and each fetch engine has its own copy of its unit's gate, placed beside the engine's registers, so that every gated branch starts at the first level of the tree. A chain of two gates adds a gate delay and a buffered branch across the die to the insertion delay, which the limit of 2.7 ns does not allow. Each FIFO entry of ``pix_in`` and ``pix_out`` has a gate opened by its write, as have the output packing, the picture accounting, the register bank and the SRAM wrappers' capture rows. The vector memory's write-data row and the two frame data rows have gates opened by writes alone. The cycle and stall counters of ``pix_out`` clock their upper 28 bits only at the carry out of the lower four. In pass-through the search sequencer, the search datapath, the vector post-processor and the N side of the compensator stay stopped.
 
 The input data is held at zero while ``s_axis_tvalid`` is low, because the source may change it freely then and it reaches the 512 flip-flops of the input FIFO. Each pixel of an output beat is written straight to its byte of the packing register, so a byte changes once a beat.
 

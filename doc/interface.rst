@@ -131,24 +131,39 @@ irq_enable     0
 
 ``STATUS.busy`` is high while a picture is in flight, from the acceptance of its first beat until its last output beat, and is low after a reset of ``clk``. ``STATUS.done`` is set when the last output beat of a picture is accepted, and ``PICTURES``, ``CYCLES`` and ``STALLS`` are updated then. ``CYCLES`` is the number of ``clk`` edges from the acceptance of the picture's first input beat to that of its last output beat, and ``STALLS`` the number of cycles with the stall raised between them. ``ROWS`` reads back as written; the clamp applies when a picture starts. Writing 1 to ``done`` or ``framing`` clears it.
 
+Register timing
+~~~~~~~~~~~~~~~
+
+A write is performed at the ``reg_clk`` edge after the one that accepts the later of its two halves, and ``bvalid`` rises at that same edge. A read returns the register as it stood just before the edge that accepts the read.
+
+``STATUS.done``, ``PICTURES``, ``CYCLES`` and ``STALLS`` change together at one ``reg_clk`` edge. It is the second ``clk`` edge after the one that accepts the picture's last output beat if that edge is a ``reg_clk`` edge, and the third otherwise. ``STATUS.busy`` rises at the ``clk`` edge after the one that accepts a picture's first beat and, with no other picture in flight, falls at the ``clk`` edge after the one that accepts its last output beat, so a read can see ``busy`` already low while ``done`` is still clear. ``irq`` is registered and follows ``STATUS.done`` and ``CTRL.irq_enable`` one ``reg_clk`` edge later.
+
 Where requests meet
 ~~~~~~~~~~~~~~~~~~~
 
-* A write address and write data may come in either order or together. The register is written in the cycle after both are held, and the response follows.
-* A read and a write that are accepted in the same cycle: the read returns the value from before the write.
-* A write of 1 to ``done`` or ``framing`` in the same cycle as the event that sets it: the bit stays set.
-* The port holds one write and one read at a time. ``awready`` and ``wready`` stay low until ``bvalid`` has been accepted, and ``arready`` until ``rvalid`` has been accepted.
+=============================================================  ============================================================================================================================================================================================================================================================================
+requests                                                       outcome
+=============================================================  ============================================================================================================================================================================================================================================================================
+write address and write data                                   They may come in either order or together. The write is performed as given above.
+a write and a read of one register                             A read accepted no later than the edge after the one that accepts the write's later half returns the old value. A later read returns the new value.
+a register write and the first beat of a picture               The picture takes the values that the registers hold just before the ``clk`` edge that accepts its first beat. A register that changes at that same edge is used from the next picture on, so a write applies to the picture only if its ``bvalid`` rose at an earlier edge.
+a read of a status register as it changes                      A read accepted at the edge where the register changes returns the old value, and a read accepted at the next ``reg_clk`` edge the new one.
+a clear of ``done`` or ``framing`` and the event that sets it  When the write that clears the bit is performed at the edge where the event sets it, the bit stays set. ``irq`` then stays high, or rises one edge later.
+byte strobes                                                   A byte of a register is written only where its strobe is set. The ``STATUS`` clear bits lie in byte 0, so a write without ``wstrb[0]`` clears nothing. A write with no strobe changes nothing and is answered OKAY.
+more than one transfer                                         The port holds one write and one read at a time. ``awready`` and ``wready`` stay low until ``bvalid`` has been accepted, and ``arready`` until ``rvalid`` has been accepted.
+a reset of one domain during a transfer on the other           The other domain's ports keep working, as the next section gives.
+=============================================================  ============================================================================================================================================================================================================================================================================
 
 Resets
 ------
 
-Each reset is asserted and released on an edge of its own clock, two edges after the port changes. While a domain is in reset its ports accept no transfer: ``s_axis_tready``, ``s_axil_awready``, ``s_axil_wready`` and ``s_axil_arready`` are low, and ``m_axis_tvalid``, ``s_axil_bvalid``, ``s_axil_rvalid`` and ``irq`` are low.
+Each reset port is sampled by two flip-flops of its own domain that have no reset pin, so the domain enters reset at the second edge of its clock after the port falls and leaves it at the second edge after the port rises. In test mode the reset ports reach the flip-flops directly. While a domain is in reset its ports accept no transfer: ``s_axis_tready``, ``s_axil_awready``, ``s_axil_wready`` and ``s_axil_arready`` are low, and ``m_axis_tvalid``, ``s_axil_bvalid``, ``s_axil_rvalid`` and ``irq`` are low.
+
+A transfer that is offered from the first cycle after a reset port rises is accepted at the third edge of that domain's clock after the port rises. The ports of the other domain are not affected by the reset. A register access offered in the first ``reg_clk`` cycle after ``rst_n`` rises is accepted at the next ``reg_clk`` edge, and the pixel streams keep transferring beats while ``reg_rst_n`` is low and after it rises.
 
 =====================  ======================================================================================
 reset alone            effect
 =====================  ======================================================================================
-``reg_rst_n``          Registers and status return to their reset values. The picture in flight finishes on its own copy of the settings.
-``rst_n``              The picture in flight stops and its output ends where it is, without a last block. The FIFOs and pipelines are emptied. After release the input discards beats until a first beat of a picture, which starts a new picture with the registers' current settings. Registers and status keep their values.
+``reg_rst_n``          Registers and status return to their reset values. The picture in flight, input and output, finishes on its own copy of the settings. A picture that completes while the register domain is in reset is not counted in ``PICTURES`` and does not set ``done``, and ``CYCLES`` and ``STALLS`` keep their reset values.
+``rst_n``              The picture in flight stops and its output ends where it is, without a last block, and ``done`` is not set for it. The FIFOs and pipelines are emptied, and ``STATUS.busy`` reads 0. After release the input discards beats until a first beat of a picture, which starts a new picture with the registers' current settings. The register port keeps working through the reset. Registers and status keep their values, reads return them, and writes take effect.
 =====================  ======================================================================================
-
-The first access after a reset ends is accepted once the synchronized reset has released, two edges after the port rises.

@@ -80,7 +80,7 @@ module comp
   logic [9:0]  next_line4;
   logic [4:0]  next_slot8;
   logic [3:0]  next_slot4;
-  logic        vector_flight [2];
+  logic        vector_flight [3];
   logic signed [5:0] vector_dx;
   logic signed [3:0] vector_dy;
   logic [1:0]  vector_class;
@@ -284,10 +284,12 @@ module comp
       next_slot4 <= '0;
       vector_flight[0] <= 1'b0;
       vector_flight[1] <= 1'b0;
+      vector_flight[2] <= 1'b0;
       job_valid <= 1'b0;
     end else begin
       vector_flight[0] <= vectors_request & vectors_grant;
       vector_flight[1] <= vector_flight[0];
+      vector_flight[2] <= vector_flight[1];
       if (blend_start) begin
         job_valid <= 1'b0;
       end
@@ -320,7 +322,7 @@ module comp
           end
         end
         JOB_DATA: begin
-          if (vector_flight[1]) begin
+          if (vector_flight[2]) begin
             job_state <= JOB_SCALE;
           end
         end
@@ -361,7 +363,7 @@ module comp
       vector_dy <= '0;
       vector_class <= CLASS_COVERED;
     end
-    if (job_state == JOB_DATA && vector_flight[1]) begin
+    if (job_state == JOB_DATA && vector_flight[2]) begin
       vector_dx <= vectors_rdata[43:38];
       vector_dy <= vectors_rdata[47:44];
       vector_class <= vectors_rdata[37:36];

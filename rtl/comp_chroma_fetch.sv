@@ -63,10 +63,10 @@ module comp_chroma_fetch (
   logic        issue_blocked;
   logic [3:0]  shifted;
   logic [4:0]  line_slot;
-  logic        flight [2];
-  logic        flight_second [2];
-  logic        flight_end [2];
-  logic        flight_plane [2];
+  logic        flight [3];
+  logic        flight_second [3];
+  logic        flight_end [3];
+  logic        flight_plane [3];
   logic        span_valid;
   logic        span_plane;
   logic [63:0] span_low;
@@ -218,7 +218,7 @@ module comp_chroma_fetch (
   // column offsets and read span
   clock_gate u_load_gate (
     .clk(clk),
-    .enable(clock_enable & (state == SETUP | flight[1])),
+    .enable(clock_enable & (state == SETUP | flight[2])),
     .test_enable(test_enable),
     .gated_clk(load_clk)
   );
@@ -236,32 +236,37 @@ module comp_chroma_fetch (
     if (!rst_n) begin
       flight[0] <= 1'b0;
       flight[1] <= 1'b0;
+      flight[2] <= 1'b0;
       span_valid <= 1'b0;
     end else begin
       flight[0] <= request & grant;
       flight[1] <= flight[0];
-      span_valid <= flight[1] & flight_end[1];
+      flight[2] <= flight[1];
+      span_valid <= flight[2] & flight_end[2];
     end
   end
 
   always_ff @(posedge unit_clk) begin
     flight_second[0] <= second_word;
     flight_second[1] <= flight_second[0];
+    flight_second[2] <= flight_second[1];
     flight_end[0] <= row_end;
     flight_end[1] <= flight_end[0];
+    flight_end[2] <= flight_end[1];
     flight_plane[0] <= plane;
     flight_plane[1] <= flight_plane[0];
+    flight_plane[2] <= flight_plane[1];
   end
 
   always_ff @(posedge load_clk) begin
-    if (flight[1] & ~flight_second[1]) begin
+    if (flight[2] & ~flight_second[2]) begin
       span_low <= rdata;
     end
-    if (flight[1] & flight_second[1]) begin
+    if (flight[2] & flight_second[2]) begin
       span_high <= rdata;
     end
-    if (flight[1]) begin
-      span_plane <= flight_plane[1];
+    if (flight[2]) begin
+      span_plane <= flight_plane[2];
     end
   end
 

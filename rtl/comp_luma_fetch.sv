@@ -57,7 +57,7 @@ module comp_luma_fetch (
   logic [3:0]  issued;
   logic [3:0]  shifted;
   logic [8:0]  slot_addr;
-  logic        flight [2];
+  logic        flight [3];
   logic        span_valid;
   logic [127:0] span;
   logic [71:0] fetched_row;
@@ -169,18 +169,20 @@ module comp_luma_fetch (
     if (!rst_n) begin
       flight[0] <= 1'b0;
       flight[1] <= 1'b0;
+      flight[2] <= 1'b0;
       span_valid <= 1'b0;
     end else begin
       flight[0] <= request & grant;
       flight[1] <= flight[0];
-      span_valid <= flight[1];
+      flight[2] <= flight[1];
+      span_valid <= flight[2];
     end
   end
 
   // column offsets and read span
   clock_gate u_load_gate (
     .clk(clk),
-    .enable(clock_enable & (state == SETUP | flight[1])),
+    .enable(clock_enable & (state == SETUP | flight[2])),
     .test_enable(test_enable),
     .gated_clk(load_clk)
   );
@@ -194,7 +196,7 @@ module comp_luma_fetch (
   end
 
   always_ff @(posedge load_clk) begin
-    if (flight[1]) begin
+    if (flight[2]) begin
       span <= first_word[0] ? {rdata_even, rdata_odd} : {rdata_odd, rdata_even};
     end
   end

@@ -154,6 +154,10 @@ module memc
   logic [7:0]       vectors_addr;
   logic [47:0]      vectors_wdata;
   logic [47:0]      vectors_mask;
+  logic             prev_data_clk;
+  logic             next_data_clk;
+  logic [63:0]      prev_wdata_to_macro;
+  logic [63:0]      next_wdata_to_macro;
 
   assign test_enable = scan_en | test_mode;
   assign scan_out = 8'd0;
@@ -427,6 +431,30 @@ module memc
   assign vectors_wdata = search_vectors_enable ? search_vectors_wdata : post_vectors_wdata;
   assign vectors_mask = search_vectors_enable ? search_vectors_mask : post_vectors_mask;
 
+  // write data rows, one per frame, for the region that its luma pair and chroma memory face
+  // each loads at the edge of the wrappers' input rows, so the data reaches a macro with its address
+  clock_gate u_prev_data_gate (
+    .clk(clk),
+    .enable(~stall_north & (luma_writer[0] | luma_writer[1] | chroma_writer[0])),
+    .test_enable(test_enable),
+    .gated_clk(prev_data_clk)
+  );
+
+  clock_gate u_next_data_gate (
+    .clk(clk),
+    .enable(~stall_south & (luma_writer[2] | luma_writer[3] | chroma_writer[1])),
+    .test_enable(test_enable),
+    .gated_clk(next_data_clk)
+  );
+
+  always_ff @(posedge prev_data_clk) begin
+    prev_wdata_to_macro <= write_data;
+  end
+
+  always_ff @(posedge next_data_clk) begin
+    next_wdata_to_macro <= write_data;
+  end
+
   // window and vector memories
   sram_512x64 u_luma_prev_even (
     .clk(clk),
@@ -437,8 +465,7 @@ module memc
     .enable(luma_enable[0]),
     .write(luma_write[0]),
     .addr(luma_addr[0]),
-    .wdata(write_data),
-    .mask({64{1'b1}}),
+    .wdata(prev_wdata_to_macro),
     .rdata(luma_rdata[0])
   );
 
@@ -451,8 +478,7 @@ module memc
     .enable(luma_enable[1]),
     .write(luma_write[1]),
     .addr(luma_addr[1]),
-    .wdata(write_data),
-    .mask({64{1'b1}}),
+    .wdata(prev_wdata_to_macro),
     .rdata(luma_rdata[1])
   );
 
@@ -465,8 +491,7 @@ module memc
     .enable(luma_enable[2]),
     .write(luma_write[2]),
     .addr(luma_addr[2]),
-    .wdata(write_data),
-    .mask({64{1'b1}}),
+    .wdata(next_wdata_to_macro),
     .rdata(luma_rdata[2])
   );
 
@@ -479,8 +504,7 @@ module memc
     .enable(luma_enable[3]),
     .write(luma_write[3]),
     .addr(luma_addr[3]),
-    .wdata(write_data),
-    .mask({64{1'b1}}),
+    .wdata(next_wdata_to_macro),
     .rdata(luma_rdata[3])
   );
 
@@ -493,8 +517,7 @@ module memc
     .enable(comp_chroma_prev_request | chroma_writer[0]),
     .write(chroma_writer[0]),
     .addr(comp_chroma_prev_request ? comp_chroma_prev_addr : write_addr),
-    .wdata(write_data),
-    .mask({64{1'b1}}),
+    .wdata(prev_wdata_to_macro),
     .rdata(chroma_prev_rdata)
   );
 
@@ -507,8 +530,7 @@ module memc
     .enable(comp_chroma_next_request | chroma_writer[1]),
     .write(chroma_writer[1]),
     .addr(comp_chroma_next_request ? comp_chroma_next_addr : write_addr),
-    .wdata(write_data),
-    .mask({64{1'b1}}),
+    .wdata(next_wdata_to_macro),
     .rdata(chroma_next_rdata)
   );
 

@@ -505,19 +505,16 @@ module search #(
 
   // predictor registers
   logic       vector_read_q;
-  logic [7:0] vector_read_addr_q;
   logic [1:0] vector_target_q;
   logic [2:0] vector_tag_q [2];
 
   always_ff @(posedge datapath_clk or negedge rst_n) begin
     if (!rst_n) begin
       vector_read_q <= 1'b0;
-      vector_read_addr_q <= '0;
       vector_tag_q[0] <= '0;
       vector_tag_q[1] <= '0;
     end else begin
       vector_read_q <= vector_read;
-      vector_read_addr_q <= vector_read_addr;
       vector_tag_q[0] <= {vector_read_q, vector_target_q};
       vector_tag_q[1] <= vector_tag_q[0];
     end
@@ -579,16 +576,16 @@ module search #(
   assign stage5 = control_q[5];
   assign stage6 = control_q[6];
 
+  // the wrappers' input rows are the read stage, so the bank decode leaves the unit unregistered
+  assign luma_read = bank_read;
+  assign luma_addr = bank_addr;
+
   always_ff @(posedge datapath_clk or negedge rst_n) begin
     if (!rst_n) begin
-      luma_read <= '0;
-      luma_addr <= '0;
       for (int k = 0; k < STAGES; k++) begin
         control_q[k] <= '0;
       end
     end else begin
-      luma_read <= bank_read;
-      luma_addr <= bank_addr;
       control_q[0] <= control_d;
       for (int k = 1; k < STAGES; k++) begin
         control_q[k] <= control_q[k - 1];
@@ -742,8 +739,7 @@ module search #(
   // raw fields of the block, written through the mask after both directions
   vector_word_t vector_word;
   logic         vector_write_q;
-  logic [7:0]   vector_write_addr_q;
-  logic [47:0]  vector_wdata_q;
+  logic [7:0]   vector_write_addr;
 
   always_comb begin
     vector_word = '0;
@@ -755,28 +751,23 @@ module search #(
     vector_word.backward_mad = best_mad_q[1];
   end
 
+  // the vector memory's input row registers the port, so reads and the write leave the unit a cycle early
+  assign vector_write_addr = 8'({progress.rows_done[1:0], 5'(progress.block - 6'd1)});
+  assign vectors_enable = vector_read | block_end_q;
+  assign vectors_write = block_end_q;
+  assign vectors_addr = block_end_q ? vector_write_addr : vector_read_addr;
+  assign vectors_wdata = vector_word;
+  assign vectors_mask = {12'd0, {36{1'b1}}};
+
   always_ff @(posedge datapath_clk or negedge rst_n) begin
     if (!rst_n) begin
       vector_write_q <= 1'b0;
-      vector_write_addr_q <= '0;
     end else begin
       vector_write_q <= block_end_q;
-      vector_write_addr_q <= 8'({progress.rows_done[1:0], 5'(progress.block - 6'd1)});
-    end
-  end
-
-  always_ff @(posedge datapath_clk) begin
-    if (block_end_q) begin
-      vector_wdata_q <= vector_word;
     end
   end
 
   assign block_written = vector_write_q;
-  assign vectors_enable = vector_read_q | vector_write_q;
-  assign vectors_write = vector_write_q;
-  assign vectors_addr = vector_write_q ? vector_write_addr_q : vector_read_addr_q;
-  assign vectors_wdata = vector_wdata_q;
-  assign vectors_mask = {12'd0, {36{vector_write_q}}};
 
   // winner latency: centre loaded within 14 cycles of the pass's last row address
   logic [3:0] latency_q [2];
@@ -819,6 +810,6 @@ module search #(
   assign winner_late = winner_late_q;
 
   assert property (@(posedge datapath_clk) disable iff (!rst_n) !late);
-  assert property (@(posedge datapath_clk) disable iff (!rst_n) !(vector_read_q && vector_write_q));
+  assert property (@(posedge datapath_clk) disable iff (!rst_n) !(vector_read && block_end_q));
 
 endmodule

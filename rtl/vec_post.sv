@@ -52,8 +52,8 @@ module vec_post
   logic [5:0]  column_raw;
   logic [5:0]  column;
   logic [7:0]  read_row;
-  logic        flight_valid [2];
-  logic [3:0]  flight_tag [2];
+  logic        flight_valid [3];
+  logic [3:0]  flight_tag [3];
   logic        landing_read;
 
   logic signed [5:0] window_dx [3][3];
@@ -203,13 +203,15 @@ module vec_post
       received <= '0;
       flight_valid[0] <= 1'b0;
       flight_valid[1] <= 1'b0;
+      flight_valid[2] <= 1'b0;
     end else begin
       flight_valid[0] <= issue & vectors_grant;
       flight_valid[1] <= flight_valid[0];
+      flight_valid[2] <= flight_valid[1];
       if (issue & vectors_grant) begin
         issued <= issued + 4'd1;
       end
-      if (flight_valid[1]) begin
+      if (flight_valid[2]) begin
         received <= received + 4'd1;
       end
       if ((state == READ && received == read_count) || (state == LAND && received == 4'd1)) begin
@@ -222,6 +224,7 @@ module vec_post
   always_ff @(posedge gated_clk) begin
     flight_tag[0] <= {issue_column, issue_row};
     flight_tag[1] <= flight_tag[0];
+    flight_tag[2] <= flight_tag[1];
   end
 
   // window, slid one column per block
@@ -236,14 +239,14 @@ module vec_post
       window_mad[0] <= window_mad[1];
       window_mad[1] <= window_mad[2];
     end
-    if (state == READ && flight_valid[1]) begin
-      window_dx[flight_tag[1][3:2]][flight_tag[1][1:0]] <= vectors_rdata[5:0];
-      window_dy[flight_tag[1][3:2]][flight_tag[1][1:0]] <= vectors_rdata[9:6];
-      if (flight_tag[1][1:0] == 2'd1) begin
-        window_mad[flight_tag[1][3:2]] <= vectors_rdata[35:20];
+    if (state == READ && flight_valid[2]) begin
+      window_dx[flight_tag[2][3:2]][flight_tag[2][1:0]] <= vectors_rdata[5:0];
+      window_dy[flight_tag[2][3:2]][flight_tag[2][1:0]] <= vectors_rdata[9:6];
+      if (flight_tag[2][1:0] == 2'd1) begin
+        window_mad[flight_tag[2][3:2]] <= vectors_rdata[35:20];
       end
     end
-    if (state == LAND && flight_valid[1]) begin
+    if (state == LAND && flight_valid[2]) begin
       backward_dx <= vectors_rdata[15:10];
       backward_dy <= vectors_rdata[19:16];
     end

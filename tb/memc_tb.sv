@@ -14,6 +14,14 @@ module memc_tb;
   localparam int SETTLE_CYCLES = 16;
   localparam int PROGRESS_LIMIT = 50000;
   localparam int RESPONSE_LIMIT = 200;
+  // drip windows: one every 53 input beats, the first gap long enough to empty the input FIFO
+  localparam int DRIP_PERIOD = 53;
+  localparam int DRIP_BEATS = 17;
+  localparam int DRIP_DRAIN_CYCLES = 40;
+  // output drip: the FIFO fills in a long hold, then single pops of one to three beats
+  localparam int POP_PERIOD = 41;
+  localparam int POP_BURSTS = 24;
+  localparam int POP_FILL_CYCLES = 120;
 
   // register map
   localparam logic [11:0] ID_ADDRESS = 12'h000;
@@ -45,7 +53,9 @@ module memc_tb;
     COMMAND_READ,
     COMMAND_READ_WRITE,
     COMMAND_WAIT,
-    COMMAND_RESET
+    COMMAND_RESET,
+    COMMAND_AWAIT_CORE,
+    COMMAND_STATUS_RACE
   } command_kind_t;
 
   typedef struct {
@@ -54,6 +64,9 @@ module memc_tb;
     logic [31:0] data;
     logic [3:0] strobe;
     int order;
+    // edges from the write to the read of a read-write pair, the variant of a status race, or 1 on a write timed
+    // against a picture's first beat
+    int delay;
   } command_t;
 
   // clocks and resets
@@ -169,6 +182,9 @@ module memc_tb;
   bit own_response;
   int blank_cycles = 0;
   int wrong_mark_beat = -1;
+  // single beats or single pops spaced wider than the pipeline's own rate, so each one meets a raised FIFO flag
+  bit input_drip = 1'b0;
+  bit output_drip = 1'b0;
   bit loaded = 1'b0;
   int error_limit = 20;
 
@@ -398,6 +414,12 @@ module memc_tb;
 
   int gap_cycles = 0;
   int stall_cycles = 0;
+  int drip_count = 0;
+  int pop_state = 0;
+  int pop_cycles = 0;
+  int pop_bursts = 0;
+  int pop_count = 0;
+  int pop_window_beat = 0;
   bit previous_tile_end = 1'b0;
   bit pause_active = 1'b0;
   int pause_cycles = 0;
@@ -408,9 +430,18 @@ module memc_tb;
   int core_reset_point = -1;
   int core_reset_state = 0;
   int core_reset_count = 0;
+  // the second core reset cuts a picture whose input and output both run
+  int core_resets_planned = 1;
+  int core_reset_round = 0;
+  int core_resets_acted = 0;
+  int second_cut_picture = 2;
+  bit core_accesses_pending = 1'b0;
+  int pictures_completed_at_reset = 0;
+  longint last_input_cycle = 0;
+  int register_reset_input_beats = 0;
+  int register_reset_output_beats = 0;
+  longint last_output_cycle_any = 0;
   longint core_release_cycle = 0;
-  bit core_reset_happened = 1'b0;
-  int pictures_after_core_reset = 0;
 
   bit output_waiting = 1'b0;
   logic [71:0] output_waiting_line = '0;
@@ -433,22 +464,51 @@ module memc_tb;
 
   int pictures_configured = 0;
 
+  // a CTRL write that changes the register at the edge that accepts a picture's first beat
+  bit start_write_test = 1'b0;
+  int start_write_picture = 0;
+  bit start_write_armed = 1'b0;
+  longint start_write_cycle = 0;
+  bit start_write_seen = 1'b0;
+
+  // a picture's last output beat held, then released so that the status changes at a planned reg_clk edge
+  bit status_race_test = 1'b0;
+  bit race_hold = 1'b0;
+  bit race_armed = 1'b0;
+  longint race_start_cycle = 0;
+  int race_timing = 0;
+  int raced_pictures = 0;
+  int races_run = 0;
+
+  // the last picture's last output beat held until the register domain is in its second reset
+  bit completion_hold = 1'b0;
+  bit completion_released = 1'b0;
+  bit completion_reset_issued = 1'b0;
+  int completion_reset_cycles = 0;
+  bit completed_in_register_reset [MAX_PICTURES] = '{default: 1'b0};
+
   function automatic void note_input_beat();
     bit first = (in_next == input_start[in_picture]);
     if (core_reset_state == 2) begin
       $display("%0.1f ns: first input beat after the core reset accepted at edge %0d after rst_n rose", $realtime,
                cycle - core_release_cycle);
-      if (cycle - core_release_cycle > 4)
-        core_error($sformatf("first input beat after the core reset accepted at edge %0d after rst_n rose",
+      if (cycle - core_release_cycle != 3)
+        core_error($sformatf("first input beat after the core reset accepted at edge %0d after rst_n rose, not the third",
                              cycle - core_release_cycle));
       core_reset_state = 3;
+    end
+    if (first && start_write_test && in_picture == start_write_picture) begin
+      $display("%0.1f ns: first beat of picture %0d accepted at edge %0d after the CTRL write's last half", $realtime,
+               in_picture, cycle - start_write_cycle);
+      if (!start_write_armed || cycle != start_write_cycle + 2)
+        flow_error("the first beat did not meet the CTRL write at the edge where the register changes");
+      start_write_seen = 1'b1;
     end
     if (first) begin
       if (awaiting_picture) begin
         awaiting_picture = 1'b0;
         out_next = output_start[in_picture];
         out_picture = in_picture;
-        pictures_after_core_reset++;
       end
       pictures_started++;
       first_input_cycle[in_picture] = cycle;
@@ -464,6 +524,17 @@ module memc_tb;
     in_next++;
     if (in_next == input_start[in_picture + 1])
       in_picture++;
+
+    // drip windows
+    if (input_drip && in_next > input_start[in_picture]) begin
+      int position = (in_next - input_start[in_picture]) % DRIP_PERIOD;
+      if (position == 0)
+        gap_cycles = DRIP_DRAIN_CYCLES;
+      else if (position < DRIP_BEATS) begin
+        gap_cycles = 3 + drip_count % 6;
+        drip_count++;
+      end
+    end
   endfunction
 
   function automatic void note_output_beat();
@@ -525,6 +596,7 @@ module memc_tb;
       pictures_completed++;
       done_events++;
       last_output_cycle[picture] = cycle;
+      completed_in_register_reset[picture] = !reg_rst_n;
       pictures_in_flight--;
       busy_change_cycle = cycle;
       out_picture++;
@@ -539,7 +611,10 @@ module memc_tb;
     if (in_next >= total_input)
       return 1'b0;
     if (in_next == input_start[in_picture]) begin
-      if (pictures_configured <= in_picture)
+      if (pictures_configured <= in_picture || core_accesses_pending)
+        return 1'b0;
+      // offered between reg_clk edges, so that it is accepted at the reg_clk edge where CTRL changes
+      if (start_write_test && in_picture == start_write_picture && !(start_write_armed && cycle == start_write_cycle + 1))
         return 1'b0;
       if (blank_cycles > 0 && in_picture > 0 && pictures_paused < in_picture) begin
         if (!pause_active && out_picture >= in_picture) begin
@@ -577,6 +652,48 @@ module memc_tb;
     end
     return 1'b1;
   endfunction
+
+  // output drip windows: free flow, a hold that fills the FIFO, then short pops apart
+  task automatic output_drip_step();
+    case (pop_state)
+      0: begin
+        m_axis_tready <= 1'b1;
+        if (out_next - pop_window_beat >= POP_PERIOD) begin
+          pop_state = 1;
+          pop_cycles = POP_FILL_CYCLES;
+          pop_bursts = POP_BURSTS;
+          m_axis_tready <= 1'b0;
+        end
+      end
+      1: begin
+        m_axis_tready <= 1'b0;
+        pop_cycles--;
+        if (pop_cycles == 0) begin
+          pop_state = 2;
+          pop_cycles = 1 + pop_count % 3;
+        end
+      end
+      2: begin
+        m_axis_tready <= 1'b1;
+        pop_cycles--;
+        if (pop_cycles == 0) begin
+          pop_state = 3;
+          pop_cycles = 8 * (1 + pop_count % 3) + pop_count % 5;
+          pop_count++;
+        end
+      end
+      default: begin
+        m_axis_tready <= 1'b0;
+        pop_cycles--;
+        if (pop_cycles == 0) begin
+          pop_bursts--;
+          pop_cycles = 1 + pop_count % 3;
+          pop_state = (pop_bursts == 0) ? 0 : 2;
+          pop_window_beat = out_next;
+        end
+      end
+    endcase
+  endtask
 
   always @(posedge clk) begin : core_side
     bit quiet;
@@ -626,7 +743,7 @@ module memc_tb;
         awaiting_picture = 1'b1;
         pictures_in_flight = 0;
         busy_change_cycle = cycle;
-        core_reset_happened = 1'b1;
+        core_resets_acted++;
         $display("%0.1f ns: core reset acts, output resumes with the next picture's first input beat", $realtime);
       end
     end
@@ -647,6 +764,17 @@ module memc_tb;
     if (pause_active && m_axis_tvalid)
       core_error("m_axis_tvalid high in the blanking pause with every picture complete");
 
+    // pixel beats while reg_rst_n is low in the first register reset
+    if (!reg_rst_n && register_released && register_resets == 0) begin
+      register_reset_input_beats += int'(input_accepted);
+      register_reset_output_beats += int'(output_accepted);
+    end
+
+    if (input_accepted)
+      last_input_cycle = cycle;
+    if (output_accepted)
+      last_output_cycle_any = cycle;
+
     if (input_accepted) begin
       progress_cycle = cycle;
       note_input_beat();
@@ -659,25 +787,35 @@ module memc_tb;
         note_output_beat();
     end
 
-    // core reset in mid-picture
+    // core resets in mid-traffic
     case (core_reset_state)
-      0: if (reset_core_test && core_ready && core_reset_point >= 0 && in_next >= core_reset_point) begin
+      0: if (reset_core_test && core_ready && core_reset_round < core_resets_planned &&
+             (core_reset_round == 0 ? core_reset_point >= 0 && in_next >= core_reset_point :
+              !awaiting_picture && out_picture == second_cut_picture &&
+              out_next - output_start[out_picture] >= 10 * BEATS_PER_BLOCK + 5)) begin
         rst_n <= 1'b0;
-        core_reset_count = 6;
+        // the second reset is long enough for a series of register accesses inside it
+        core_reset_count = (core_reset_round == 0) ? 6 : 160;
         core_reset_state = 1;
-        $display("%0.1f ns: rst_n pulsed at input beat %0d of picture %0d", $realtime, in_next - input_start[in_picture],
-                 in_picture);
+        pictures_completed_at_reset = pictures_completed;
+        $display("%0.1f ns: rst_n pulsed at input beat %0d of picture %0d and output beat %0d of picture %0d", $realtime,
+                 in_next - input_start[in_picture], in_picture, out_next - output_start[out_picture], out_picture);
+        if (core_reset_round > 0 && (cycle - last_input_cycle > 32 || cycle - last_output_cycle_any > 32))
+          flow_error("the second core reset does not meet both pixel streams running");
       end
       1: begin
         core_reset_count--;
-        if (core_reset_count == 0) begin
+        // released between reg_clk edges, so that the register port's next edge is the first one after
+        if (core_reset_count <= 0 && !reg_clk) begin
           rst_n <= 1'b1;
           core_release_cycle = cycle;
           core_reset_state = 2;
+          if (!s_axis_tvalid)
+            flow_error("no input beat offered in the first cycle after rst_n rose");
         end
       end
-      2: if (cycle - core_release_cycle > 4) begin
-        core_error("first input beat after the core reset not accepted by the fourth edge after rst_n rose");
+      2: if (cycle - core_release_cycle > 3) begin
+        core_error("first input beat after the core reset not accepted by the third edge after rst_n rose");
         core_reset_state = 3;
       end
       default: ;
@@ -700,8 +838,34 @@ module memc_tb;
     end
 
     // pixel output
+    if (status_race_test && !race_hold && !awaiting_picture && out_next < total_output &&
+        out_next == output_start[out_picture + 1] - 1 && raced_pictures <= out_picture)
+      race_hold = 1'b1;
+    if (reset_register_test && register_resets == 1 && !completion_released && !awaiting_picture &&
+        out_next == total_output - 1)
+      completion_hold = 1'b1;
     if (pause_active)
       m_axis_tready <= 1'b0;
+    else if (completion_hold) begin
+      completion_reset_cycles += int'(!reg_rst_n);
+      if (completion_reset_cycles >= 8) begin
+        m_axis_tready <= 1'b1;
+        completion_hold = 1'b0;
+        completion_released = 1'b1;
+      end else
+        m_axis_tready <= 1'b0;
+    end
+    else if (race_hold) begin
+      // timing 0 releases between reg_clk edges, so the last beat is taken at a reg_clk edge; timing 1 one edge later
+      if (race_armed && cycle > race_start_cycle && reg_clk == (race_timing == 1)) begin
+        m_axis_tready <= 1'b1;
+        race_hold = 1'b0;
+        race_armed = 1'b0;
+        raced_pictures = out_picture + 1;
+      end else
+        m_axis_tready <= 1'b0;
+    end else if (output_drip)
+      output_drip_step();
     else if (output_stall_percent == 0)
       m_axis_tready <= 1'b1;
     else if (stall_cycles > 0) begin
@@ -776,6 +940,7 @@ module memc_tb;
   bit read_address_done = 1'b0;
   bit read_done = 1'b0;
   int channel_delay = 0;
+  int read_delay_count = 0;
   int wait_count = 0;
   longint write_held_cycle = -1;
   longint read_accept_cycle = -1;
@@ -784,9 +949,29 @@ module memc_tb;
   logic [31:0] read_mask = '0;
   logic [31:0] collision_old = '0;
   logic [31:0] collision_new = '0;
+  // read-write pairs seen, by edges from the write's last half to the read, from -4
+  bit collision_edges [9] = '{default: 1'b0};
   longint register_release_cycle = 0;
   bit release_watch = 1'b0;
   int register_resets = 0;
+  longint core_release_register_cycle = 0;
+  bit core_release_watch = 1'b0;
+
+  // status race, in reg_clk edges from the command's start: the status changes at edge race_change, the reads are
+  // accepted at race_first_read and two edges later, and a clear of done is written to change STATUS at race_change
+  int race_kind = 0;
+  int race_picture = 0;
+  int race_step = 0;
+  int race_change = 0;
+  int race_first_read = 0;
+  logic [11:0] race_address = '0;
+  int race_reads = 0;
+  int race_results = 0;
+  int race_accepts [2];
+  logic [31:0] race_values [2];
+  bit race_write_done = 1'b0;
+  bit race_done_before = 1'b0;
+  int race_pictures_before = 0;
 
   // expected read value and the bits that are settled enough to judge
   function automatic void model_value(logic [11:0] address, output logic [31:0] value, output logic [31:0] mask);
@@ -868,7 +1053,8 @@ module memc_tb;
             default: ;
           endcase
           s_axil_araddr <= command.address;
-          s_axil_arvalid <= 1'b1;
+          s_axil_arvalid <= (command.delay == 0);
+          read_delay_count = command.delay;
         end
       end
       COMMAND_READ: begin
@@ -881,8 +1067,85 @@ module memc_tb;
         wait_count = command.order;
         $display("%0.1f ns: reg_rst_n pulsed", $realtime);
       end
+      COMMAND_AWAIT_CORE:
+        if (rst_n)
+          flow_error("the register accesses inside the core reset outlasted it");
+      COMMAND_STATUS_RACE: begin
+        race_timing = command.delay % 2;
+        race_kind = command.delay / 2;
+        race_picture = out_picture;
+        race_change = 2 + race_timing;
+        race_first_read = (race_kind == 3) ? race_change + 2 : (race_kind == 2) ? race_change - 1 : race_change;
+        race_address = (race_kind == 1) ? PICTURES_ADDRESS : STATUS_ADDRESS;
+        race_step = 0;
+        race_reads = 0;
+        race_results = 0;
+        race_write_done = (race_kind != 3);
+        race_done_before = done_model;
+        race_pictures_before = pictures_model;
+        race_start_cycle = cycle;
+        race_armed = 1'b1;
+        race_actions();
+      end
       default: ;
     endcase
+  endfunction
+
+  function automatic void race_actions();
+    if (race_step == race_first_read - 1) begin
+      s_axil_araddr <= race_address;
+      s_axil_arvalid <= 1'b1;
+    end
+    if (race_kind == 3 && race_step == race_change - 2) begin
+      s_axil_awaddr <= STATUS_ADDRESS;
+      s_axil_wdata <= STATUS_DONE;
+      s_axil_wstrb <= 4'hF;
+      s_axil_awvalid <= 1'b1;
+      s_axil_wvalid <= 1'b1;
+    end
+  endfunction
+
+  function automatic void race_verdict();
+    bit [31:0] expected [2];
+    bit [31:0] mask = (race_kind == 1) ? 32'hFFFF_FFFF : STATUS_DONE;
+    string name = "STATUS.done";
+    string edge_kind = "reg_clk";
+    longint last = last_output_cycle[race_picture];
+    races_run++;
+    if (race_kind == 1)
+      name = "PICTURES";
+    if (race_timing == 1)
+      edge_kind = "clk-only";
+    if (last != race_start_cycle + 2 + race_timing)
+      flow_error($sformatf("status race %0d: last beat taken %0d clk edges after the start, planned %0d", race_kind,
+                           last - race_start_cycle, 2 + race_timing));
+    if (race_accepts[0] != race_first_read || race_accepts[1] != race_first_read + 2)
+      flow_error($sformatf("status race %0d: reads accepted at reg_clk edges %0d and %0d, planned %0d and %0d", race_kind,
+                           race_accepts[0], race_accepts[1], race_first_read, race_first_read + 2));
+    case (race_kind)
+      1: begin
+        expected[0] = race_pictures_before;
+        expected[1] = race_pictures_before + 1;
+      end
+      3: begin
+        expected[0] = STATUS_DONE;
+        expected[1] = STATUS_DONE;
+      end
+      default: begin
+        expected[0] = race_done_before ? STATUS_DONE : 32'h0;
+        expected[1] = STATUS_DONE;
+      end
+    endcase
+    for (int i = 0; i < 2; i++) begin
+      $display("%0.1f ns: status race %0d, last beat at a %s edge: %s read %0d reg_clk edges after the change gives %0h",
+               $realtime, race_kind, edge_kind, name, race_accepts[i] - race_change,
+               race_values[i] & mask);
+      if ((race_values[i] & mask) != expected[i])
+        register_error($sformatf("status race %0d: %s read %0d reg_clk edges after the change returned %08h, expected %08h",
+                                 race_kind, name, race_accepts[i] - race_change, race_values[i] & mask, expected[i]));
+    end
+    if (race_kind == 3 && ctrl_model[8] && !irq)
+      register_error("status race 3: irq low after a clear of done met a new completion");
   endfunction
 
   function automatic void finish_command();
@@ -1034,12 +1297,12 @@ module memc_tb;
     if (release_watch && (write_address_fire || write_data_fire || read_address_fire)) begin
       $display("%0.1f ns: first register access after reg_rst_n rose accepted at edge %0d", $realtime,
                register_cycle - register_release_cycle);
-      if (register_cycle - register_release_cycle > 4)
-        register_error($sformatf("first register access after reg_rst_n rose accepted at edge %0d",
+      if (register_cycle - register_release_cycle != 3)
+        register_error($sformatf("first register access after reg_rst_n rose accepted at edge %0d, not the third",
                                  register_cycle - register_release_cycle));
       release_watch = 1'b0;
-    end else if (release_watch && register_cycle - register_release_cycle > 4) begin
-      register_error("first register access after reg_rst_n rose not accepted by the fourth edge");
+    end else if (release_watch && register_cycle - register_release_cycle > 3) begin
+      register_error("first register access after reg_rst_n rose not accepted by the third edge");
       release_watch = 1'b0;
     end
 
@@ -1063,6 +1326,41 @@ module memc_tb;
             finish_command();
           end
         end
+        COMMAND_STATUS_RACE: begin
+          race_step++;
+          if (write_address_fire)
+            s_axil_awvalid <= 1'b0;
+          if (write_data_fire)
+            s_axil_wvalid <= 1'b0;
+          if (write_address_fire && write_data_fire && race_step != race_change - 1)
+            flow_error($sformatf("status race: clear of done accepted at reg_clk edge %0d, planned %0d", race_step,
+                                 race_change - 1));
+          if (own_response)
+            race_write_done = 1'b1;
+          if (read_address_fire) begin
+            race_accepts[race_reads] = race_step;
+            race_reads++;
+            if (race_reads == 2)
+              s_axil_arvalid <= 1'b0;
+          end
+          if (read_fire) begin
+            race_values[race_results] = s_axil_rdata;
+            race_results++;
+          end
+          race_actions();
+          if (race_results == 2 && race_write_done) begin
+            race_verdict();
+            finish_command();
+          end else if (race_step > 40)
+            stop_run("watchdog: status race unfinished after 40 reg_clk edges");
+        end
+        // the next command starts at the first reg_clk edge after rst_n rose
+        COMMAND_AWAIT_CORE:
+          if (rst_n && core_reset_state >= 2) begin
+            core_release_register_cycle = register_cycle;
+            core_release_watch = 1'b1;
+            finish_command();
+          end
         default: begin
           if (write_address_fire) begin
             s_axil_awvalid <= 1'b0;
@@ -1088,11 +1386,27 @@ module memc_tb;
           if (address_done && data_done && write_held_cycle < 0) begin
             write_held_cycle = register_cycle;
             apply_write(command.address, command.data, command.strobe);
+            if (command.kind == COMMAND_WRITE && command.delay == 1) begin
+              start_write_armed = 1'b1;
+              start_write_cycle = cycle;
+            end
+          end
+          if (command.kind == COMMAND_READ_WRITE && read_delay_count > 0) begin
+            read_delay_count--;
+            if (read_delay_count == 0)
+              s_axil_arvalid <= 1'b1;
           end
           if (read_address_fire) begin
             s_axil_arvalid <= 1'b0;
             read_address_done = 1'b1;
             read_accept_cycle = register_cycle;
+            if (core_release_watch) begin
+              $display("%0.1f ns: register read offered in the first reg_clk cycle after rst_n rose, accepted at edge %0d",
+                       $realtime, register_cycle - core_release_register_cycle);
+              if (register_cycle - core_release_register_cycle != 1)
+                register_error("register read after the core reset not accepted at the first edge");
+              core_release_watch = 1'b0;
+            end
             model_value(command.address, read_expected, read_mask);
           end
           if (own_response)
@@ -1104,17 +1418,15 @@ module memc_tb;
               if ((read_data & read_mask) != (read_expected & read_mask))
                 register_error($sformatf("read of 0x%03h returned %08h, expected %08h in the bits %08h", command.address,
                                          read_data, read_expected, read_mask));
-            end else if (write_held_cycle < 0 || read_accept_cycle <= write_held_cycle) begin
+            end else if (write_held_cycle < 0 || read_accept_cycle <= write_held_cycle + 1) begin
               if (read_data != collision_old)
-                register_error($sformatf("read of 0x%03h accepted with or before a write returned %08h, expected the old %08h",
-                                         command.address, read_data, collision_old));
-            end else if (read_accept_cycle >= write_held_cycle + 2) begin
-              if (read_data != collision_new)
-                register_error($sformatf("read of 0x%03h after a write returned %08h, expected %08h", command.address,
-                                         read_data, collision_new));
-            end else if (read_data != collision_old && read_data != collision_new)
-              register_error($sformatf("read of 0x%03h next to a write returned %08h, neither %08h nor %08h", command.address,
-                                       read_data, collision_old, collision_new));
+                register_error($sformatf("read of 0x%03h accepted %0d edges after the write's last half returned %08h, expected the old %08h",
+                                         command.address, read_accept_cycle - write_held_cycle, read_data, collision_old));
+            end else if (read_data != collision_new)
+              register_error($sformatf("read of 0x%03h accepted %0d edges after the write's last half returned %08h, expected %08h",
+                                       command.address, read_accept_cycle - write_held_cycle, read_data, collision_new));
+            if (write_held_cycle >= 0 && read_accept_cycle + 4 >= write_held_cycle && read_accept_cycle <= write_held_cycle + 4)
+              collision_edges[int'(read_accept_cycle - write_held_cycle) + 4] = 1'b1;
           end
           if ((command.kind == COMMAND_READ && read_done) || (command.kind == COMMAND_WRITE && response_done) ||
               (command.kind == COMMAND_READ_WRITE && response_done && read_done))
@@ -1142,13 +1454,15 @@ module memc_tb;
   logic [31:0] flow_random = 32'h1;
   int status_checked = 0;
 
-  task automatic issue(command_kind_t kind, logic [11:0] address, logic [31:0] data, logic [3:0] strobe, int order);
+  task automatic issue(command_kind_t kind, logic [11:0] address, logic [31:0] data, logic [3:0] strobe, int order,
+                       int delay = 0);
     command_t entry;
     entry.kind = kind;
     entry.address = address;
     entry.data = data;
     entry.strobe = strobe;
     entry.order = order;
+    entry.delay = delay;
     commands.push_back(entry);
     commands_issued++;
   endtask
@@ -1218,6 +1532,14 @@ module memc_tb;
     issue(COMMAND_READ_WRITE, CTRL_ADDRESS, 32'h0000_0101, 4'hF, 1);
     settle();
     register_check(CTRL_ADDRESS);
+    // the read accepted one and two edges after the write's last half
+    issue(COMMAND_READ_WRITE, THRESH_ADDRESS, 32'h0000_2A15, 4'hF, 0, 1);
+    settle();
+    issue(COMMAND_READ_WRITE, THRESH_ADDRESS, 32'h0000_1B0E, 4'hF, 0, 2);
+    settle();
+    // no strobe, no change
+    register_write(THRESH_ADDRESS, 32'hFFFF_FFFF, 4'h0, 0);
+    register_check(THRESH_ADDRESS);
     register_write(CTRL_ADDRESS, CTRL_DEFAULT, 4'hF, 0);
     register_write(ROWS_ADDRESS, ROWS_DEFAULT, 4'hF, 0);
     register_write(THRESH_ADDRESS, THRESH_DEFAULT, 4'hF, 0);
@@ -1245,7 +1567,11 @@ module memc_tb;
     register_wait(SETTLE_REGISTER_CYCLES);
     register_check(STATUS_ADDRESS);
     register_check(PICTURES_ADDRESS);
-    if (pictures_completed == position + 1) begin
+    if (completed_in_register_reset[picture]) begin
+      $display("%0.1f ns: picture %0d completed in a register reset", $realtime, picture);
+      register_check(CYCLES_ADDRESS);
+      register_check(STALLS_ADDRESS);
+    end else if (pictures_completed == position + 1) begin
       register_read(CYCLES_ADDRESS, cycles_read);
       register_read(STALLS_ADDRESS, stalls_read);
       measured = last_output_cycle[picture] - first_input_cycle[picture];
@@ -1260,21 +1586,57 @@ module memc_tb;
         if (output_stall_percent > 0 && stalls_read == 0)
           flow_error($sformatf("picture %0d: STALLS 0 under output back-pressure", picture));
         // with the input offered in every cycle of a picture and the output never held, neither flag has a cause
-        if (output_stall_percent == 0 && input_gap_percent == 0 && pace_row_cycles == 0 && stalls_read != 0)
+        if ((input_drip || output_drip) && stalls_read == 0)
+          flow_error($sformatf("picture %0d: STALLS 0 under drip windows", picture));
+        if (output_stall_percent == 0 && input_gap_percent == 0 && pace_row_cycles == 0 && !input_drip && !output_drip &&
+            stalls_read != 0)
           flow_error($sformatf("picture %0d: STALLS %0d with neither stream stopped", picture, stalls_read));
       end
     end
+    // the status bits sit in byte 0, so a clear without its strobe clears nothing
+    register_write(STATUS_ADDRESS, STATUS_DONE | STATUS_FRAMING, 4'hE);
+    register_check(STATUS_ADDRESS);
     register_write(STATUS_ADDRESS, framing_model ? (STATUS_DONE | STATUS_FRAMING) : STATUS_DONE);
     register_check(STATUS_ADDRESS);
   endtask
 
-  task automatic register_reset_test();
+  task automatic register_reset_test(int cycles);
     pictures_configured = pictures_started;
-    issue(COMMAND_RESET, '0, '0, '0, 4);
+    issue(COMMAND_RESET, '0, '0, '0, cycles);
     issue(COMMAND_READ, ID_ADDRESS, '0, '0, 0);
     settle();
     for (int address = 0; address <= 'h1C; address += 4)
       register_check(12'(address));
+  endtask
+
+  // register traffic through the second core reset, and a read in the first reg_clk cycle after it
+  task automatic core_reset_accesses();
+    logic [31:0] thresh = thresh_model;
+    core_accesses_pending = 1'b1;
+    register_check(STATUS_ADDRESS);
+    register_check(PICTURES_ADDRESS);
+    register_write(THRESH_ADDRESS, thresh ^ 32'h0000_0301, 4'hF, 1);
+    register_check(THRESH_ADDRESS);
+    register_write(THRESH_ADDRESS, thresh, 4'hF, 2);
+    register_check(CYCLES_ADDRESS);
+    issue(COMMAND_AWAIT_CORE, '0, '0, '0, 0);
+    issue(COMMAND_READ, STATUS_ADDRESS, '0, '0, 0);
+    settle();
+    register_check(PICTURES_ADDRESS);
+    register_check(CTRL_ADDRESS);
+    core_accesses_pending = 1'b0;
+  endtask
+
+  // the next picture's CTRL, written so that it changes at the edge that accepts this picture's first beat
+  task automatic start_write();
+    logic [31:0] ctrl = (picture_ctrl[start_write_picture + 1] & ~IRQ_ENABLE) | (irq_enable ? IRQ_ENABLE : 32'h0);
+    issue(COMMAND_WRITE, CTRL_ADDRESS, ctrl, 4'hF, 0, 1);
+    settle();
+  endtask
+
+  task automatic status_race();
+    issue(COMMAND_STATUS_RACE, '0, '0, '0, 0, races_run % 8);
+    settle();
   endtask
 
   task automatic core_reset_checks();
@@ -1282,6 +1644,8 @@ module memc_tb;
     register_wait(SETTLE_REGISTER_CYCLES);
     for (int address = 0; address <= 'h1C; address += 4)
       register_check(12'(address));
+    core_reset_round++;
+    core_reset_state = 0;
   endtask
 
   function automatic bit run_complete();
@@ -1290,17 +1654,22 @@ module memc_tb;
 
   initial begin : flow
     bit register_reset_done = 1'b0;
-    bit core_reset_checked = 1'b0;
     bit pause_checked = 1'b0;
-    int register_reset_point;
     void'($value$plusargs("test=%s", test_name));
     void'($value$plusargs("seed=%d", seed));
     void'($value$plusargs("error_limit=%d", error_limit));
     case (test_name)
       "workload_3d": measure_figures = 1'b1;
-      "interp_2d", "edges", "tall": ;
-      "settings_change": case_names = "settings_change,mode_change";
-      "odd_height": wrong_mark_beat = 1000;
+      "interp_2d", "edges": ;
+      "settings_change": begin
+        start_write_test = 1'b1;
+        status_race_test = 1'b1;
+        case_names = "settings_change,mode_change";
+      end
+      "odd_height": begin
+        wrong_mark_beat = 1000;
+        case_names = "odd_height,tall";
+      end
       "passthrough": begin
         passthrough_window = 1'b1;
         // the frame-store DMA delivers a block row in the 14,222 cycles of a 2D row period
@@ -1321,9 +1690,18 @@ module memc_tb;
       end
       "reset_core": begin
         reset_core_test = 1'b1;
+        core_resets_planned = 2;
         // test mode through the start-up reset and a few edges past its release
         test_mode = 1'b1;
-        case_names = "reset";
+        case_names = "reset,mode_change";
+      end
+      "fifo_input": begin
+        input_drip = 1'b1;
+        case_names = "mode_change";
+      end
+      "fifo_output": begin
+        output_drip = 1'b1;
+        case_names = "interp_2d,reset";
       end
       "reset_reg": begin
         reset_register_test = 1'b1;
@@ -1344,31 +1722,36 @@ module memc_tb;
     if (wrong_mark_beat >= 0)
       marks_differ[wrong_mark_beat] = !marks_differ[wrong_mark_beat];
     cycle_limit = 100000 + 40 * longint'(total_input + total_output) + longint'(blank_cycles) * picture_count;
-    if (picture_count > 2)
-      core_reset_point = input_start[1] + input_count[1] / 2;
-    else
-      core_reset_point = input_count[0] / 2;
-    register_reset_point = input_count[0] / 2;
+    core_reset_point = input_count[0] / 2;
     $display("test %s, cases %s: %0d pictures, %0d input beats, %0d output beats, seed %0d", test_name, case_names,
              picture_count, total_input, total_output, seed);
     loaded = 1'b1;
 
     wait (register_ready && core_ready);
     register_map_test();
-    while (!run_complete() || (reset_register_test && !register_reset_done) || (core_reset_happened && !core_reset_checked)) begin
-      if (reset_register_test && !register_reset_done && pictures_completed == 0 && in_picture == 0 &&
-          in_next >= register_reset_point) begin
-        register_reset_test();
+    while (!run_complete() || (reset_register_test && !register_reset_done) || (core_resets_acted > core_reset_round)) begin
+      if (core_reset_state == 1 && core_reset_round > 0 && !core_accesses_pending) begin
+        core_reset_accesses();
+      end else if (reset_register_test && !register_reset_done && pictures_completed == 0 && in_picture == 0 &&
+                   !awaiting_picture && out_next - output_start[0] >= 5 * BEATS_PER_BLOCK &&
+                   cycle - last_input_cycle < 16 && cycle - last_output_cycle_any < 16) begin
+        register_reset_test(100);
         register_reset_done = 1'b1;
+      end else if (completion_hold && !completion_reset_issued && status_checked == pictures_completed) begin
+        completion_reset_issued = 1'b1;
+        register_reset_test(20);
       end else if (pictures_configured < picture_count && pictures_started >= pictures_configured) begin
         write_settings(pictures_configured);
         pictures_configured++;
+        if (start_write_test && pictures_configured == start_write_picture + 1)
+          start_write();
+      end else if (status_race_test && race_hold && !race_armed && m_axis_tvalid && status_checked == pictures_completed) begin
+        status_race();
       end else if (status_checked < pictures_completed) begin
         check_picture_status(status_checked);
         status_checked++;
-      end else if (core_reset_happened && !core_reset_checked) begin
+      end else if (core_resets_acted > core_reset_round) begin
         core_reset_checks();
-        core_reset_checked = 1'b1;
       end else if (pause_active && !pause_checked && cycle - busy_change_cycle > SETTLE_CYCLES) begin
         register_check(STATUS_ADDRESS);
         pause_checked = 1'b1;
@@ -1382,10 +1765,25 @@ module memc_tb;
     register_check(STATUS_ADDRESS);
     if (!reset_core_test && pictures_completed != picture_count)
       flow_error($sformatf("%0d of %0d pictures completed", pictures_completed, picture_count));
-    if (reset_core_test && (!core_reset_happened || pictures_after_core_reset == 0))
-      flow_error("no picture followed the core reset");
+    if (reset_core_test && (core_resets_acted != core_resets_planned || pictures_completed == pictures_completed_at_reset))
+      flow_error($sformatf("%0d of %0d core resets acted, %0d pictures completed after the last", core_resets_acted,
+                           core_resets_planned, pictures_completed - pictures_completed_at_reset));
     if (reset_register_test && register_resets == 0)
       flow_error("the register reset was not applied");
+    if (start_write_test && !start_write_seen)
+      flow_error("no first beat met a CTRL write");
+    if (status_race_test && races_run < 8)
+      flow_error($sformatf("%0d status races run, 8 planned", races_run));
+    for (int edges = 0; edges <= 2; edges++)
+      if (!collision_edges[edges + 4])
+        flow_error($sformatf("no read of a register accepted %0d edges after a write to it", edges));
+    if (reset_register_test && !completed_in_register_reset[picture_count - 1])
+      flow_error("the last picture did not complete inside the second register reset");
+    if (reset_register_test)
+      $display("pixel beats while reg_rst_n was low: %0d in, %0d out", register_reset_input_beats,
+               register_reset_output_beats);
+    if (reset_register_test && (register_reset_input_beats == 0 || register_reset_output_beats == 0))
+      flow_error("a pixel stream stopped through the register reset");
     if (blank_cycles > 0 && blanking_end_ns == 0.0)
       flow_error("no blanking pause took place");
 
