@@ -15,7 +15,7 @@ cp $cells/sg13g2_udp.v $build/sg13g2_udp.v
 rtl=$(python3 -c 'import json; print(" ".join(json.load(open("design.json"))["files"]))')
 bench=$(python3 -c 'import json; print(" ".join(json.load(open("design.json"))["bench"]["files"]))')
 
-verilator --binary --timing -j 2 -Wno-fatal -Wno-lint -Wno-style -DFUNCTIONAL \
+verilator --binary --timing -j 4 -Wno-fatal -Wno-lint -Wno-style -DFUNCTIONAL \
   --top-module memc_tb --Mdir $build/obj -o memc_tb \
   $sram/RM_IHPSG13_1P_core_behavioral_bm_bist.v \
   $sram/RM_IHPSG13_1P_512x64_c2_bm_bist.v \
