@@ -15,7 +15,7 @@ ORFS = $(MAKE) --no-print-directory -f $(FLOW_HOME)/Makefile DESIGN_CONFIG=$(PRO
 
 FLOW_SDC = constraints/memc_flow.sdc constraints/memc_func.sdc constraints/memc_common.sdc
 FLOW_SETUP = flow/memc/config.mk flow/lib/setup.tcl flow/lib/registers.tcl
-FLOORPLAN_SCRIPTS = flow/lib/outline.tcl flow/lib/scan.tcl flow/lib/floorplan.tcl flow/lib/pdn.tcl
+FLOORPLAN_SCRIPTS = flow/lib/scan.tcl flow/lib/floorplan.tcl flow/lib/pdn.tcl
 
 .PHONY: all synth floorplan place cts route final eco views early check-floorplan clock-tree scan-shift idle-power signoff clean-flow bench model-test four-state function ci
 
@@ -37,7 +37,7 @@ $(FLOW_RESULTS)/2_floorplan.odb: $(FLOW_RESULTS)/1_synth.odb $(FLOORPLAN_SCRIPTS
 	$(ORFS) clean_floorplan
 	$(ORFS) floorplan
 
-$(FLOW_RESULTS)/3_place.odb: $(FLOW_RESULTS)/2_floorplan.odb flow/lib/global_place.tcl flow/lib/chains.tcl flow/lib/ties.tcl flow/lib/supply.tcl
+$(FLOW_RESULTS)/3_place.odb: $(FLOW_RESULTS)/2_floorplan.odb flow/lib/global_place.tcl flow/lib/pin_rows.tcl flow/lib/chains.tcl flow/lib/ties.tcl flow/lib/supply.tcl
 	$(ORFS) clean_place
 	$(ORFS) place
 	$(ORFS) run RUN_SCRIPT=$(PROJECT_ROOT)/flow/lib/report.tcl RUN_LOG_NAME_STEM=3_timing
@@ -93,17 +93,25 @@ $(VIEWS)/memc_%.spef: $(FINAL_RESULTS)/6_final.gds flow/lib/views.tcl
 	mkdir -p $(VIEWS)
 	VIEW=spef VIEW_CORNER=$* $(VIEW)
 
-$(VIEWS)/memc_%.lib: $(VIEWS)/memc_%.spef constraints/memc_func.sdc constraints/memc_common.sdc
+$(VIEWS)/memc_%.lib: $(VIEWS)/memc_%.spef constraints/memc_func.sdc constraints/memc_common.sdc flow/lib/views.tcl
 	VIEW=lib VIEW_CORNER=$* $(VIEW)
 
-$(VIEWS)/memc_func.sdc $(VIEWS)/memc_shift.sdc: $(VIEWS)/memc_%.sdc: $(VIEWS)/memc_typ.spef constraints/memc_%.sdc constraints/memc_common.sdc
+$(VIEWS)/memc_func.sdc $(VIEWS)/memc_shift.sdc: $(VIEWS)/memc_%.sdc: $(VIEWS)/memc_typ.spef constraints/memc_%.sdc constraints/memc_common.sdc flow/lib/views.tcl
 	VIEW=sdc VIEW_MODE=$* $(VIEW)
+
+# the views against each other: LEF with GDS, ports of the Liberty and netlist, and SDC that stands alone
+.PHONY: check-views
+check-views: $(VIEW_FILES)
+	"$${PYTHON_EXE:?must name a Python with the klayout module}" scripts/check_views/check_views.py \
+		--lef $(VIEWS)/memc.lef --gds $(VIEWS)/memc.gds --netlist $(VIEWS)/memc.v \
+		--lib $(foreach corner,$(CORNER_NAMES),$(VIEWS)/memc_$(corner).lib) \
+		--sdc $(VIEWS)/memc_func.sdc $(VIEWS)/memc_shift.sdc
 
 early: $(FLOW_RESULTS)/3_place.odb
 	signoff run signoff/memc.toml -j $(NUM_CORES) --early $(FLOW_RESULTS)/3_place.odb --out build/signoff/early
 
 check-floorplan: $(FLOW_RESULTS)/3_place.odb
-	PLACED_ODB=$(FLOW_RESULTS)/3_place.odb SYNTH_ODB=$(FLOW_RESULTS)/1_synth.odb \
+	PLACED_ODB=$(FLOW_RESULTS)/3_place.odb SCANNED_ODB=$(FLOW_RESULTS)/2_1_floorplan.odb \
 		openroad -no_init -no_splash -exit scripts/check_floorplan.tcl
 
 # insertion delay and the two trees' balance, one corner a session
@@ -124,7 +132,7 @@ idle-power: $(VIEWS)/memc_typ.spef
 
 # the whole sign-off from a clean build, then the project's own checks
 # each further project check is a make target named in PROJECT_CHECKS
-PROJECT_CHECKS = check-floorplan clock-tree scan-shift idle-power four-state
+PROJECT_CHECKS = check-floorplan check-views clock-tree scan-shift idle-power four-state
 
 signoff: final views
 	status=0; \

@@ -92,3 +92,48 @@ The plan was reviewed against the customer's requirements before any design work
      - blocks reset requirement
      - After release the input discards beats until the first beat of a picture, and the interrupted output picture is abandoned.
      - ``test=reset_core`` with the DMA running through the reset
+   * - DR-17
+     - The input FIFO's storage under a unit gate that the stall closes: at edge k the writer needs a beat and the FIFO is empty, so the input flag is raised, and the DMA's beat accepted in cycle k gets no clock edge into its slot. The writer then takes a stale beat. The output FIFO has the same hazard while the merger takes beats during an output stall.
+     - serious
+     - Each FIFO entry has its own gate, enabled by the accepted handshake alone and never by the stall, and the pointers and flags run free. The RTL already had this form, and it is kept in the bank of root gates.
+     - ``test=fifo_input`` (the DMA pauses while the input flag is raised and resumes beat by beat) and ``test=fifo_output`` (the merger drops and raises ``m_axis_tready`` while the output flag is raised), bit-exact with the model, on RTL and on the final netlist (gatesim)
+   * - DR-18
+     - The first outline was sized from the synthesized cells before scan replacement. The 11,047 flip-flops grow by 14.515 um2 each as ``sg13g2_sdfrbpq_1``, so placement started at 58.5%, not 54%.
+     - serious
+     - The outline counts the scan-replaced netlist of the frozen RTL and is fixed in the flow settings: core 2,296.80 x 1,644.30 um (53.87%), die 2,316.96 x 1,666.98 um, under the locked goal on ``die_area_um2``.
+     - ``make check-floorplan`` (utilization after scan replacement, 54% +/- 0.5; die area)
+   * - DR-19
+     - Search passes centred on a winner left the vector range and the window.
+     - serious
+     - Handled as DR-12.
+     - DR-12's case
+   * - DR-20
+     - With the east column centred between the luma rows, the rows above and below it were given as about 285 um, and the first outline left 267 um, halos aside.
+     - minor
+     - The corrected outline leaves 298 um above and 301 um below the column, halos aside, and the output FIFO and the compensator fetches are placed there.
+     - ``make check-floorplan`` (column order and centring); global-route record of the new floorplan
+   * - DR-21
+     - The floorplan of the plan's revision split the pixel output above and below the east column. The output FIFO then stood on both sides, and its select and control nets ran round the column: at global route such nets were 3.3 to 3.9 times their half-perimeter.
+     - serious
+     - Every ``m_axis`` pin is on the east edge above the column, where the output FIFO and the blend's last stage are placed.
+     - global-route record of the new floorplan (``runs/floorplan_east_column.rst``); ``make check-floorplan`` (no output pin beside the column)
+   * - DR-22
+     - With every clock gate in a bank at the root, a gate's clock arrives about 1.1 ns before its registers' at the slow corner, so each enable has that much less time. The input FIFO's entry gates, enabled from ``s_axis_tvalid`` with 3.3 ns of the period spent outside the block, missed setup by 0.53 ns after the tree and 0.19 ns after global-route repair.
+     - serious
+     - The FIFO entries' gates stand beside their storage, and the enable nets that now run to the bank are buffered after the tree. The other gates stay in the bank.
+     - sign-off setup in ``func``; ``runs/floorplan_east_column.rst``
+   * - DR-23
+     - The plan nests finer gates below each unit's root gate. The RTL's finer gates (FIFO entries, capture rows, counters, compensator loads) take the free clock beside the unit gates instead, so the bank holds 100 gates rather than one a unit, each adding one clock pin to the part of the tree that never stops. Nesting them would have changed every finer enable's timing and test-mode behaviour after freeze.
+     - minor
+     - Kept. Idle power counts the bank, and the finer gates still stop their branches.
+     - ``make idle-power`` on the routed block
+   * - DR-24
+     - An SRAM clock pin on a unit's gated branch still sees an edge in every cycle that its unit runs. The wrappers gate each macro's clock with that macro's own registered access enable instead, so a macro is clocked only for an access, and its held output is captured as before.
+     - minor
+     - Adopted in ``sram_512x64`` and ``sram_256x48`` (``u_macro_gate``).
+     - bench and gatesim runs; ``make clock-tree`` (SRAM pins within the insertion limit)
+   * - DR-25
+     - The frame write-data rows each feed three macros (a luma pair on one edge and a chroma memory in the column), so they cannot stand at every pin edge. A row in each wrapper would have added 384 flip-flops and taken utilization past 54.5%.
+     - minor
+     - One row a frame, placed by timing. Write data has the whole period less the macro's setup time, and carries no arithmetic.
+     - sign-off setup at the SRAM ``A_DIN`` pins

@@ -6,12 +6,14 @@ The block is built flat by OpenROAD-flow-scripts, driven by the project's ``Make
 Outline
 -------
 
-The core is a rectangle of width to height 1.4:1, sized so that the standard cells after synthesis, without the buffers that ABC leaves on high-fanout nets, and the seven macros fill 54% of it. ``flow/lib/outline.tcl`` computes it from the synthesized database and rounds it to whole sites (0.48 um) and rows (3.78 um). The trial synthesis gave 908,798 um2 of cells and 971,464 um2 of macros, so the core is 2,208.00 x 1,580.04 um (``runs/trial_synthesis.rst``).
+The outline was fixed at RTL freeze and is given to the flow as ``DIE_AREA`` and ``CORE_AREA``. It is sized so that the scan-replaced netlist and the seven macros fill 54% of a core of width to height 1.4:1. The frozen RTL's standard cells without synthesis buffers take 902,815 um2, its 11,047 flip-flops grow by 14.515 um2 each from ``sg13g2_dfrbpq_1`` to ``sg13g2_sdfrbpq_1`` (160,349 um2), and the macros take 971,464 um2, which gives 3,767,830 um2 of core. Rounded up to whole sites (0.48 um) and rows (3.78 um) the core is 2,296.80 x 1,644.30 um (53.87%), and with 21 sites and 3 rows of margin for the pins the die is 2,316.96 x 1,666.98 um (3,862,326 um2, under the locked goal of 3,863,000 um2).
+
+Synthesis gives every tied pin a tie cell of its own, mostly the reset pins of flip-flops without a reset, and placement gathers them onto shared tie cells (``flow/lib/ties.tcl``). ``make check-floorplan`` therefore measures utilization on the database after scan replacement with the tie cells counted apart, and fails outside 54% +/- 0.5. The first outline was sized before scan replacement and started placement at 58.43% by the same measure.
 
 Floorplan
 ---------
 
-The macros follow the data flow. The P luma banks, which search reads in every backward pass, and the N luma banks, which it reads in every forward pass, face each other across the core, with the search lanes between them.
+The SRAM views block Metal1 to Metal4, so only Metal5, which runs east-west, crosses a macro. Every macro therefore stands on an edge of the core, and the middle keeps its vertical routing.
 
 .. list-table::
    :header-rows: 1
@@ -28,16 +30,22 @@ The macros follow the data flow. The P luma banks, which search reads in every b
      - south edge, 60 um apart for the clock entry
      - MX
      - north
-   * - ``u_chroma_prev``, ``u_chroma_next``
-     - centre-east, back to back, 150 um from the east edge
-     - MX, R0
-     - north, south
+   * - ``u_chroma_prev``
+     - top of the east column, against the east edge
+     - MX
+     - north
    * - ``u_vectors``
-     - centre, 100 um west of the chroma pair
+     - middle of the east column, against the east edge, 20 um below ``u_chroma_prev``
+     - R0
+     - south, into a 60 um channel that opens to the west
+   * - ``u_chroma_next``
+     - bottom of the east column, against the east edge
      - R0
      - south
 
-Every macro has a 20 um halo, and a placement blockage fills each channel narrower than 40 um, between macros or between a macro and the core's edge. The pixel input, the register port, the resets, ``reg_clk`` and the scan ports are on the west edge; the pixel output is on the east edge, in its middle 40%; ``clk`` is on the south edge in the gap between the N luma banks.
+The column is 784.48 um wide and 581.5 um tall, centred between the luma rows, and leaves 298 um of rows above it and 301 um below it, halos aside. Every macro has a 20 um halo, and a placement blockage fills each channel narrower than 40 um, between macros or between a macro and the core's edge. After global placement ``flow/lib/pin_rows.tcl`` moves every flip-flop that alone drives a macro input, or captures a macro output, to the row just outside the halo facing its pin, and legalization spreads each row.
+
+The pixel input, the register port, the resets, ``reg_clk`` and the scan ports are on the west edge. The pixel output is on the east edge above the column, because a port split above and below it put the output FIFO on both sides, with its nets routed round the column (``runs/floorplan_east_column.rst``). ``clk`` is on the south edge in the gap between the N luma banks.
 
 Power grid
 ----------
@@ -49,17 +57,17 @@ Clock tree
 
 ``clk`` enters on the south edge and ``reg_clk`` on the west edge. The insertion delay, SRAM clock pins included, is limited to 2.7 ns at every corner, and the two trees' mean insertion delays must lie within 0.2 ns of each other, because paths between the two clocks are timed as synchronous.
 
-Every clock gate is clocked by the free clock, so each gated branch starts at the first level of the tree. The ``clk`` tree is built by ``flow/lib/clock_tree.tcl`` before the flow's tree builder runs, which then builds only the small ``reg_clk`` tree above the branches that the same script has built for that clock. The script works from the sinks upward:
+Every clock gate takes the free clock, and each SRAM clock pin hangs on a gate opened by that macro's own access. ``flow/lib/clock_tree.tcl`` builds both trees before the flow's tree builder runs, which then builds only the small ``reg_clk`` top above the bank that the script builds for that clock. The script works as follows:
 
-#. Each clock gate is placed at the centre of its registers. Its registers are grouped by recursive bisection across the wider side of their spread, at most 8 to a group (the library's fanout limit) and within 120 um of half-perimeter, and each group gets a ``sg13g2_buf_8`` at its centre. The buffers are grouped again, at most 8 to a ``sg13g2_buf_16``, until 8 or fewer remain, and a ``sg13g2_buf_16`` beside the gate drives them, because ``sg13g2_slgcp_1`` has a single weak output stage.
-#. Every gated branch is brought to the depth of the deepest one by buffers beside its gate, so that every gated register has the same number of stages below its gate.
-#. The free-running registers and the SRAM clock pins are grouped in the same way under ``sg13g2_buf_8`` leaves, each behind a chain as deep as a gated branch.
-#. The gates and the chain heads are grouped upward to a centre buffer, which a root buffer beside the ``clk`` port drives.
-#. With the placement's parasitics at the slow corner, each free-running group and each SRAM clock pin gets further buffers ahead of its chain until its arrival meets the mean arrival of the gated registers of its clock, within one buffer delay (0.14 ns).
+#. The gates stand in a bank of rows of ten at the centroid of their clock's sinks, each with a ``sg13g2_buf_16`` beside it, because ``sg13g2_slgcp_1`` has a single weak output stage. The FIFO entries' gates are the exception and stand beside their storage, because their enables come from the stream handshakes at the block's edges.
+#. Below each strong buffer, the gate's registers are grouped by recursive bisection across the wider side of their spread, at most 8 to a group (the library's fanout limit) and within 120 um of half-perimeter, and each group gets a ``sg13g2_buf_8`` at its centre. The buffers are grouped again, at most 8 to a ``sg13g2_buf_16``, until 8 or fewer remain on the strong buffer.
+#. The free-running registers hang in the same way below one ``sg13g2_buf_16`` in the bank, without any chain, so that the part of the tree that never stops stays small.
+#. The gates' clock pins and the free branch are grouped upward in the bank, and one ``sg13g2_buf_16`` at the ``clk`` port drives the bank over the trunk.
+#. With the placement's parasitics at the slow corner, ``sg13g2_buf_4`` buffers go between each early gate and its strong buffer until the branch's mean arrival is within one buffer delay (0.12 ns) of the latest branch's. Those buffers stop with their gate.
 
-The flow's tree builder, given the whole clock, balanced its branches with chains of up to 12 buffers and placed 10 to 12 stages ahead of most registers, and it left sparse free-running registers on leaf nets of up to 1.4 mm (``runs/clock_tree_own.rst``). Clock nets are routed on Metal4 and Metal5, whose resistance per micrometre is about a quarter of Metal2's, and the tree is built and repaired against that resistance. Each buffer that a project script adds and its output net have different names, since a Verilog netlist cannot give both one name.
+In an idle state only the trunk, the bank and the free branch toggle. The free-running registers are clocked about 0.4 ns ahead of the gated ones, which the flow's hold repair covers. The earlier tree placed each gate at its registers and balanced every branch, free ones included, with chains of ``sg13g2_buf_16``, whose always-running part took about 2.8 mW in pass-through (``runs/release_fourth.rst``).
 
-After the tree, ``flow/lib/clock.tcl`` reads the constraints again with the tree built, gives any clock net with more than 8 loads or with a register or macro more than 150 um from its driver buffers of its own, and places buffers ahead of the ``reg_clk`` tree until its mean insertion delay equals that of ``clk`` at the slow corner.
+After the tree, ``flow/lib/clock.tcl`` reads the constraints again with the tree built, gives any clock net with more than 8 loads or with a register or macro more than 150 um from its driver buffers of its own, buffers the enable nets that now run to the bank (``repair_design``), and places buffers ahead of the ``reg_clk`` tree until its mean insertion delay equals that of ``clk`` at the slow corner. Clock nets are routed on Metal4 and Metal5, and each buffer that a project script adds and its output net have different names, since a Verilog netlist cannot give both one name.
 
 Scan
 ----

@@ -1,5 +1,5 @@
 set results build/flow/results/ihp-sg13g2/memc/base
-foreach {name default} [list CONFIG flow/memc/config.mk SYNTH_ODB $results/1_synth.odb PLACED_ODB $results/3_place.odb] {
+foreach {name default} [list CONFIG flow/memc/config.mk SCANNED_ODB $results/2_1_floorplan.odb PLACED_ODB $results/3_place.odb] {
     set $name [expr {[info exists ::env($name)] ? $::env($name) : $default}]
 }
 set failures 0
@@ -9,7 +9,7 @@ proc verdict {ok item detail} {
     if {!$ok} { incr ::failures }
 }
 
-foreach file [list $CONFIG $SYNTH_ODB $PLACED_ODB] {
+foreach file [list $CONFIG $SCANNED_ODB $PLACED_ODB] {
     if {![file readable $file]} {
         puts "FAIL missing $file"
         exit 1
@@ -27,20 +27,28 @@ proc setting {key} {
     return [expr {[dict exists $::settings $key] ? [dict get $::settings $key] : "unset"}]
 }
 verdict [expr {[setting MAX_ROUTING_LAYER] eq "Metal5"}] settings "MAX_ROUTING_LAYER [setting MAX_ROUTING_LAYER]"
-verdict [expr {[setting CORE_UTILIZATION_TARGET] == 54}] settings "CORE_UTILIZATION_TARGET [setting CORE_UTILIZATION_TARGET]"
-verdict [expr {[setting CORE_ASPECT] == 1.4}] settings "CORE_ASPECT [setting CORE_ASPECT]"
+verdict [expr {[setting DIE_AREA] eq "0 0 2316.96 1666.98" && [setting CORE_AREA] eq "10.08 11.34 2306.88 1655.64"}] settings \
+    "DIE_AREA [setting DIE_AREA], CORE_AREA [setting CORE_AREA]"
 verdict [expr {[lindex [setting MACRO_PLACE_HALO] 0] >= 20 && [lindex [setting MACRO_PLACE_HALO] 1] >= 20}] settings "MACRO_PLACE_HALO [setting MACRO_PLACE_HALO]"
 
-# synthesized area, buffers aside
-set synth_db [odb::dbDatabase_create]
-odb::read_db $synth_db $SYNTH_ODB
-set synth_block [[$synth_db getChip] getBlock]
-set dbu [$synth_block getDbUnitsPerMicron]
-set synth_area 0.0
-foreach inst [$synth_block getInsts] {
+# cells and macros after scan replacement, before placement adds taps and buffers
+# synthesis gives every tied pin a tie cell of its own, which placement gathers onto shared ones, so ties are counted apart
+set scanned_db [odb::dbDatabase_create]
+odb::read_db $scanned_db $SCANNED_ODB
+set scanned_block [[$scanned_db getChip] getBlock]
+set dbu [$scanned_block getDbUnitsPerMicron]
+set scanned_area 0.0
+set scanned_buffers 0
+set scanned_ties 0.0
+foreach inst [$scanned_block getInsts] {
     set master [$inst getMaster]
-    if {![$master isBlock] && [string match sg13g2_buf_* [$master getName]]} continue
-    set synth_area [expr {$synth_area + double([$master getWidth]) * [$master getHeight] / $dbu / $dbu}]
+    set area [expr {double([$master getWidth]) * [$master getHeight] / $dbu / $dbu}]
+    if {[string match sg13g2_buf_* [$master getName]]} { incr scanned_buffers }
+    if {[string match sg13g2_tie* [$master getName]]} {
+        set scanned_ties [expr {$scanned_ties + $area}]
+        continue
+    }
+    set scanned_area [expr {$scanned_area + $area}]
 }
 
 # placed design
@@ -68,9 +76,11 @@ foreach inst [$block getInsts] {
 }
 
 # utilization and outline
-set floorplan_utilization [expr {100.0 * $synth_area / $core_area}]
-verdict [expr {abs($floorplan_utilization - 54.0) <= 0.5}] utilization [format "floorplan %.2f%% (%.0f um2 of cells and macros after synthesis, core %.0f x %.0f um)" $floorplan_utilization $synth_area $core_width $core_height]
+set floorplan_utilization [expr {100.0 * $scanned_area / $core_area}]
+verdict [expr {abs($floorplan_utilization - 54.0) <= 0.5}] utilization [format "after scan replacement %.2f%% (%.0f um2 of cells and macros, %.0f um2 of ties apart, %d buffers, core %.2f x %.2f um)" $floorplan_utilization $scanned_area $scanned_ties $scanned_buffers $core_width $core_height]
 puts [format "     %-22s placed %.2f%% (%.0f um2)" "" [expr {100.0 * $placed_area / $core_area}] $placed_area]
+set die_area [expr {double([$die dx]) * [$die dy] / $dbu / $dbu}]
+verdict [expr {$die_area <= 3863000.0}] outline [format "die %.2f x %.2f um, %.0f um2 (goal at most 3,863,000)" [expr {double([$die dx]) / $dbu}] [expr {double([$die dy]) / $dbu}] $die_area]
 verdict [expr {abs($core_width / $core_height - 1.4) <= 0.01}] outline [format "width to height %.3f" [expr {$core_width / $core_height}]]
 
 # memories, by instance name
@@ -87,21 +97,33 @@ proc edge_distance {inst side} {
     switch $side {
         north { set distance [expr {[$core yMax] - [$box yMax]}] }
         south { set distance [expr {[$box yMin] - [$core yMin]}] }
+        east { set distance [expr {[$core xMax] - [$box xMax]}] }
     }
     return [expr {double($distance) / [[ord::get_db_block] getDbUnitsPerMicron]}]
 }
 verdict [expr {[llength $macros] == 7}] macros "[llength $macros] placed"
-foreach {wrapper orientation side} {u_luma_prev_even R0 north u_luma_prev_odd R0 north u_luma_next_even MX south u_luma_next_odd MX south} {
+foreach {wrapper orientation side} {u_luma_prev_even R0 north u_luma_prev_odd R0 north u_luma_next_even MX south u_luma_next_odd MX south
+        u_chroma_prev MX east u_vectors R0 east u_chroma_next R0 east} {
     set inst [macro $wrapper]
     if {$inst eq ""} continue
     verdict [expr {[$inst getOrient] eq $orientation && [edge_distance $inst $side] < 3.78}] orientation \
         "$wrapper [$inst getOrient] at [format %.1f [edge_distance $inst $side]] um from the $side edge"
 }
-set chroma_prev [macro u_chroma_prev]
-set chroma_next [macro u_chroma_next]
-if {$chroma_prev ne "" && $chroma_next ne ""} {
-    verdict [expr {[$chroma_prev getOrient] eq "MX" && [$chroma_next getOrient] eq "R0" && [[$chroma_prev getBBox] yMin] >= [[$chroma_next getBBox] yMax]}] \
-        orientation "u_chroma_prev [$chroma_prev getOrient] above u_chroma_next [$chroma_next getOrient]"
+
+# east column, top to bottom, centred between the luma rows
+set column [lmap wrapper {u_chroma_prev u_vectors u_chroma_next} { macro $wrapper }]
+set north_row [macro u_luma_prev_even]
+set south_row [macro u_luma_next_even]
+if {"" ni $column && $north_row ne "" && $south_row ne ""} {
+    lassign $column chroma_prev vectors chroma_next
+    set ordered [expr {[[$chroma_prev getBBox] yMin] >= [[$vectors getBBox] yMax] && [[$vectors getBBox] yMin] >= [[$chroma_next getBBox] yMax]}]
+    set column_middle [expr {([[$chroma_prev getBBox] yMax] + [[$chroma_next getBBox] yMin]) / 2.0}]
+    set rows_middle [expr {([[$north_row getBBox] yMin] + [[$south_row getBBox] yMax]) / 2.0}]
+    set offset [expr {($column_middle - $rows_middle) / $dbu}]
+    verdict [expr {$ordered && abs($offset) < 3.78}] column [format "u_chroma_prev above u_vectors above u_chroma_next, %s, %.1f um from the middle of the luma rows" \
+        [expr {$ordered ? "in order" : "out of order"}] $offset]
+    set column_low [[$chroma_next getBBox] yMin]
+    set column_high [[$chroma_prev getBBox] yMax]
 }
 
 # macros inside the die, on the manufacturing grid and apart
@@ -202,6 +224,9 @@ foreach bterm $signal_bterms {
     if {[$box yMin] <= [$die yMin]} { set side south }
     if {[$box yMax] >= [$die yMax]} { set side north }
     if {$side ne $expected} { lappend misplaced "$name $side" }
+    if {[string match m_axis_* $name] && [info exists column_low] && [$box yMax] > $column_low && [$box yMin] < $column_high} {
+        lappend misplaced "$name beside the east column"
+    }
     if {$name eq "clk"} { set clock_x [expr {([$box xMin] + [$box xMax]) / 2}] }
 }
 verdict [expr {![llength $misplaced]}] pins "[llength $signal_bterms] pins, [llength $misplaced] on a wrong side [lrange $misplaced 0 5]"

@@ -3,14 +3,15 @@
 set_wire_rc -clock -layer Metal4
 
 # the core clock's tree, built here by place
-# the tree builder balanced gated branches with chains of up to 12 buffers and put 10 to 12 stages ahead of most
-# registers, so this tree groups sinks by recursive bisection, at most 8 a buffer, and gives every register the same
-# number of stages; the tree builder then builds only the register port's small tree
+# A short trunk takes the port to a bank of clock gates at the centroid of the registers. Each gate drives its own
+# branch through a strong buffer beside it, so that in an idle state only the trunk, the bank and the small branch of
+# free-running registers toggle. Branches group their sinks by recursive bisection, at most 8 a buffer, and are
+# equalized by small buffers between each gate and its strong buffer. The tree builder then builds only the register
+# port's small tree.
 set block [ord::get_db_block]
 set dbu [$block getDbUnitsPerMicron]
 set ::clock_buffers 0
 set ::leaf_span [expr {round(120.0 * $dbu)}]
-set ::free_groups {}
 
 proc clock_buffer {master_name input_net x y} {
     set block [ord::get_db_block]
@@ -92,15 +93,17 @@ proc build_levels {net places} {
 }
 
 # a chain of count buffers between driver and the loads of its net, placed beside it
-proc insert_chain {net count x y} {
+proc insert_chain {net count x y {master sg13g2_buf_16}} {
+    set buffer ""
     for {set i 0} {$i < $count} {incr i} {
         set loads [loads_of $net]
-        set buffer [clock_buffer sg13g2_buf_16 $net $x $y]
+        set buffer [clock_buffer $master $net $x $y]
         foreach load $loads {
             $load disconnect
             $load connect [[$buffer findITerm X] getNet]
         }
     }
+    return $buffer
 }
 
 proc loads_of {net} {
@@ -121,107 +124,162 @@ proc leaf_sinks {net} {
     return $sinks
 }
 
-# gated branches: each gate at the centre of its registers, then their levels and a driver beside the gate
+# a bank of gates at the centroid of every sink of the clock, each gate with a strong buffer beside it, and the
+# free-running registers in groups under leaf buffers without any chain
 proc build_clock {port_name} {
     set block [ord::get_db_block]
+    set dbu [$block getDbUnitsPerMicron]
     set port_net [[$block findBTerm $port_name] getNet]
     set gates {}
     set others {}
+    set input_gates {}
     foreach iterm [loads_of $port_net] {
-        if {[[[$iterm getInst] getMaster] getName] eq "sg13g2_slgcp_1"} {
-            lappend gates [$iterm getInst]
-        } else {
+        if {[[[$iterm getInst] getMaster] getName] ne "sg13g2_slgcp_1"} {
             lappend others [place_of $iterm]
+        } elseif {[string match {u_pix_in.g_entry*} [[$iterm getInst] getName]]} {
+            lappend input_gates [$iterm getInst]
+        } else {
+            lappend gates [$iterm getInst]
         }
     }
 
-    set stages {}
-    set most 0
-    foreach gate $gates {
+    # the input FIFO's entry gates stand beside their storage and take the clock from the free-running branch
+    # their enables come from s_axis_tvalid with most of the period spent outside the block, and a gate clocked
+    # from the bank would see its edge about 1.1 ns ahead of the registers that the input budget counts from
+    foreach gate $input_gates {
         set gated_net [[$gate findITerm GCLK] getNet]
         set places [lmap iterm [loads_of $gated_net] { place_of $iterm }]
-        $gate setLocation {*}[centre $places]
-        set levels [build_levels $gated_net $places]
-        if {$levels} {
-            insert_chain $gated_net 1 {*}[$gate getLocation]
-            incr levels
-        }
-        lappend stages $levels
-        set most [expr {max($most, $levels)}]
+        build_levels $gated_net $places
+        lassign [centre $places] x y
+        $gate setLocation $x $y
+        $gate setPlacementStatus PLACED
+        insert_chain $gated_net 1 [expr {$x + round(4.0 * $dbu)}] $y
+        lappend others [place_of [$gate findITerm CLK]]
     }
-
-    # every register the same number of stages below the branch points: gates' chains, and for free-running
-    # registers and macros a leaf buffer with a chain in place of the gate
-    foreach gate $gates levels $stages {
-        insert_chain [[$gate findITerm GCLK] getNet] [expr {$most - $levels}] {*}[$gate getLocation]
-    }
-    foreach group [bisect $others 8 $::leaf_span] {
-        set leaf [clock_buffer sg13g2_buf_8 $port_net {*}[centre $group]]
-        foreach place $group {
-            [lindex $place 2] disconnect
-            [lindex $place 2] connect [[$leaf findITerm X] getNet]
-        }
-        insert_chain [[$leaf findITerm X] getNet] $most {*}[centre $group]
-        lappend ::free_groups [list $port_name [$leaf findITerm A] [lmap place $group { lindex $place 2 }]]
-    }
-    set ::gated_sinks($port_name) {}
+    set sinks $others
     foreach gate $gates {
-        lappend ::gated_sinks($port_name) {*}[leaf_sinks [[$gate findITerm GCLK] getNet]]
+        lappend sinks {*}[lmap iterm [loads_of [[$gate findITerm GCLK] getNet]] { place_of $iterm }]
     }
-    puts [format "clock tree: %s has %d gates and %d free-running sinks, %d stages below each gate" \
-        $port_name [llength $gates] [llength $others] $most]
-    return $port_net
+    lassign [centre $sinks] bank_x bank_y
+
+    # gates in rows of ten around the bank, 12 um apart and two rows up
+    set columns 10
+    set rows [expr {([llength $gates] + $columns) / $columns}]
+    set pitch_x [expr {round(12.0 * $dbu)}]
+    set pitch_y [expr {round(7.56 * $dbu)}]
+    set origin_x [expr {$bank_x - $columns * $pitch_x / 2}]
+    set origin_y [expr {$bank_y - $rows * $pitch_y / 2}]
+    set index 0
+    set ::branches($port_name) {}
+    foreach gate $gates {
+        set x [expr {$origin_x + ($index % $columns) * $pitch_x}]
+        set y [expr {$origin_y + ($index / $columns) * $pitch_y}]
+        incr index
+        set gated_net [[$gate findITerm GCLK] getNet]
+        set places [lmap iterm [loads_of $gated_net] { place_of $iterm }]
+        build_levels $gated_net $places
+        $gate setLocation $x $y
+        $gate setPlacementStatus PLACED
+        insert_chain $gated_net 1 [expr {$x + round(4.0 * $dbu)}] $y
+        lappend ::branches($port_name) [list $gate [leaf_sinks $gated_net]]
+    }
+
+    # free-running registers under one strong buffer in the bank
+    set free_sinks [lmap place $others { lindex $place 2 }]
+    if {[llength $others]} {
+        set free [clock_buffer sg13g2_buf_16 $port_net [expr {$origin_x - $pitch_x}] $origin_y]
+        set free_net [[$free findITerm X] getNet]
+        foreach place $others {
+            [lindex $place 2] disconnect
+            [lindex $place 2] connect $free_net
+        }
+        build_levels $free_net $others
+    }
+    set ::free_sinks($port_name) $free_sinks
+
+    # the bank's own distribution, groups of 8 gate inputs and the free branch
+    set inputs [lmap iterm [loads_of $port_net] { place_of $iterm }]
+    set levels 0
+    while {[llength $inputs] > 8} {
+        set inputs [buffer_groups $port_net $inputs sg13g2_buf_16 [expr {1 << 40}]]
+        incr levels
+    }
+    puts [format "clock tree: %s has %d gates in a bank at (%.1f, %.1f) um, %d levels in the bank, %d free-running sinks" \
+        $port_name [llength $gates] [expr {double($bank_x) / $dbu}] [expr {double($bank_y) / $dbu}] $levels [llength $others]]
+    return [list $bank_x $bank_y]
 }
 
-# the core clock: branch points grouped to a centre buffer, driven from a root buffer at the port
-set clk_net [build_clock clk]
-set places [lmap iterm [loads_of $clk_net] { place_of $iterm }]
-set levels 0
-while {[llength $places] > 8} {
-    set places [buffer_groups $clk_net $places sg13g2_buf_16 [expr {1 << 40}]]
-    incr levels
-}
-set centre_buffer [clock_buffer sg13g2_buf_16 $clk_net {*}[centre $places]]
-foreach place $places {
-    [lindex $place 2] disconnect
-    [lindex $place 2] connect [[$centre_buffer findITerm X] getNet]
-}
+# the core clock: a trunk of strong buffers from the port to the bank, one a millimetre
+lassign [build_clock clk] bank_x bank_y
+set clk_net [[$block findBTerm clk] getNet]
 set port_box [[lindex [[$block findBTerm clk] getBPins] 0] getBBox]
-insert_chain $clk_net 1 [$port_box xMin] [expr {[$port_box yMax] + round(10.0 * $dbu)}]
-puts "clock tree: clk has $levels levels above the branch points, $::clock_buffers buffers in all"
+set port_x [$port_box xMin]
+set port_y [expr {[$port_box yMax] + round(10.0 * $dbu)}]
+set trunk [expr {abs($bank_x - $port_x) + abs($bank_y - $port_y)}]
+set repeaters [expr {max(1, int(ceil(double($trunk) / round(1000.0 * $dbu))))}]
+for {set i 0} {$i < $repeaters} {incr i} {
+    set share [expr {double($i + 1) / $repeaters}]
+    insert_chain $clk_net 1 [expr {round($bank_x + ($port_x - $bank_x) * $share)}] [expr {round($bank_y + ($port_y - $bank_y) * $share)}]
+}
+puts [format "clock tree: clk trunk %.0f um with %d buffers" [expr {double($trunk) / $dbu}] $repeaters]
 
 # the register port's branches; the tree builder adds its small tree above them
 build_clock reg_clk
 puts "clock tree: $::clock_buffers buffers in all"
 detailed_placement
 
-# free-running groups and macros delayed to the mean arrival of the gated registers of their clock at the slow corner
-# a gate is slower than a buffer, so without this the free-running registers, among them the port registers, come early
+# gated branches equalized at the slow corner with placement parasitics
+# small buffers go between each early gate and its strong buffer, since that part of the branch stops with the gate
 set_propagated_clock [all_clocks]
-estimate_parasitics -placement
-set ::arrivals [dict create]
-foreach pin [all_registers -clock_pins] {
-    dict set ::arrivals [sta::sta_to_db_pin $pin] [get_property $pin arrival_max_rise]
+proc branch_means {port_name} {
+    set arrivals [dict create]
+    foreach pin [all_registers -clock $port_name -clock_pins] {
+        dict set arrivals [sta::sta_to_db_pin $pin] [get_property $pin arrival_max_rise]
+    }
+    set means {}
+    foreach branch $::branches($port_name) {
+        set known [lmap sink [lindex $branch 1] { expr {[dict exists $arrivals $sink] ? [dict get $arrivals $sink] : [continue]} }]
+        lappend means [expr {[llength $known] ? [tcl::mathop::+ {*}$known] / [llength $known] : 0.0}]
+    }
+    return $means
 }
-proc mean_arrival {sinks} {
-    set known [lmap sink $sinks { expr {[dict exists $::arrivals $sink] ? [dict get $::arrivals $sink] : [continue]} }]
-    return [expr {[tcl::mathop::+ {*}$known] / max(1, [llength $known])}]
+proc delay_branch {gate count} {
+    set net [[$gate findITerm GCLK] getNet]
+    lassign [$gate getLocation] x y
+    insert_chain $net $count [expr {$x - round(4.0 * [[ord::get_db_block] getDbUnitsPerMicron])}] $y sg13g2_buf_4
 }
-set target(clk) [mean_arrival $::gated_sinks(clk)]
-set target(reg_clk) [mean_arrival $::gated_sinks(reg_clk)]
 set delays 0
-foreach group $::free_groups {
-    lassign $group port_name head sinks
-    set count [expr {int(round(($target($port_name) - [mean_arrival $sinks]) / 0.14))}]
-    for {set i 0} {$i < $count} {incr i} {
-        set net [$head getNet]
-        set buffer [clock_buffer sg13g2_buf_16 $net {*}[[$head getInst] getLocation]]
-        $head disconnect
-        $head connect [[$buffer findITerm X] getNet]
-        incr delays
+foreach port_name {clk reg_clk} {
+    set step 0.12
+    for {set round 0} {$round < 3} {incr round} {
+        estimate_parasitics -placement
+        set means [branch_means $port_name]
+        set target [tcl::mathfunc::max {*}$means]
+        set added 0
+        foreach branch $::branches($port_name) mean $means {
+            set count [expr {int(floor(($target - $mean) / $step + 0.3))}]
+            if {$count <= 0} continue
+            delay_branch [lindex $branch 0] $count
+            incr added $count
+        }
+        incr delays $added
+        puts [format "clock tree: %s branches within %.3f to %.3f ns, %d buffers added" $port_name \
+            [tcl::mathfunc::min {*}$means] $target $added]
+        if {!$added} break
+        detailed_placement
     }
 }
+estimate_parasitics -placement
+foreach port_name {clk reg_clk} {
+    set means [branch_means $port_name]
+    set free {}
+    foreach pin [all_registers -clock $port_name -clock_pins] {
+        if {[sta::sta_to_db_pin $pin] in $::free_sinks($port_name)} { lappend free [get_property $pin arrival_max_rise] }
+    }
+    puts [format "clock tree: %s gated branches %.3f to %.3f ns, free-running sinks %.3f to %.3f ns at slow" $port_name \
+        [tcl::mathfunc::min {*}$means] [tcl::mathfunc::max {*}$means] \
+        [expr {[llength $free] ? [tcl::mathfunc::min {*}$free] : 0}] [expr {[llength $free] ? [tcl::mathfunc::max {*}$free] : 0}]]
+}
 unset_propagated_clock [all_clocks]
-puts [format "clock tree: %d buffers ahead of free-running groups and macros, gated means %.3f ns (clk) and %.3f ns (reg_clk)" \
-    $delays $target(clk) $target(reg_clk)]
+puts "clock tree: $delays buffers equalize the gated branches"
 detailed_placement

@@ -21,10 +21,10 @@ proc find_macro {wrapper} {
     return [lindex $found 0]
 }
 
-# lower left corner on the site grid and on a row boundary
+# lower left corner on the site grid, rounded down, and on a row boundary
 proc place_at {inst x y orientation} {
     set core_bottom [expr {double([[[ord::get_db_block] getCoreArea] yMin]) / [[ord::get_db_block] getDbUnitsPerMicron]}]
-    set x [expr {round($x / 0.48) * 0.48}]
+    set x [expr {floor($x / 0.48 + 1e-6) * 0.48}]
     set y [expr {round(($y - $core_bottom) / 3.78) * 3.78 + $core_bottom}]
     place_macro -macro_name [$inst getName] -location [list $x $y] -orientation $orientation
 }
@@ -55,17 +55,18 @@ set clock_gap 60.0
 place_at $next_even [expr {$core_left + $west_offset}] $core_bottom MX
 place_at $next_odd [expr {$core_left + $west_offset + $luma_width + $clock_gap}] $core_bottom MX
 
-# chroma back to back at centre-east, previous frame above with pins north
-# the east band keeps 150 um for the blend and the output queue
-set east_band 150.0
-set chroma_x [expr {$core_right - $east_band - $luma_width}]
-set middle [expr {($core_bottom + $core_top) / 2}]
-place_at $chroma_prev $chroma_x [expr {$middle + $pair_gap / 2}] MX
-place_at $chroma_next $chroma_x [expr {$middle - $pair_gap / 2 - $luma_height}] R0
-
-# vectors at the centre, 100 um west of the chroma pair
-set vectors_x [expr {$chroma_x - 100.0 - $vectors_width}]
-place_at $vectors $vectors_x [expr {$middle - $vectors_height / 2}] R0
+# east column against the east edge, centred between the luma rows
+# from the top: previous-frame chroma with pins north, vectors, and next-frame chroma with pins south
+# the vector memory's pins face a channel that opens to the west, since it is narrower than the chroma pair
+# the channel holds its register rows and every one of its nets on their way west: 60 um overflowed at global route
+set vectors_channel 100.0
+set column_height [expr {2 * $luma_height + $vectors_height + $pair_gap + $vectors_channel}]
+set column_bottom [expr {($core_bottom + $luma_height + $core_top - $luma_height - $column_height) / 2}]
+# place_macro moves a macro by up to a site onto its pin grid, so the column stands one site in from the edge
+set chroma_x [expr {$core_right - $luma_width - 0.48}]
+place_at $chroma_next $chroma_x $column_bottom R0
+place_at $vectors [expr {$core_right - $vectors_width - 0.48}] [expr {$column_bottom + $luma_height + $vectors_channel}] R0
+place_at $chroma_prev $chroma_x [expr {$column_bottom + $luma_height + $vectors_channel + $vectors_height + $pair_gap}] MX
 
 # macros inside the core and apart, then fixed
 set macros [list $prev_even $prev_odd $next_even $next_odd $chroma_prev $chroma_next $vectors]
@@ -169,9 +170,10 @@ foreach {from to pins} [list \
     set_io_pin_constraint -region $region -group -order -pin_names $pins
 }
 
-# east: pixel output
-set_io_pin_constraint -region "right:[expr {$core_bottom + 0.3 * $height}]-[expr {$core_bottom + 0.7 * $height}]" \
-    -group -order -pin_names [ports m_axis_*]
+# east: pixel output above the column
+# a port split above and below the column put the output queue on both sides, and its nets ran round the column
+set column_high [expr {double([[$chroma_prev getBBox] yMax]) / $dbu + $halo}]
+set_io_pin_constraint -region "right:[expr {$column_high + 20}]-[expr {$column_high + 280}]" -group -order -pin_names [ports m_axis_*]
 
 # core clock between the next-frame luma macros
 set gap_left [expr {double([[$next_even getBBox] xMax]) / $dbu}]

@@ -1,2 +1,3 @@
+source $::env(PROJECT_ROOT)/flow/lib/pin_rows.tcl
 source $::env(PROJECT_ROOT)/flow/lib/chains.tcl
 source $::env(PROJECT_ROOT)/flow/lib/ties.tcl

@@ -25,8 +25,14 @@ switch $view {
         write_spef $out/memc_$corner.spef
     }
     lib {
+        # the constraints are read without their driving cells, because write_timing_model adds a driver's delay
+        # to every arc from its input, the clocks' insertion delay included
+        rename set_driving_cell sdc_set_driving_cell
+        proc set_driving_cell {args} {}
         set ::clock_tree_built 1
         read_sdc constraints/memc_func.sdc
+        rename set_driving_cell {}
+        rename sdc_set_driving_cell set_driving_cell
         read_spef $out/memc_$corner.spef
         write_timing_model -library_name memc_$corner -cell_name memc $out/memc_$corner.lib
     }

@@ -30,9 +30,9 @@ export TYP_LIB_FILES = $(PLATFORM_DIR)/lib/sg13g2_stdcell_typ_1p20V_25C.lib \
                        $(foreach macro,$(MACROS),$(SRAM)/lib/$(macro)_typ_1p20V_25C.lib)
 
 # floorplan
-export CORE_UTILIZATION_TARGET = 54
-export CORE_ASPECT = 1.4
-export PRE_FLOORPLAN_TCL = $(FLOW_LIB)/outline.tcl
+# outline fixed at RTL freeze: the scan-replaced cells and the macros fill 53.87% of a 1.4:1 core (doc/physical.rst)
+export DIE_AREA = 0 0 2316.96 1666.98
+export CORE_AREA = 10.08 11.34 2306.88 1655.64
 export MAKE_TRACKS = $(FLOW_LIB)/setup.tcl
 export FASTROUTE_TCL = $(FLOW_LIB)/setup.tcl
 export POST_FLOORPLAN_TCL = $(FLOW_LIB)/scan.tcl
