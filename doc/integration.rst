@@ -1,13 +1,70 @@
 Integration notes
 =================
 
+``memc`` is delivered as a hard block. Its signal pins lie on the west, east and south edges on Metal2 and Metal3, its supply pins are vertical TopMetal1 straps, and its abstract obstructs Metal1 to TopMetal1 over the block. TopMetal2 is left to the chip. The block contains seven SRAM macros and no analog parts.
+
+Views
+-----
+
+``make views`` writes the hand-off views from the final routed database into ``build/views``, each in an OpenROAD session of its own. ``make check-views`` compares them with each other.
+
+==============  =====================================  ====================================================================
+view            file                                   contents
+==============  =====================================  ====================================================================
+layout          ``memc.gds``                           the whole block, SRAM layouts included
+abstract        ``memc.lef``                           outline, pins with their layers, obstructions on Metal1 to TopMetal1
+netlist         ``memc.v``                             the scan-inserted, routed netlist, without supply ports
+parasitics      ``memc_slow.spef`` and the others      one for each corner
+timing model    ``memc_slow.lib`` and the others       one for each corner, written with only that corner's libraries loaded
+constraints     ``memc_func.sdc``, ``memc_shift.sdc``  one for each mode
+==============  =====================================  ====================================================================
+
+The timing models are written without any driving cell on the inputs, because ``write_timing_model`` adds a driving cell's delay to every arc from that input, the clock insertion delay included. The chip's own netlist supplies the drivers. In release 4's typical model the driver had added 0.052 ns to the ``clk`` insertion delay. The models list ``VDD`` and ``VSS`` as plain input pins without arcs.
+
+The SDC files are written by ``write_sdc`` after the project's constraints have been read against the routed block, so they contain neither variables nor sourced files. Port budgets in them are given with ``-reference_pin`` on the register whose clock arrival lies nearest the mean of its clock, so they are read together with the netlist and its parasitics. They assume ``sg13g2_buf_4`` on every input, the clocks included, and 10 fF on every output, as sign-off does.
+
+``make check-views`` prints the pins by edge, which the tables below are taken from, and fails unless every item below holds:
+
+* The LEF's size equals the GDS outline.
+* Every LEF pin rectangle equals a GDS pin shape on the same layer, and every pin carries its GDS label on one of its rectangles. No GDS pin shape is left over.
+* Every signal pin lies on exactly one edge.
+* Metal1 to Metal5 and TopMetal1 carry obstructions, and these with the pins reach every shape that the GDS draws on those layers.
+* The Liberty and netlist ports are the LEF pins.
+* The SDC files contain only plain SDC commands and queries, with no variable.
+
 Clocks
 ------
 
-``clk`` (8.333 ns) and ``reg_clk`` (16.666 ns) must come from one source with rising edges aligned, because paths between them are timed as synchronous. The block's clock insertion delay is at most 2.7 ns at every corner, so that the stripe merger can balance its own tree against it.
+=============  =============  ==================================================  =========  ============
+clock          port           entry                                               ``func``   ``shift``
+=============  =============  ==================================================  =========  ============
+core           ``clk``        south edge, between the two next-frame luma SRAMs   8.333 ns   40 ns
+register port  ``reg_clk``    west edge, beside the resets                        16.666 ns  40 ns
+=============  =============  ==================================================  =========  ============
 
-Ports and budgets
------------------
+Both clocks must come from one source with their rising edges aligned. Every path between them is timed as synchronous, and the block has no asynchronous clock crossing.
+
+The insertion delay from either clock port to any register or SRAM clock pin must be at most 2.7 ns at every corner on the routed and extracted block, and the two trees' mean insertion delays must lie within 0.2 ns of each other. Every port budget counts from the mean clock arrival at the block's registers, not from the clock port. The stripe merger relies on this. The chip's tree balances the merger's registers against the block's mean arrival, so a clock edge reaches the block's ``clk`` port one mean insertion delay ahead of the merger's registers.
+
+Release 4 (commit 5a51d82), measured by ``scripts/clock_tree.tcl`` with the parasitics of its views, in ns:
+
+=======  ========  ==========  ===========  ============  ===========
+corner   clk mean  clk latest  SRAM latest  reg_clk mean  trees apart
+=======  ========  ==========  ===========  ============  ===========
+slow     2.457     3.267       2.885        2.140         0.318
+typical  1.650     2.309       1.979        1.344         0.306
+fast     1.176     1.709       1.452        0.913         0.263
+=======  ========  ==========  ===========  ============  ===========
+
+Release 4 misses the insertion limit at the slow corner and the balance at every corner, and the block is not signed off. The timing models carry the insertion delay of both clocks as ``min_clock_tree_path`` and ``max_clock_tree_path`` arcs. They are written without the port's driver and come out below the script's figures (release 4 at slow: 3.019 ns against 3.267 ns for the latest ``clk`` pin). **The next release's figures are not yet known: ``make clock-tree`` prints them from its views.**
+
+Resets
+------
+
+``rst_n`` resets the ``clk`` domain and ``reg_rst_n`` the ``reg_clk`` domain. Both are active low. Each passes a two-flop synchronizer in its own domain that has no reset pin, so both the assertion and the release take effect on the second rising edge of that domain's clock after the port changes. The clock must therefore run while a reset is asserted. The wire from each reset port to its synchronizer is bounded by one period of its clock rather than given a budget. Either reset may be asserted alone in mid-traffic, and the interface chapter (Resets) gives its effect. In ``test_mode`` each reset port drives the reset pins of its domain's flip-flops directly.
+
+Ports and pins
+--------------
 
 =====================================  ==============  ========================================
 interface                              clock           budget outside the block
@@ -15,23 +72,91 @@ interface                              clock           budget outside the block
 pixel input ``s_axis_*``               ``clk``         3.3 ns in and out
 pixel output ``m_axis_*``              ``clk``         3.8 ns in and out
 register port ``s_axil_*``, ``irq``    ``reg_clk``     8.3 ns in and out
-scan and test ports, ``func``          ``clk``         3.3 ns in, 3.8 ns out
+scan and test ports, ``func``          as the chain    3.3 ns in, 3.8 ns out
 every port, ``shift``                  40 ns clocks    10 ns in and out
 =====================================  ==============  ========================================
 
-Budgets count from the mean clock arrival at the block's registers. Every input is assumed to be driven by ``sg13g2_buf_4`` and every output to see 10 fF. ``rst_n`` and ``reg_rst_n`` are asynchronous; each is bounded to one period of its clock up to its synchronizer.
+Chains 0 to 6 are timed against ``clk`` and chain 7 against ``reg_clk``. ``scan_en`` and ``test_mode`` are held by case analysis in both modes and are not timed.
 
-Power
------
+The pins of release 4 (commit 5a51d82, ``memc.lef`` of its views, die 2,224.80 x 1,598.94 um), with positions measured along the edge from its south or west end:
 
-The block's supply pins are its vertical TopMetal1 straps. It is fed where the chip's TopMetal2 straps cross them, taken at a pitch of 150 um for each net. The static IR drop limit of 2.5% per rail belongs to the block alone; the chip's own drop down to TopMetal2 adds to it.
+=====  ======  ==================================================================  =====  ====================
+edge   layer   pins                                                                count  position (um)
+=====  ======  ==================================================================  =====  ====================
+west   Metal3  ``scan_en``, ``scan_in[7:0]``, ``scan_out[7:0]``, ``test_mode``     18     98.70 to 112.98
+west   Metal3  ``s_axis_*``                                                        71     806.82 to 865.62
+west   Metal3  ``rst_n``, ``reg_rst_n``, ``reg_clk``                               3      957.18 to 958.86
+west   Metal3  ``s_axil_*``, ``irq``                                               107    1,083.18 to 1,172.22
+east   Metal3  ``m_axis_*``                                                        71     711.90 to 770.70
+south  Metal2  ``clk``                                                             1      1,020.96
+=====  ======  ==================================================================  =====  ====================
+
+Every signal pin is a 0.20 um wide rectangle reaching 0.72 um into the block, at a pitch of 0.84 um within a group, in bus order from bit 0 upwards. The next release has the outline of the specification (die 2,316.96 x 1,666.98 um) and places ``m_axis_*`` on the east edge above and below the east SRAM column, so every position above changes. **Its pin positions are not yet known: ``make check-views`` prints them from its views.**
+
+Supply and IR drop
+------------------
+
+``VDD`` and ``VSS`` are vertical TopMetal1 straps, 5 um wide, 29 for each net at a pitch of 75.6 um, with the two nets 35 um apart. In release 4 they run from about y = 11 um to y = 1,588 um. The chip feeds them from horizontal TopMetal2 straps, taken at a pitch of 150 um for each net, so the block receives current only where those straps cross its own. The static IR-drop limit of 2.5% per rail is the block's share alone. The chip's drop down to its TopMetal2 straps adds to it and must be budgeted at the chip level.
+
+Release 4's sign-off run fed each net over the whole length of its straps and gave a drop of 0.69% (8.33 mV). **The drop with feed points only at the 150 um crossings is not yet known: ``make signoff`` gives it once the sign-off configuration lists those points in its ``[power]`` table.**
+
+Keep-outs
+---------
+
+The block draws nothing on TopMetal2, and the chip may route TopMetal2 anywhere over it. The LEF obstructs Metal1 to Metal5 and TopMetal1 over the area that the block's shapes occupy. In release 4 that is the whole width and the height from 0 to 1,588.23 um, which leaves a strip 10.71 um high along the north edge free of obstruction. No chip wire may be placed on Metal1 to TopMetal1 inside the obstructions.
 
 Test
 ----
 
-In ``shift`` mode ``scan_en`` and ``test_mode`` are 1 and both clocks run at 40 ns. The eight chains run from ``scan_in[i]`` to ``scan_out[i]``; chain 7 is in the ``reg_clk`` domain and the others in the ``clk`` domain. In ``func`` mode both test inputs must be held at 0.
+Every flip-flop is a scan flip-flop in one of eight chains. Each chain runs from ``scan_in[i]`` to ``scan_out[i]`` without inversion and holds flip-flops of one clock domain only. The chains of release 4, traced and shifted on its netlist by ``make scan-shift``:
 
-Views
+=======  ===========  ============
+chain    clock        flip-flops
+=======  ===========  ============
+0 to 5   ``clk``      1,551 each
+6        ``clk``      1,548
+7        ``reg_clk``  193
+=======  ===========  ============
+
+**The next release's chain lengths are not yet known: ``make scan-shift`` prints them.** The 11,047 flip-flops of release 4 are shifted as follows:
+
+#. Hold ``rst_n`` and ``reg_rst_n`` high, because in ``test_mode`` they reach the flip-flops' reset pins directly.
+#. Set ``test_mode`` to 1. This opens every clock gate and holds every SRAM enable low.
+#. Set ``scan_en`` to 1 and run both clocks at 40 ns with their rising edges aligned. Each ``scan_in`` is taken on a rising edge, and ``scan_out`` changes after it. The longest chain needs 1,551 shift cycles.
+#. Set ``scan_en`` to 0 for the capture cycle, and then back to 1 to shift out.
+
+Neither mode times the transition of ``scan_en``, because ``func`` holds it at 0 and ``shift`` at 1. The tester must therefore change it only while both clocks are stopped low, at least one shift period before the next rising edge. The placement and routing stages timed ``scan_en`` as a ``clk`` input with 3.3 ns of an 8.333 ns period, but sign-off does not check that path. No mode times a capture cycle either (``test_mode`` at 1 and ``scan_en`` at 0), so capture must run at the shift rate.
+
+The SRAMs are not covered by the block's scan. Their BIST ports are tied off in the wrappers, and in ``test_mode`` the macros are neither read nor written, so the register row behind each ``A_DOUT`` captures whatever the macro last held. A test tool must treat those captures as unknown.
+
+Corners and models
+------------------
+
+The block is timed at three corners. The standard cells have a view at each of them, and so do both SRAM macros, but the SRAMs' fast view is characterized at -55 C and stands in for the -40 C corner.
+
+========  ======================  ======================  ===========================================
+corner    standard cells          SRAM view               used for
+========  ======================  ======================  ===========================================
+slow      ``slow_1p08V_125C``     ``slow_1p08V_125C``     setup, insertion delay, ``memc_slow.lib``
+typical   ``typ_1p20V_25C``       ``typ_1p20V_25C``       power, clock slew, ``memc_typ.lib``
+fast      ``fast_1p32V_m40C``     ``fast_1p32V_m55C``     hold, ``memc_fast.lib``
+========  ======================  ======================  ===========================================
+
+The figures that rest on the SRAMs' -55 C view are estimates: hold slack at the fast corner on every path that starts or ends at an SRAM pin, the SRAM clock pins' arrival at the fast corner, and every arc in ``memc_fast.lib`` that passes an SRAM. No figure rests on a typical-only SRAM view. The macro power comes from the typical view's energy per access and is an estimate as well.
+
+Power
 -----
 
-The hand-off views are built under ``build/views``: GDS, LEF, Liberty for each corner, the scan-inserted netlist, SPEF for each corner and the SDC of both modes.
+Power is computed on the routed block with its typical parasitics and the activity of three testbench runs on the netlist, by ``make idle-power``. The standard cells of each idle run must draw at most 15% of their full-load figure.
+
+Release 4 (commit 5a51d82), by ``scripts/power/run.sh`` on its routed database with the typical parasitics of its views:
+
+===========  ==================  ===============  ==========  =========  ============  ===========================
+run          window (ns)         standard cells   macros      total      of full load  activity
+===========  ==================  ===============  ==========  =========  ============  ===========================
+workload_3d  111,380 to 763,482  59.80 mW         8.63 mW     68.43 mW   100%          ``workload_3d.saif.gz``
+passthrough  358,491 to 766,224  11.60 mW         0.23 mW     11.83 mW   19.4%         ``passthrough.saif.gz``
+blanking     193,020 to 226,356  8.24 mW          0.01 mW     8.24 mW    13.8%         ``blanking.saif.gz``
+===========  ==================  ===============  ==========  =========  ============  ===========================
+
+The windows are those that the testbench prints as ``FIGURE`` lines, and the activity files are kept in ``build/scripts/power/activity``. Release 4 misses the limit in pass-through. **The next release's figures are not yet known: ``make idle-power`` prints them with their windows and activity files.**

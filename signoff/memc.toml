@@ -41,6 +41,652 @@ reason = "scan chains are stitched after placement; scan_out is tied low in the 
 workload = "test=workload_3d"
 from_ns = "workload_start_ns"
 to_ns = "workload_end_ns"
+# the chip feeds the block where its TopMetal2 straps, 150 um apart for each net, cross the TopMetal1 straps
+# written by scripts/power/feed_points.tcl from the floorplan
+sources.VDD = [
+    ["TopMetal1", 63.98, 86.34],
+    ["TopMetal1", 63.98, 236.34],
+    ["TopMetal1", 63.98, 386.34],
+    ["TopMetal1", 63.98, 536.34],
+    ["TopMetal1", 63.98, 686.34],
+    ["TopMetal1", 63.98, 836.34],
+    ["TopMetal1", 63.98, 986.34],
+    ["TopMetal1", 63.98, 1136.34],
+    ["TopMetal1", 63.98, 1286.34],
+    ["TopMetal1", 63.98, 1436.34],
+    ["TopMetal1", 63.98, 1586.34],
+    ["TopMetal1", 139.58, 86.34],
+    ["TopMetal1", 139.58, 236.34],
+    ["TopMetal1", 139.58, 386.34],
+    ["TopMetal1", 139.58, 536.34],
+    ["TopMetal1", 139.58, 686.34],
+    ["TopMetal1", 139.58, 836.34],
+    ["TopMetal1", 139.58, 986.34],
+    ["TopMetal1", 139.58, 1136.34],
+    ["TopMetal1", 139.58, 1286.34],
+    ["TopMetal1", 139.58, 1436.34],
+    ["TopMetal1", 139.58, 1586.34],
+    ["TopMetal1", 215.18, 86.34],
+    ["TopMetal1", 215.18, 236.34],
+    ["TopMetal1", 215.18, 386.34],
+    ["TopMetal1", 215.18, 536.34],
+    ["TopMetal1", 215.18, 686.34],
+    ["TopMetal1", 215.18, 836.34],
+    ["TopMetal1", 215.18, 986.34],
+    ["TopMetal1", 215.18, 1136.34],
+    ["TopMetal1", 215.18, 1286.34],
+    ["TopMetal1", 215.18, 1436.34],
+    ["TopMetal1", 215.18, 1586.34],
+    ["TopMetal1", 290.78, 86.34],
+    ["TopMetal1", 290.78, 236.34],
+    ["TopMetal1", 290.78, 386.34],
+    ["TopMetal1", 290.78, 536.34],
+    ["TopMetal1", 290.78, 686.34],
+    ["TopMetal1", 290.78, 836.34],
+    ["TopMetal1", 290.78, 986.34],
+    ["TopMetal1", 290.78, 1136.34],
+    ["TopMetal1", 290.78, 1286.34],
+    ["TopMetal1", 290.78, 1436.34],
+    ["TopMetal1", 290.78, 1586.34],
+    ["TopMetal1", 366.38, 86.34],
+    ["TopMetal1", 366.38, 236.34],
+    ["TopMetal1", 366.38, 386.34],
+    ["TopMetal1", 366.38, 536.34],
+    ["TopMetal1", 366.38, 686.34],
+    ["TopMetal1", 366.38, 836.34],
+    ["TopMetal1", 366.38, 986.34],
+    ["TopMetal1", 366.38, 1136.34],
+    ["TopMetal1", 366.38, 1286.34],
+    ["TopMetal1", 366.38, 1436.34],
+    ["TopMetal1", 366.38, 1586.34],
+    ["TopMetal1", 441.98, 86.34],
+    ["TopMetal1", 441.98, 236.34],
+    ["TopMetal1", 441.98, 386.34],
+    ["TopMetal1", 441.98, 536.34],
+    ["TopMetal1", 441.98, 686.34],
+    ["TopMetal1", 441.98, 836.34],
+    ["TopMetal1", 441.98, 986.34],
+    ["TopMetal1", 441.98, 1136.34],
+    ["TopMetal1", 441.98, 1286.34],
+    ["TopMetal1", 441.98, 1436.34],
+    ["TopMetal1", 441.98, 1586.34],
+    ["TopMetal1", 517.58, 86.34],
+    ["TopMetal1", 517.58, 236.34],
+    ["TopMetal1", 517.58, 386.34],
+    ["TopMetal1", 517.58, 536.34],
+    ["TopMetal1", 517.58, 686.34],
+    ["TopMetal1", 517.58, 836.34],
+    ["TopMetal1", 517.58, 986.34],
+    ["TopMetal1", 517.58, 1136.34],
+    ["TopMetal1", 517.58, 1286.34],
+    ["TopMetal1", 517.58, 1436.34],
+    ["TopMetal1", 517.58, 1586.34],
+    ["TopMetal1", 593.18, 86.34],
+    ["TopMetal1", 593.18, 236.34],
+    ["TopMetal1", 593.18, 386.34],
+    ["TopMetal1", 593.18, 536.34],
+    ["TopMetal1", 593.18, 686.34],
+    ["TopMetal1", 593.18, 836.34],
+    ["TopMetal1", 593.18, 986.34],
+    ["TopMetal1", 593.18, 1136.34],
+    ["TopMetal1", 593.18, 1286.34],
+    ["TopMetal1", 593.18, 1436.34],
+    ["TopMetal1", 593.18, 1586.34],
+    ["TopMetal1", 668.78, 86.34],
+    ["TopMetal1", 668.78, 236.34],
+    ["TopMetal1", 668.78, 386.34],
+    ["TopMetal1", 668.78, 536.34],
+    ["TopMetal1", 668.78, 686.34],
+    ["TopMetal1", 668.78, 836.34],
+    ["TopMetal1", 668.78, 986.34],
+    ["TopMetal1", 668.78, 1136.34],
+    ["TopMetal1", 668.78, 1286.34],
+    ["TopMetal1", 668.78, 1436.34],
+    ["TopMetal1", 668.78, 1586.34],
+    ["TopMetal1", 744.38, 86.34],
+    ["TopMetal1", 744.38, 236.34],
+    ["TopMetal1", 744.38, 386.34],
+    ["TopMetal1", 744.38, 536.34],
+    ["TopMetal1", 744.38, 686.34],
+    ["TopMetal1", 744.38, 836.34],
+    ["TopMetal1", 744.38, 986.34],
+    ["TopMetal1", 744.38, 1136.34],
+    ["TopMetal1", 744.38, 1286.34],
+    ["TopMetal1", 744.38, 1436.34],
+    ["TopMetal1", 744.38, 1586.34],
+    ["TopMetal1", 819.98, 86.34],
+    ["TopMetal1", 819.98, 236.34],
+    ["TopMetal1", 819.98, 386.34],
+    ["TopMetal1", 819.98, 536.34],
+    ["TopMetal1", 819.98, 686.34],
+    ["TopMetal1", 819.98, 836.34],
+    ["TopMetal1", 819.98, 986.34],
+    ["TopMetal1", 819.98, 1136.34],
+    ["TopMetal1", 819.98, 1286.34],
+    ["TopMetal1", 819.98, 1436.34],
+    ["TopMetal1", 819.98, 1586.34],
+    ["TopMetal1", 895.58, 86.34],
+    ["TopMetal1", 895.58, 236.34],
+    ["TopMetal1", 895.58, 386.34],
+    ["TopMetal1", 895.58, 536.34],
+    ["TopMetal1", 895.58, 686.34],
+    ["TopMetal1", 895.58, 836.34],
+    ["TopMetal1", 895.58, 986.34],
+    ["TopMetal1", 895.58, 1136.34],
+    ["TopMetal1", 895.58, 1286.34],
+    ["TopMetal1", 895.58, 1436.34],
+    ["TopMetal1", 895.58, 1586.34],
+    ["TopMetal1", 971.18, 86.34],
+    ["TopMetal1", 971.18, 236.34],
+    ["TopMetal1", 971.18, 386.34],
+    ["TopMetal1", 971.18, 536.34],
+    ["TopMetal1", 971.18, 686.34],
+    ["TopMetal1", 971.18, 836.34],
+    ["TopMetal1", 971.18, 986.34],
+    ["TopMetal1", 971.18, 1136.34],
+    ["TopMetal1", 971.18, 1286.34],
+    ["TopMetal1", 971.18, 1436.34],
+    ["TopMetal1", 971.18, 1586.34],
+    ["TopMetal1", 1046.78, 86.34],
+    ["TopMetal1", 1046.78, 236.34],
+    ["TopMetal1", 1046.78, 386.34],
+    ["TopMetal1", 1046.78, 536.34],
+    ["TopMetal1", 1046.78, 686.34],
+    ["TopMetal1", 1046.78, 836.34],
+    ["TopMetal1", 1046.78, 986.34],
+    ["TopMetal1", 1046.78, 1136.34],
+    ["TopMetal1", 1046.78, 1286.34],
+    ["TopMetal1", 1046.78, 1436.34],
+    ["TopMetal1", 1046.78, 1586.34],
+    ["TopMetal1", 1122.38, 86.34],
+    ["TopMetal1", 1122.38, 236.34],
+    ["TopMetal1", 1122.38, 386.34],
+    ["TopMetal1", 1122.38, 536.34],
+    ["TopMetal1", 1122.38, 686.34],
+    ["TopMetal1", 1122.38, 836.34],
+    ["TopMetal1", 1122.38, 986.34],
+    ["TopMetal1", 1122.38, 1136.34],
+    ["TopMetal1", 1122.38, 1286.34],
+    ["TopMetal1", 1122.38, 1436.34],
+    ["TopMetal1", 1122.38, 1586.34],
+    ["TopMetal1", 1197.98, 86.34],
+    ["TopMetal1", 1197.98, 236.34],
+    ["TopMetal1", 1197.98, 386.34],
+    ["TopMetal1", 1197.98, 536.34],
+    ["TopMetal1", 1197.98, 686.34],
+    ["TopMetal1", 1197.98, 836.34],
+    ["TopMetal1", 1197.98, 986.34],
+    ["TopMetal1", 1197.98, 1136.34],
+    ["TopMetal1", 1197.98, 1286.34],
+    ["TopMetal1", 1197.98, 1436.34],
+    ["TopMetal1", 1197.98, 1586.34],
+    ["TopMetal1", 1273.58, 86.34],
+    ["TopMetal1", 1273.58, 236.34],
+    ["TopMetal1", 1273.58, 386.34],
+    ["TopMetal1", 1273.58, 536.34],
+    ["TopMetal1", 1273.58, 686.34],
+    ["TopMetal1", 1273.58, 836.34],
+    ["TopMetal1", 1273.58, 986.34],
+    ["TopMetal1", 1273.58, 1136.34],
+    ["TopMetal1", 1273.58, 1286.34],
+    ["TopMetal1", 1273.58, 1436.34],
+    ["TopMetal1", 1273.58, 1586.34],
+    ["TopMetal1", 1349.18, 86.34],
+    ["TopMetal1", 1349.18, 236.34],
+    ["TopMetal1", 1349.18, 386.34],
+    ["TopMetal1", 1349.18, 536.34],
+    ["TopMetal1", 1349.18, 686.34],
+    ["TopMetal1", 1349.18, 836.34],
+    ["TopMetal1", 1349.18, 986.34],
+    ["TopMetal1", 1349.18, 1136.34],
+    ["TopMetal1", 1349.18, 1286.34],
+    ["TopMetal1", 1349.18, 1436.34],
+    ["TopMetal1", 1349.18, 1586.34],
+    ["TopMetal1", 1424.78, 86.34],
+    ["TopMetal1", 1424.78, 236.34],
+    ["TopMetal1", 1424.78, 386.34],
+    ["TopMetal1", 1424.78, 536.34],
+    ["TopMetal1", 1424.78, 686.34],
+    ["TopMetal1", 1424.78, 836.34],
+    ["TopMetal1", 1424.78, 986.34],
+    ["TopMetal1", 1424.78, 1136.34],
+    ["TopMetal1", 1424.78, 1286.34],
+    ["TopMetal1", 1424.78, 1436.34],
+    ["TopMetal1", 1424.78, 1586.34],
+    ["TopMetal1", 1500.38, 86.34],
+    ["TopMetal1", 1500.38, 236.34],
+    ["TopMetal1", 1500.38, 386.34],
+    ["TopMetal1", 1500.38, 536.34],
+    ["TopMetal1", 1500.38, 686.34],
+    ["TopMetal1", 1500.38, 836.34],
+    ["TopMetal1", 1500.38, 986.34],
+    ["TopMetal1", 1500.38, 1136.34],
+    ["TopMetal1", 1500.38, 1286.34],
+    ["TopMetal1", 1500.38, 1436.34],
+    ["TopMetal1", 1500.38, 1586.34],
+    ["TopMetal1", 1575.98, 86.34],
+    ["TopMetal1", 1575.98, 236.34],
+    ["TopMetal1", 1575.98, 386.34],
+    ["TopMetal1", 1575.98, 536.34],
+    ["TopMetal1", 1575.98, 686.34],
+    ["TopMetal1", 1575.98, 836.34],
+    ["TopMetal1", 1575.98, 986.34],
+    ["TopMetal1", 1575.98, 1136.34],
+    ["TopMetal1", 1575.98, 1286.34],
+    ["TopMetal1", 1575.98, 1436.34],
+    ["TopMetal1", 1575.98, 1586.34],
+    ["TopMetal1", 1651.58, 86.34],
+    ["TopMetal1", 1651.58, 236.34],
+    ["TopMetal1", 1651.58, 386.34],
+    ["TopMetal1", 1651.58, 536.34],
+    ["TopMetal1", 1651.58, 686.34],
+    ["TopMetal1", 1651.58, 836.34],
+    ["TopMetal1", 1651.58, 986.34],
+    ["TopMetal1", 1651.58, 1136.34],
+    ["TopMetal1", 1651.58, 1286.34],
+    ["TopMetal1", 1651.58, 1436.34],
+    ["TopMetal1", 1651.58, 1586.34],
+    ["TopMetal1", 1727.18, 86.34],
+    ["TopMetal1", 1727.18, 236.34],
+    ["TopMetal1", 1727.18, 386.34],
+    ["TopMetal1", 1727.18, 536.34],
+    ["TopMetal1", 1727.18, 686.34],
+    ["TopMetal1", 1727.18, 836.34],
+    ["TopMetal1", 1727.18, 986.34],
+    ["TopMetal1", 1727.18, 1136.34],
+    ["TopMetal1", 1727.18, 1286.34],
+    ["TopMetal1", 1727.18, 1436.34],
+    ["TopMetal1", 1727.18, 1586.34],
+    ["TopMetal1", 1802.78, 86.34],
+    ["TopMetal1", 1802.78, 236.34],
+    ["TopMetal1", 1802.78, 386.34],
+    ["TopMetal1", 1802.78, 536.34],
+    ["TopMetal1", 1802.78, 686.34],
+    ["TopMetal1", 1802.78, 836.34],
+    ["TopMetal1", 1802.78, 986.34],
+    ["TopMetal1", 1802.78, 1136.34],
+    ["TopMetal1", 1802.78, 1286.34],
+    ["TopMetal1", 1802.78, 1436.34],
+    ["TopMetal1", 1802.78, 1586.34],
+    ["TopMetal1", 1878.38, 86.34],
+    ["TopMetal1", 1878.38, 236.34],
+    ["TopMetal1", 1878.38, 386.34],
+    ["TopMetal1", 1878.38, 536.34],
+    ["TopMetal1", 1878.38, 686.34],
+    ["TopMetal1", 1878.38, 836.34],
+    ["TopMetal1", 1878.38, 986.34],
+    ["TopMetal1", 1878.38, 1136.34],
+    ["TopMetal1", 1878.38, 1286.34],
+    ["TopMetal1", 1878.38, 1436.34],
+    ["TopMetal1", 1878.38, 1586.34],
+    ["TopMetal1", 1953.98, 86.34],
+    ["TopMetal1", 1953.98, 236.34],
+    ["TopMetal1", 1953.98, 386.34],
+    ["TopMetal1", 1953.98, 536.34],
+    ["TopMetal1", 1953.98, 686.34],
+    ["TopMetal1", 1953.98, 836.34],
+    ["TopMetal1", 1953.98, 986.34],
+    ["TopMetal1", 1953.98, 1136.34],
+    ["TopMetal1", 1953.98, 1286.34],
+    ["TopMetal1", 1953.98, 1436.34],
+    ["TopMetal1", 1953.98, 1586.34],
+    ["TopMetal1", 2029.58, 86.34],
+    ["TopMetal1", 2029.58, 236.34],
+    ["TopMetal1", 2029.58, 386.34],
+    ["TopMetal1", 2029.58, 536.34],
+    ["TopMetal1", 2029.58, 686.34],
+    ["TopMetal1", 2029.58, 836.34],
+    ["TopMetal1", 2029.58, 986.34],
+    ["TopMetal1", 2029.58, 1136.34],
+    ["TopMetal1", 2029.58, 1286.34],
+    ["TopMetal1", 2029.58, 1436.34],
+    ["TopMetal1", 2029.58, 1586.34],
+    ["TopMetal1", 2105.18, 86.34],
+    ["TopMetal1", 2105.18, 236.34],
+    ["TopMetal1", 2105.18, 386.34],
+    ["TopMetal1", 2105.18, 536.34],
+    ["TopMetal1", 2105.18, 686.34],
+    ["TopMetal1", 2105.18, 836.34],
+    ["TopMetal1", 2105.18, 986.34],
+    ["TopMetal1", 2105.18, 1136.34],
+    ["TopMetal1", 2105.18, 1286.34],
+    ["TopMetal1", 2105.18, 1436.34],
+    ["TopMetal1", 2105.18, 1586.34],
+    ["TopMetal1", 2180.78, 86.34],
+    ["TopMetal1", 2180.78, 236.34],
+    ["TopMetal1", 2180.78, 386.34],
+    ["TopMetal1", 2180.78, 536.34],
+    ["TopMetal1", 2180.78, 686.34],
+    ["TopMetal1", 2180.78, 836.34],
+    ["TopMetal1", 2180.78, 986.34],
+    ["TopMetal1", 2180.78, 1136.34],
+    ["TopMetal1", 2180.78, 1286.34],
+    ["TopMetal1", 2180.78, 1436.34],
+    ["TopMetal1", 2180.78, 1586.34],
+    ["TopMetal1", 2256.38, 86.34],
+    ["TopMetal1", 2256.38, 236.34],
+    ["TopMetal1", 2256.38, 386.34],
+    ["TopMetal1", 2256.38, 536.34],
+    ["TopMetal1", 2256.38, 686.34],
+    ["TopMetal1", 2256.38, 836.34],
+    ["TopMetal1", 2256.38, 986.34],
+    ["TopMetal1", 2256.38, 1136.34],
+    ["TopMetal1", 2256.38, 1286.34],
+    ["TopMetal1", 2256.38, 1436.34],
+    ["TopMetal1", 2256.38, 1586.34],
+]
+sources.VSS = [
+    ["TopMetal1", 28.98, 161.34],
+    ["TopMetal1", 28.98, 311.34],
+    ["TopMetal1", 28.98, 461.34],
+    ["TopMetal1", 28.98, 611.34],
+    ["TopMetal1", 28.98, 761.34],
+    ["TopMetal1", 28.98, 911.34],
+    ["TopMetal1", 28.98, 1061.34],
+    ["TopMetal1", 28.98, 1211.34],
+    ["TopMetal1", 28.98, 1361.34],
+    ["TopMetal1", 28.98, 1511.34],
+    ["TopMetal1", 104.58, 161.34],
+    ["TopMetal1", 104.58, 311.34],
+    ["TopMetal1", 104.58, 461.34],
+    ["TopMetal1", 104.58, 611.34],
+    ["TopMetal1", 104.58, 761.34],
+    ["TopMetal1", 104.58, 911.34],
+    ["TopMetal1", 104.58, 1061.34],
+    ["TopMetal1", 104.58, 1211.34],
+    ["TopMetal1", 104.58, 1361.34],
+    ["TopMetal1", 104.58, 1511.34],
+    ["TopMetal1", 180.18, 161.34],
+    ["TopMetal1", 180.18, 311.34],
+    ["TopMetal1", 180.18, 461.34],
+    ["TopMetal1", 180.18, 611.34],
+    ["TopMetal1", 180.18, 761.34],
+    ["TopMetal1", 180.18, 911.34],
+    ["TopMetal1", 180.18, 1061.34],
+    ["TopMetal1", 180.18, 1211.34],
+    ["TopMetal1", 180.18, 1361.34],
+    ["TopMetal1", 180.18, 1511.34],
+    ["TopMetal1", 255.78, 161.34],
+    ["TopMetal1", 255.78, 311.34],
+    ["TopMetal1", 255.78, 461.34],
+    ["TopMetal1", 255.78, 611.34],
+    ["TopMetal1", 255.78, 761.34],
+    ["TopMetal1", 255.78, 911.34],
+    ["TopMetal1", 255.78, 1061.34],
+    ["TopMetal1", 255.78, 1211.34],
+    ["TopMetal1", 255.78, 1361.34],
+    ["TopMetal1", 255.78, 1511.34],
+    ["TopMetal1", 331.38, 161.34],
+    ["TopMetal1", 331.38, 311.34],
+    ["TopMetal1", 331.38, 461.34],
+    ["TopMetal1", 331.38, 611.34],
+    ["TopMetal1", 331.38, 761.34],
+    ["TopMetal1", 331.38, 911.34],
+    ["TopMetal1", 331.38, 1061.34],
+    ["TopMetal1", 331.38, 1211.34],
+    ["TopMetal1", 331.38, 1361.34],
+    ["TopMetal1", 331.38, 1511.34],
+    ["TopMetal1", 406.98, 161.34],
+    ["TopMetal1", 406.98, 311.34],
+    ["TopMetal1", 406.98, 461.34],
+    ["TopMetal1", 406.98, 611.34],
+    ["TopMetal1", 406.98, 761.34],
+    ["TopMetal1", 406.98, 911.34],
+    ["TopMetal1", 406.98, 1061.34],
+    ["TopMetal1", 406.98, 1211.34],
+    ["TopMetal1", 406.98, 1361.34],
+    ["TopMetal1", 406.98, 1511.34],
+    ["TopMetal1", 482.58, 161.34],
+    ["TopMetal1", 482.58, 311.34],
+    ["TopMetal1", 482.58, 461.34],
+    ["TopMetal1", 482.58, 611.34],
+    ["TopMetal1", 482.58, 761.34],
+    ["TopMetal1", 482.58, 911.34],
+    ["TopMetal1", 482.58, 1061.34],
+    ["TopMetal1", 482.58, 1211.34],
+    ["TopMetal1", 482.58, 1361.34],
+    ["TopMetal1", 482.58, 1511.34],
+    ["TopMetal1", 558.18, 161.34],
+    ["TopMetal1", 558.18, 311.34],
+    ["TopMetal1", 558.18, 461.34],
+    ["TopMetal1", 558.18, 611.34],
+    ["TopMetal1", 558.18, 761.34],
+    ["TopMetal1", 558.18, 911.34],
+    ["TopMetal1", 558.18, 1061.34],
+    ["TopMetal1", 558.18, 1211.34],
+    ["TopMetal1", 558.18, 1361.34],
+    ["TopMetal1", 558.18, 1511.34],
+    ["TopMetal1", 633.78, 161.34],
+    ["TopMetal1", 633.78, 311.34],
+    ["TopMetal1", 633.78, 461.34],
+    ["TopMetal1", 633.78, 611.34],
+    ["TopMetal1", 633.78, 761.34],
+    ["TopMetal1", 633.78, 911.34],
+    ["TopMetal1", 633.78, 1061.34],
+    ["TopMetal1", 633.78, 1211.34],
+    ["TopMetal1", 633.78, 1361.34],
+    ["TopMetal1", 633.78, 1511.34],
+    ["TopMetal1", 709.38, 161.34],
+    ["TopMetal1", 709.38, 311.34],
+    ["TopMetal1", 709.38, 461.34],
+    ["TopMetal1", 709.38, 611.34],
+    ["TopMetal1", 709.38, 761.34],
+    ["TopMetal1", 709.38, 911.34],
+    ["TopMetal1", 709.38, 1061.34],
+    ["TopMetal1", 709.38, 1211.34],
+    ["TopMetal1", 709.38, 1361.34],
+    ["TopMetal1", 709.38, 1511.34],
+    ["TopMetal1", 784.98, 161.34],
+    ["TopMetal1", 784.98, 311.34],
+    ["TopMetal1", 784.98, 461.34],
+    ["TopMetal1", 784.98, 611.34],
+    ["TopMetal1", 784.98, 761.34],
+    ["TopMetal1", 784.98, 911.34],
+    ["TopMetal1", 784.98, 1061.34],
+    ["TopMetal1", 784.98, 1211.34],
+    ["TopMetal1", 784.98, 1361.34],
+    ["TopMetal1", 784.98, 1511.34],
+    ["TopMetal1", 860.58, 161.34],
+    ["TopMetal1", 860.58, 311.34],
+    ["TopMetal1", 860.58, 461.34],
+    ["TopMetal1", 860.58, 611.34],
+    ["TopMetal1", 860.58, 761.34],
+    ["TopMetal1", 860.58, 911.34],
+    ["TopMetal1", 860.58, 1061.34],
+    ["TopMetal1", 860.58, 1211.34],
+    ["TopMetal1", 860.58, 1361.34],
+    ["TopMetal1", 860.58, 1511.34],
+    ["TopMetal1", 936.18, 161.34],
+    ["TopMetal1", 936.18, 311.34],
+    ["TopMetal1", 936.18, 461.34],
+    ["TopMetal1", 936.18, 611.34],
+    ["TopMetal1", 936.18, 761.34],
+    ["TopMetal1", 936.18, 911.34],
+    ["TopMetal1", 936.18, 1061.34],
+    ["TopMetal1", 936.18, 1211.34],
+    ["TopMetal1", 936.18, 1361.34],
+    ["TopMetal1", 936.18, 1511.34],
+    ["TopMetal1", 1011.78, 161.34],
+    ["TopMetal1", 1011.78, 311.34],
+    ["TopMetal1", 1011.78, 461.34],
+    ["TopMetal1", 1011.78, 611.34],
+    ["TopMetal1", 1011.78, 761.34],
+    ["TopMetal1", 1011.78, 911.34],
+    ["TopMetal1", 1011.78, 1061.34],
+    ["TopMetal1", 1011.78, 1211.34],
+    ["TopMetal1", 1011.78, 1361.34],
+    ["TopMetal1", 1011.78, 1511.34],
+    ["TopMetal1", 1087.38, 161.34],
+    ["TopMetal1", 1087.38, 311.34],
+    ["TopMetal1", 1087.38, 461.34],
+    ["TopMetal1", 1087.38, 611.34],
+    ["TopMetal1", 1087.38, 761.34],
+    ["TopMetal1", 1087.38, 911.34],
+    ["TopMetal1", 1087.38, 1061.34],
+    ["TopMetal1", 1087.38, 1211.34],
+    ["TopMetal1", 1087.38, 1361.34],
+    ["TopMetal1", 1087.38, 1511.34],
+    ["TopMetal1", 1162.98, 161.34],
+    ["TopMetal1", 1162.98, 311.34],
+    ["TopMetal1", 1162.98, 461.34],
+    ["TopMetal1", 1162.98, 611.34],
+    ["TopMetal1", 1162.98, 761.34],
+    ["TopMetal1", 1162.98, 911.34],
+    ["TopMetal1", 1162.98, 1061.34],
+    ["TopMetal1", 1162.98, 1211.34],
+    ["TopMetal1", 1162.98, 1361.34],
+    ["TopMetal1", 1162.98, 1511.34],
+    ["TopMetal1", 1238.58, 161.34],
+    ["TopMetal1", 1238.58, 311.34],
+    ["TopMetal1", 1238.58, 461.34],
+    ["TopMetal1", 1238.58, 611.34],
+    ["TopMetal1", 1238.58, 761.34],
+    ["TopMetal1", 1238.58, 911.34],
+    ["TopMetal1", 1238.58, 1061.34],
+    ["TopMetal1", 1238.58, 1211.34],
+    ["TopMetal1", 1238.58, 1361.34],
+    ["TopMetal1", 1238.58, 1511.34],
+    ["TopMetal1", 1314.18, 161.34],
+    ["TopMetal1", 1314.18, 311.34],
+    ["TopMetal1", 1314.18, 461.34],
+    ["TopMetal1", 1314.18, 611.34],
+    ["TopMetal1", 1314.18, 761.34],
+    ["TopMetal1", 1314.18, 911.34],
+    ["TopMetal1", 1314.18, 1061.34],
+    ["TopMetal1", 1314.18, 1211.34],
+    ["TopMetal1", 1314.18, 1361.34],
+    ["TopMetal1", 1314.18, 1511.34],
+    ["TopMetal1", 1389.78, 161.34],
+    ["TopMetal1", 1389.78, 311.34],
+    ["TopMetal1", 1389.78, 461.34],
+    ["TopMetal1", 1389.78, 611.34],
+    ["TopMetal1", 1389.78, 761.34],
+    ["TopMetal1", 1389.78, 911.34],
+    ["TopMetal1", 1389.78, 1061.34],
+    ["TopMetal1", 1389.78, 1211.34],
+    ["TopMetal1", 1389.78, 1361.34],
+    ["TopMetal1", 1389.78, 1511.34],
+    ["TopMetal1", 1465.38, 161.34],
+    ["TopMetal1", 1465.38, 311.34],
+    ["TopMetal1", 1465.38, 461.34],
+    ["TopMetal1", 1465.38, 611.34],
+    ["TopMetal1", 1465.38, 761.34],
+    ["TopMetal1", 1465.38, 911.34],
+    ["TopMetal1", 1465.38, 1061.34],
+    ["TopMetal1", 1465.38, 1211.34],
+    ["TopMetal1", 1465.38, 1361.34],
+    ["TopMetal1", 1465.38, 1511.34],
+    ["TopMetal1", 1540.98, 161.34],
+    ["TopMetal1", 1540.98, 311.34],
+    ["TopMetal1", 1540.98, 461.34],
+    ["TopMetal1", 1540.98, 611.34],
+    ["TopMetal1", 1540.98, 761.34],
+    ["TopMetal1", 1540.98, 911.34],
+    ["TopMetal1", 1540.98, 1061.34],
+    ["TopMetal1", 1540.98, 1211.34],
+    ["TopMetal1", 1540.98, 1361.34],
+    ["TopMetal1", 1540.98, 1511.34],
+    ["TopMetal1", 1616.58, 161.34],
+    ["TopMetal1", 1616.58, 311.34],
+    ["TopMetal1", 1616.58, 461.34],
+    ["TopMetal1", 1616.58, 611.34],
+    ["TopMetal1", 1616.58, 761.34],
+    ["TopMetal1", 1616.58, 911.34],
+    ["TopMetal1", 1616.58, 1061.34],
+    ["TopMetal1", 1616.58, 1211.34],
+    ["TopMetal1", 1616.58, 1361.34],
+    ["TopMetal1", 1616.58, 1511.34],
+    ["TopMetal1", 1692.18, 161.34],
+    ["TopMetal1", 1692.18, 311.34],
+    ["TopMetal1", 1692.18, 461.34],
+    ["TopMetal1", 1692.18, 611.34],
+    ["TopMetal1", 1692.18, 761.34],
+    ["TopMetal1", 1692.18, 911.34],
+    ["TopMetal1", 1692.18, 1061.34],
+    ["TopMetal1", 1692.18, 1211.34],
+    ["TopMetal1", 1692.18, 1361.34],
+    ["TopMetal1", 1692.18, 1511.34],
+    ["TopMetal1", 1767.78, 161.34],
+    ["TopMetal1", 1767.78, 311.34],
+    ["TopMetal1", 1767.78, 461.34],
+    ["TopMetal1", 1767.78, 611.34],
+    ["TopMetal1", 1767.78, 761.34],
+    ["TopMetal1", 1767.78, 911.34],
+    ["TopMetal1", 1767.78, 1061.34],
+    ["TopMetal1", 1767.78, 1211.34],
+    ["TopMetal1", 1767.78, 1361.34],
+    ["TopMetal1", 1767.78, 1511.34],
+    ["TopMetal1", 1843.38, 161.34],
+    ["TopMetal1", 1843.38, 311.34],
+    ["TopMetal1", 1843.38, 461.34],
+    ["TopMetal1", 1843.38, 611.34],
+    ["TopMetal1", 1843.38, 761.34],
+    ["TopMetal1", 1843.38, 911.34],
+    ["TopMetal1", 1843.38, 1061.34],
+    ["TopMetal1", 1843.38, 1211.34],
+    ["TopMetal1", 1843.38, 1361.34],
+    ["TopMetal1", 1843.38, 1511.34],
+    ["TopMetal1", 1918.98, 161.34],
+    ["TopMetal1", 1918.98, 311.34],
+    ["TopMetal1", 1918.98, 461.34],
+    ["TopMetal1", 1918.98, 611.34],
+    ["TopMetal1", 1918.98, 761.34],
+    ["TopMetal1", 1918.98, 911.34],
+    ["TopMetal1", 1918.98, 1061.34],
+    ["TopMetal1", 1918.98, 1211.34],
+    ["TopMetal1", 1918.98, 1361.34],
+    ["TopMetal1", 1918.98, 1511.34],
+    ["TopMetal1", 1994.58, 161.34],
+    ["TopMetal1", 1994.58, 311.34],
+    ["TopMetal1", 1994.58, 461.34],
+    ["TopMetal1", 1994.58, 611.34],
+    ["TopMetal1", 1994.58, 761.34],
+    ["TopMetal1", 1994.58, 911.34],
+    ["TopMetal1", 1994.58, 1061.34],
+    ["TopMetal1", 1994.58, 1211.34],
+    ["TopMetal1", 1994.58, 1361.34],
+    ["TopMetal1", 1994.58, 1511.34],
+    ["TopMetal1", 2070.18, 161.34],
+    ["TopMetal1", 2070.18, 311.34],
+    ["TopMetal1", 2070.18, 461.34],
+    ["TopMetal1", 2070.18, 611.34],
+    ["TopMetal1", 2070.18, 761.34],
+    ["TopMetal1", 2070.18, 911.34],
+    ["TopMetal1", 2070.18, 1061.34],
+    ["TopMetal1", 2070.18, 1211.34],
+    ["TopMetal1", 2070.18, 1361.34],
+    ["TopMetal1", 2070.18, 1511.34],
+    ["TopMetal1", 2145.78, 161.34],
+    ["TopMetal1", 2145.78, 311.34],
+    ["TopMetal1", 2145.78, 461.34],
+    ["TopMetal1", 2145.78, 611.34],
+    ["TopMetal1", 2145.78, 761.34],
+    ["TopMetal1", 2145.78, 911.34],
+    ["TopMetal1", 2145.78, 1061.34],
+    ["TopMetal1", 2145.78, 1211.34],
+    ["TopMetal1", 2145.78, 1361.34],
+    ["TopMetal1", 2145.78, 1511.34],
+    ["TopMetal1", 2221.38, 161.34],
+    ["TopMetal1", 2221.38, 311.34],
+    ["TopMetal1", 2221.38, 461.34],
+    ["TopMetal1", 2221.38, 611.34],
+    ["TopMetal1", 2221.38, 761.34],
+    ["TopMetal1", 2221.38, 911.34],
+    ["TopMetal1", 2221.38, 1061.34],
+    ["TopMetal1", 2221.38, 1211.34],
+    ["TopMetal1", 2221.38, 1361.34],
+    ["TopMetal1", 2221.38, 1511.34],
+    ["TopMetal1", 2296.98, 161.34],
+    ["TopMetal1", 2296.98, 311.34],
+    ["TopMetal1", 2296.98, 461.34],
+    ["TopMetal1", 2296.98, 611.34],
+    ["TopMetal1", 2296.98, 761.34],
+    ["TopMetal1", 2296.98, 911.34],
+    ["TopMetal1", 2296.98, 1061.34],
+    ["TopMetal1", 2296.98, 1211.34],
+    ["TopMetal1", 2296.98, 1361.34],
+    ["TopMetal1", 2296.98, 1511.34],
+]
 
 [[allow]]
 what = "constant_output"

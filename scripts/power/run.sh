@@ -111,5 +111,26 @@ for run in passthrough blanking; do
   [ "$result" = ok ] || verdict=FAIL
 done
 [ "$parasitics" = none ] && echo "figures are placement estimates"
+
+# table of the three runs, also kept beside the activity
+table=$build/power_table.txt
+{
+  echo "database $database, parasitics ${spef}, typical corner"
+  printf '%-12s %10s %10s %12s %11s %11s %9s  %s\n' run start_ns end_ns cells_mW macros_mW total_mW cells/full activity
+  for run in $runs; do
+    window=${run%_3d}
+    start=$(awk -v key="${window}_start_ns" '$1 == "FIGURE" && $2 == key { print $3 }' $build/logs/$run.log)
+    end=$(awk -v key="${window}_end_ns" '$1 == "FIGURE" && $2 == key { print $3 }' $build/logs/$run.log)
+    if [ -z "$start" ] || [ -z "$end" ]; then
+      echo "IDLE POWER FAIL: no window figures in $build/logs/$run.log" >&2
+      exit 1
+    fi
+    awk -v run=$run -v start="$start" -v end="$end" -v full="$full" -v activity=activity/$run.saif.gz \
+      '/^POWER/ { printf "%-12s %10s %10s %12.3f %11.3f %11.3f %9.3f  %s\n", run, start, end, $3, $8, $6, $3 / full, activity }' \
+      $build/logs/$run.power.log
+  done
+} > $table
+cat $table
+echo "table $table"
 echo "IDLE POWER $verdict"
 [ $verdict = PASS ]
