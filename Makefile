@@ -17,7 +17,7 @@ FLOW_SDC = constraints/memc_flow.sdc constraints/memc_func.sdc constraints/memc_
 FLOW_SETUP = flow/memc/config.mk flow/lib/setup.tcl flow/lib/registers.tcl
 FLOORPLAN_SCRIPTS = flow/lib/scan.tcl flow/lib/floorplan.tcl flow/lib/pdn.tcl
 
-.PHONY: all synth floorplan place cts route final eco views early check-floorplan clock-tree scan-shift idle-power signoff clean-flow bench model-test four-state function ci
+.PHONY: all synth floorplan place cts route final eco eco-timing views early check-floorplan clock-tree scan-shift idle-power signoff clean-flow bench model-test four-state function ci
 
 all: final views
 
@@ -50,23 +50,60 @@ $(FLOW_RESULTS)/5_route.odb: $(FLOW_RESULTS)/4_cts.odb flow/lib/constraints.tcl 
 	$(ORFS) clean_route
 	$(ORFS) route
 
-# the routed database with its names made legal for a netlist, finished as the final variant, which is the hand-off
-$(FINAL_RESULTS)/5_route.odb: $(FLOW_RESULTS)/5_route.odb flow/lib/names.tcl
+# the repaired database with its names made legal for a netlist, finished as the final variant, which is the hand-off
+$(FINAL_RESULTS)/5_route.odb: $(ECO_RESULTS)/5_route.odb flow/lib/names.tcl
 	mkdir -p $(FINAL_RESULTS)
-	$(ORFS) run RUN_SCRIPT=$(PROJECT_ROOT)/flow/lib/names.tcl RUN_LOG_NAME_STEM=5_4_names NAMES_OUTPUT=$(PROJECT_ROOT)/$@
+	$(ORFS) FLOW_VARIANT=eco run RUN_SCRIPT=$(PROJECT_ROOT)/flow/lib/names.tcl RUN_LOG_NAME_STEM=5_5_names NAMES_OUTPUT=$(PROJECT_ROOT)/$@
 
 $(FINAL_RESULTS)/6_final.gds: $(FINAL_RESULTS)/5_route.odb
 	$(ORFS) FLOW_VARIANT=final do-finish do-gds
 
-# timing repair on the routed database with extracted parasitics, written as the eco variant
-eco: $(ECO_RESULTS)/6_final.gds
+# timing repair on the routed database with extracted parasitics, in two rounds, written as the eco variant
+# the first round times its new and rebuilt nets without wires, so a second round repairs them on their own extraction
+# extraction rewrites the wires of its session, so each database is extracted in sessions of its own, one corner a session
+ECO_ROUND = $(ECO_RESULTS)/round1
+ECO_BEFORE = $(ECO_RESULTS)/before
+ECO_AFTER = $(ECO_RESULTS)/after
+ECO_CORNERS = slow fast
+ECO_SPEF = VIEW=spef openroad -no_init -no_splash -exit flow/lib/views.tcl
+ECO_RUN = $(ORFS) run RUN_SCRIPT=$(PROJECT_ROOT)/flow/lib/eco.tcl
+ECO_TIMING = openroad -no_init -no_splash -exit flow/lib/eco_timing.tcl
 
-$(ECO_RESULTS)/5_route.odb: $(FLOW_RESULTS)/5_route.odb flow/lib/eco.tcl
-	mkdir -p $(ECO_RESULTS)
-	$(ORFS) run RUN_SCRIPT=$(PROJECT_ROOT)/flow/lib/eco.tcl RUN_LOG_NAME_STEM=5_4_eco ECO_OUTPUT=$(PROJECT_ROOT)/$@
+eco: $(ECO_RESULTS)/6_final.gds eco-timing
+
+$(ECO_BEFORE)/memc_%.spef: $(FLOW_RESULTS)/5_route.odb flow/lib/views.tcl
+	mkdir -p $(ECO_BEFORE)
+	VIEW_CORNER=$* FINAL_ODB=$< VIEWS_DIR=$(ECO_BEFORE) $(ECO_SPEF)
+
+$(ECO_ROUND)/5_route.odb: $(FLOW_RESULTS)/5_route.odb $(foreach corner,$(ECO_CORNERS),$(ECO_BEFORE)/memc_$(corner).spef) flow/lib/eco.tcl
+	mkdir -p $(ECO_ROUND)
+	$(ECO_RUN) RUN_LOG_NAME_STEM=5_4_eco_round1 ECO_INPUT=$(PROJECT_ROOT)/$< ECO_SPEF_DIR=$(PROJECT_ROOT)/$(ECO_BEFORE) \
+		ECO_OUTPUT=$(PROJECT_ROOT)/$@
+
+$(ECO_ROUND)/memc_%.spef: $(ECO_ROUND)/5_route.odb flow/lib/views.tcl
+	VIEW_CORNER=$* FINAL_ODB=$< VIEWS_DIR=$(ECO_ROUND) $(ECO_SPEF)
+
+$(ECO_RESULTS)/5_route.odb: $(ECO_ROUND)/5_route.odb $(foreach corner,$(ECO_CORNERS),$(ECO_ROUND)/memc_$(corner).spef)
+	$(ECO_RUN) RUN_LOG_NAME_STEM=5_4_eco_round2 ECO_INPUT=$(PROJECT_ROOT)/$< ECO_SPEF_DIR=$(PROJECT_ROOT)/$(ECO_ROUND) \
+		ECO_OUTPUT=$(PROJECT_ROOT)/$@
 
 $(ECO_RESULTS)/6_final.gds: $(ECO_RESULTS)/5_route.odb
 	$(ORFS) FLOW_VARIANT=eco do-finish do-gds
+
+$(ECO_AFTER)/memc_%.spef: $(ECO_RESULTS)/6_final.gds flow/lib/views.tcl
+	mkdir -p $(ECO_AFTER)
+	VIEW_CORNER=$* FINAL_ODB=$(ECO_RESULTS)/6_final.odb VIEWS_DIR=$(ECO_AFTER) $(ECO_SPEF)
+
+# slack, slew and capacitance before the repair, after its first round and at its end, one corner a session
+eco-timing: $(foreach corner,$(ECO_CORNERS),$(ECO_BEFORE)/memc_$(corner).spef $(ECO_ROUND)/memc_$(corner).spef $(ECO_AFTER)/memc_$(corner).spef)
+	for corner in $(ECO_CORNERS); do \
+		ECO_LABEL=before ECO_ODB=$(FLOW_RESULTS)/5_route.odb ECO_SPEF=$(ECO_BEFORE)/memc_$$corner.spef \
+			ECO_MODE=func ECO_CORNER=$$corner $(ECO_TIMING) || exit 1; \
+		ECO_LABEL=round1 ECO_ODB=$(ECO_ROUND)/5_route.odb ECO_SPEF=$(ECO_ROUND)/memc_$$corner.spef \
+			ECO_MODE=func ECO_CORNER=$$corner $(ECO_TIMING) || exit 1; \
+		ECO_LABEL=after ECO_ODB=$(ECO_RESULTS)/6_final.odb ECO_SPEF=$(ECO_AFTER)/memc_$$corner.spef \
+			ECO_MODE=func ECO_CORNER=$$corner $(ECO_TIMING) || exit 1; \
+	done
 
 # hand-off views, each written in an openroad session of its own
 VIEWS = build/views

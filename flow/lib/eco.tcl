@@ -1,51 +1,30 @@
-# timing repair on the routed block
-# ECO_OUTPUT names the database to write; the routed database itself is left as it is
+# timing repair on a routed block
+# ECO_INPUT is the routed database, ECO_SPEF_DIR holds its extracted wires and ECO_OUTPUT names the database to write
 source $::env(SCRIPTS_DIR)/load.tcl
-load_design 5_route.odb 5_route.sdc
+source $::env(SCRIPTS_DIR)/read_liberty.tcl
+read_db $::env(ECO_INPUT)
+source $::env(PLATFORM_DIR)/setRC.tcl
 source $::env(PROJECT_ROOT)/flow/lib/setup.tcl
 set ::clock_tree_built 1
 read_sdc $::env(MEMC_SDC)
 set_propagated_clock [all_clocks]
 
 # extracted parasitics
-# the kit's rules are nominal, so the slow corner takes 1.12 times their capacitance and the fast corner 0.88, as sign-off does
-proc extract {name} {
-    define_process_corner -ext_model_index 0 X
-    extract_parasitics -ext_model_file $::env(RCX_RULES)
-    adjust_rc -cc_factor 1.12 -gndc_factor 1.12
-    write_spef $::env(RESULTS_DIR)/${name}_slow.spef
-    adjust_rc -cc_factor [expr {0.88 / 1.12}] -gndc_factor [expr {0.88 / 1.12}]
-    write_spef $::env(RESULTS_DIR)/${name}_fast.spef
-    foreach corner {slow fast} {
-        read_spef -corner $corner $::env(RESULTS_DIR)/${name}_$corner.spef
-    }
+# extract_parasitics rewrites every net's wire in its own order and drops the router's patches, and the router
+# misreads wires in that form (DRT-1010, or shorts all over the block), so extraction runs in sessions of its own
+foreach corner {slow fast} {
+    read_spef -corner $corner $::env(ECO_SPEF_DIR)/memc_$corner.spef
 }
 
-proc slack_report {label} {
-    foreach corner {slow fast} {
-        set scene [sta::find_scene $corner]
-        puts [format "eco: %s %s setup worst %.3f ns, total %.3f ns; hold worst %.3f ns" $label $corner \
-            [sta::time_sta_ui [sta::worst_slack_scene $scene max]] \
-            [sta::time_sta_ui [sta::total_negative_slack_scene_cmd $scene max]] \
-            [sta::time_sta_ui [sta::worst_slack_scene $scene min]]]
-    }
+foreach corner {slow fast} {
+    set scene [sta::find_scene $corner]
+    puts [format "eco: before %s setup worst %.3f ns, total %.3f ns; hold worst %.3f ns" $corner \
+        [sta::time_sta_ui [sta::worst_slack_scene $scene max]] \
+        [sta::time_sta_ui [sta::total_negative_slack_scene_cmd $scene max]] \
+        [sta::time_sta_ui [sta::worst_slack_scene $scene min]]]
 }
-
-# a net named as an instance makes the written netlist illegal, so such nets take a suffix
-set renamed 0
-foreach net [[ord::get_db_block] getNets] {
-    if {[[ord::get_db_block] findInst [$net getName]] ne "NULL"} {
-        $net rename "[$net getName]_net"
-        incr renamed
-    }
-}
-puts "eco: $renamed nets renamed apart from instances"
-
-extract 5_4_eco_before
-slack_report before
 report_checks -path_delay max -group_path_count 20 -endpoint_path_count 1 -format end
 report_checks -path_delay min -group_path_count 20 -endpoint_path_count 1 -format end
-report_checks -path_delay max -fields {slew capacitance fanout} -digits 3
 
 # pins and places of every net before the repair
 proc net_signatures {} {
@@ -89,6 +68,10 @@ foreach net [$block getNets] {
     foreach iterm [$net getITerms] {
         if {[$iterm isOutputSignal]} {
             set driver $iterm
+        } elseif {[[[$iterm getInst] getMaster] isBlock]} {
+            # a macro's clock pin lies far from its origin
+            set box [$iterm getBBox]
+            lappend loads [list [expr {([$box xMin] + [$box xMax]) / 2}] [expr {([$box yMin] + [$box yMax]) / 2}] $iterm]
         } else {
             lassign [[$iterm getInst] getLocation] x y
             lappend loads [list $x $y $iterm]
@@ -122,6 +105,7 @@ foreach net [$block getNets] {
         }
         set free $remaining
 
+        while {[$block findNet "[$net getName]_group$group_index"] ne "NULL"} { incr group_index }
         set name "[$net getName]_group$group_index"
         set buffer [odb::dbInst_create $block $split_master "${name}_buffer"]
         set group_net [odb::dbNet_create $block $name]
@@ -154,9 +138,11 @@ set gap [expr {[mean_clock_arrival clk slow] - [mean_clock_arrival reg_clk slow]
 set port_net [[$block findBTerm reg_clk] getNet]
 set port_box [[lindex [[$block findBTerm reg_clk] getBPins] 0] getBBox]
 set trims 0
+set index 0
 while {$gap > 0.07 && $trims < 8} {
-    set buffer [odb::dbInst_create $block [[ord::get_db] findMaster sg13g2_buf_4] "reg_clk_trim_$trims"]
-    set net [odb::dbNet_create $block "reg_clk_trim_net_$trims"]
+    while {[$block findInst "reg_clk_trim_$index"] ne "NULL"} { incr index }
+    set buffer [odb::dbInst_create $block [[ord::get_db] findMaster sg13g2_buf_4] "reg_clk_trim_$index"]
+    set net [odb::dbNet_create $block "reg_clk_trim_net_$index"]
     $net setSigType CLOCK
     foreach load [$port_net getITerms] {
         $load disconnect
@@ -205,31 +191,10 @@ foreach net [$block getNets] {
 }
 puts "eco: $changed nets to route again"
 
-# wires with extended ends
-# the router stops on reading back some of its own wires that begin with an extended point (DRT-1010), all of them
-# on nets whose pins had not changed, so every such net is routed again
-proc extended_nets {} {
-    set extended {}
-    set decoder [odb::dbWireDecoder]
-    foreach net [[ord::get_db_block] getNets] {
-        if {[$net isSpecial] || [$net getWire] eq "NULL"} continue
-        $decoder begin [$net getWire]
-        while {[set op [$decoder next]] != $odb::dbWireDecoder_END_DECODE} {
-            if {$op == $odb::dbWireDecoder_POINT_EXT} {
-                lappend extended $net
-                break
-            }
-        }
-    }
-    return $extended
-}
-set extended [extended_nets]
-foreach net $extended {
-    odb::dbWire_destroy [$net getWire]
-}
-puts "eco: [llength $extended] more nets with extended wire ends to route again"
 global_route -end_incremental
-set route_arguments [list -output_drc $::env(REPORTS_DIR)/5_4_eco_drc.rpt -verbose 1]
+set drc_report $::env(REPORTS_DIR)/5_4_eco_drc.rpt
+set route_arguments [list -output_drc $drc_report -verbose 1]
+file delete $drc_report
 detailed_route {*}$route_arguments
 
 # antenna diodes for the rerouted nets, while the fill is out
@@ -239,12 +204,22 @@ while {[check_antennas] && $rounds < $::env(MAX_REPAIR_ANTENNAS_ITER_DRT)} {
     detailed_route {*}$route_arguments
     incr rounds
 }
+puts "eco: $rounds rounds of antenna repair"
 filler_placement $::env(FILL_CELLS)
 global_connect
-check_antennas -report_file $::env(REPORTS_DIR)/5_4_eco_antennas.log
 
-extract 5_4_eco_after
-slack_report after
+# markers of the last route and antennas of the filled block
+# the router leaves its report empty when it ends clean, so a missing report means it never finished
+if {![file exists $drc_report]} {
+    error "eco: no router report $drc_report"
+}
+set markers [regexp -all -line {^violation type:} [exec cat $drc_report]]
+set antennas [check_antennas -report_file $::env(REPORTS_DIR)/5_4_eco_antennas.log]
+puts "eco: $markers router markers, $antennas nets with antenna violations"
 
+if {$markers || $antennas} {
+    write_db [file rootname $::env(ECO_OUTPUT)]_failed.odb
+    error "eco: the repaired block is not clean"
+}
 write_db $::env(ECO_OUTPUT)
-write_sdc -no_timestamp [file rootname $::env(ECO_OUTPUT)].sdc
+exec cp [file rootname $::env(ECO_INPUT)].sdc [file rootname $::env(ECO_OUTPUT)].sdc
