@@ -110,7 +110,7 @@ The plan was reviewed against the customer's requirements before any design work
    * - DR-20
      - With the east column centred between the luma rows, the rows above and below it were given as about 285 um, and the first outline left 267 um, halos aside.
      - minor
-     - The corrected outline leaves 298 um above and 301 um below the column, halos aside, and the output FIFO and the compensator fetches are placed there.
+     - The corrected outline leaves about 279 um above and below the column, halos aside, with the vector memory's channel widened to 100 um (a 60 um channel overflowed at global route). The pixel output and its FIFO stand above the column.
      - ``make check-floorplan`` (column order and centring); global-route record of the new floorplan
    * - DR-21
      - The floorplan of the plan's revision split the pixel output above and below the east column. The output FIFO then stood on both sides, and its select and control nets ran round the column: at global route such nets were 3.3 to 3.9 times their half-perimeter.
@@ -120,7 +120,7 @@ The plan was reviewed against the customer's requirements before any design work
    * - DR-22
      - With every clock gate in a bank at the root, a gate's clock arrives about 1.1 ns before its registers' at the slow corner, so each enable has that much less time. The input FIFO's entry gates, enabled from ``s_axis_tvalid`` with 3.3 ns of the period spent outside the block, missed setup by 0.53 ns after the tree and 0.19 ns after global-route repair.
      - serious
-     - The FIFO entries' gates stand beside their storage, and the enable nets that now run to the bank are buffered after the tree. The other gates stay in the bank.
+     - The input FIFO's entry gates stand beside their storage and take their clock from the free-running branch, and the enable nets that now run to the bank are buffered after the tree. The other gates stay in the bank.
      - sign-off setup in ``func``; ``runs/floorplan_east_column.rst``
    * - DR-23
      - The plan nests finer gates below each unit's root gate. The RTL's finer gates (FIFO entries, capture rows, counters, compensator loads) take the free clock beside the unit gates instead, so the bank holds 100 gates rather than one a unit, each adding one clock pin to the part of the tree that never stops. Nesting them would have changed every finer enable's timing and test-mode behaviour after freeze.

@@ -19,7 +19,7 @@ timing model    ``memc_slow.lib`` and the others       one for each corner, writ
 constraints     ``memc_func.sdc``, ``memc_shift.sdc``  one for each mode
 ==============  =====================================  ====================================================================
 
-The timing models are written without any driving cell on the inputs, because ``write_timing_model`` adds a driving cell's delay to every arc from that input, the clock insertion delay included. The chip's own netlist supplies the drivers. In release 4's typical model the driver had added 0.052 ns to the ``clk`` insertion delay. The models list ``VDD`` and ``VSS`` as plain input pins without arcs.
+The timing models are written without any driving cell on the inputs, because ``write_timing_model`` adds a driving cell's delay to every arc from that input, the clock insertion delay included. The chip's own netlist supplies the drivers. In release 4's typical model a driver had added 0.052 ns to the ``clk`` insertion delay. The models list ``VDD`` and ``VSS`` as plain input pins without arcs.
 
 The SDC files are written by ``write_sdc`` after the project's constraints have been read against the routed block, so they contain neither variables nor sourced files. Port budgets in them are given with ``-reference_pin`` on the register whose clock arrival lies nearest the mean of its clock, so they are read together with the netlist and its parasitics. They assume ``sg13g2_buf_4`` on every input, the clocks included, and 10 fF on every output, as sign-off does.
 
@@ -46,17 +46,17 @@ Both clocks must come from one source with their rising edges aligned. Every pat
 
 The insertion delay from either clock port to any register or SRAM clock pin must be at most 2.7 ns at every corner on the routed and extracted block, and the two trees' mean insertion delays must lie within 0.2 ns of each other. Every port budget counts from the mean clock arrival at the block's registers, not from the clock port. The stripe merger relies on this. The chip's tree balances the merger's registers against the block's mean arrival, so a clock edge reaches the block's ``clk`` port one mean insertion delay ahead of the merger's registers.
 
-Release 4 (commit 5a51d82), measured by ``scripts/clock_tree.tcl`` with the parasitics of its views, in ns:
+Release 6 (commit 6f0b6e1), measured by ``scripts/clock_tree.tcl`` with the parasitics of its views, in ns:
 
 =======  ========  ==========  ===========  ============  ===========
 corner   clk mean  clk latest  SRAM latest  reg_clk mean  trees apart
 =======  ========  ==========  ===========  ============  ===========
-slow     2.457     3.267       2.885        2.140         0.318
-typical  1.650     2.309       1.979        1.344         0.306
-fast     1.176     1.709       1.452        0.913         0.263
+slow     1.861     2.228       2.226        1.832         0.029
+typical  1.212     1.488       1.436        1.149         0.063
+fast     0.844     1.054       0.995        0.776         0.068
 =======  ========  ==========  ===========  ============  ===========
 
-Release 4 misses the insertion limit at the slow corner and the balance at every corner, and the block is not signed off. The timing models carry the insertion delay of both clocks as ``min_clock_tree_path`` and ``max_clock_tree_path`` arcs. They are written without the port's driver and come out below the script's figures (release 4 at slow: 3.019 ns against 3.267 ns for the latest ``clk`` pin). **The next release's figures are not yet known: ``make clock-tree`` prints them from its views.**
+The clock gates stand in a bank at the tree's root, so the free-running registers are clocked up to 0.8 ns before the gated ones at the slow corner (earliest ``clk`` pin 1.078 ns). The timing models carry the insertion delay of both clocks as ``min_clock_tree_path`` and ``max_clock_tree_path`` arcs, written without the port's driver.
 
 Resets
 ------
@@ -78,51 +78,51 @@ every port, ``shift``                  40 ns clocks    10 ns in and out
 
 Chains 0 to 6 are timed against ``clk`` and chain 7 against ``reg_clk``. ``scan_en`` and ``test_mode`` are held by case analysis in both modes and are not timed.
 
-The pins of release 4 (commit 5a51d82, ``memc.lef`` of its views, die 2,224.80 x 1,598.94 um), with positions measured along the edge from its south or west end:
+The pins of release 6 (commit 6f0b6e1, ``memc.lef`` of its views, die 2,316.96 x 1,666.98 um), as ``make check-views`` prints them, with positions measured along the edge from its south or west end:
 
 =====  ======  ==================================================================  =====  ====================
 edge   layer   pins                                                                count  position (um)
 =====  ======  ==================================================================  =====  ====================
-west   Metal3  ``scan_en``, ``scan_in[7:0]``, ``scan_out[7:0]``, ``test_mode``     18     98.70 to 112.98
-west   Metal3  ``s_axis_*``                                                        71     806.82 to 865.62
-west   Metal3  ``rst_n``, ``reg_rst_n``, ``reg_clk``                               3      957.18 to 958.86
-west   Metal3  ``s_axil_*``, ``irq``                                               107    1,083.18 to 1,172.22
-east   Metal3  ``m_axis_*``                                                        71     711.90 to 770.70
-south  Metal2  ``clk``                                                             1      1,020.96
+west   Metal3  ``scan_en``, ``scan_in[7:0]``, ``scan_out[7:0]``, ``test_mode``     18     97.02 to 111.30
+west   Metal3  ``s_axis_*``                                                        71     846.30 to 905.10
+west   Metal3  ``rst_n``, ``reg_rst_n``, ``reg_clk``                               3      998.34 to 1,000.02
+west   Metal3  ``s_axil_*``, ``irq``                                               107    1,147.86 to 1,236.90
+east   Metal3  ``m_axis_*``                                                        71     1,183.98 to 1,242.78
+south  Metal2  ``clk``                                                             1      1,029.60
 =====  ======  ==================================================================  =====  ====================
 
-Every signal pin is a 0.20 um wide rectangle reaching 0.72 um into the block, at a pitch of 0.84 um within a group, in bus order from bit 0 upwards. The next release has the outline of the specification (die 2,316.96 x 1,666.98 um) and places ``m_axis_*`` on the east edge above and below the east SRAM column, so every position above changes. **Its pin positions are not yet known: ``make check-views`` prints them from its views.**
+Every signal pin is a 0.20 um wide rectangle reaching 0.72 um into the block, at a pitch of 0.84 um within a group, in bus order from bit 0 upwards. The pixel output stands on the east edge above the column of SRAMs that fills the edge from about y = 544 um to y = 1,145 um.
 
 Supply and IR drop
 ------------------
 
-``VDD`` and ``VSS`` are vertical TopMetal1 straps, 5 um wide, 29 for each net at a pitch of 75.6 um, with the two nets 35 um apart. In release 4 they run from about y = 11 um to y = 1,588 um. The chip feeds them from horizontal TopMetal2 straps, taken at a pitch of 150 um for each net, so the block receives current only where those straps cross its own. The static IR-drop limit of 2.5% per rail is the block's share alone. The chip's drop down to its TopMetal2 straps adds to it and must be budgeted at the chip level.
+``VDD`` and ``VSS`` are vertical TopMetal1 straps, 5 um wide at a pitch of 75.6 um, the two nets 35 um apart: 30 for ``VDD`` from x = 63.98 um and 31 for ``VSS`` from x = 28.98 um (strap centres), from about y = 11 um to y = 1,656 um. The chip feeds them from horizontal TopMetal2 straps, taken at a pitch of 150 um for each net, ``VDD`` at y = 86.34 um and every 150 um above it and ``VSS`` at y = 161.34 um and every 150 um above it, so the block receives current only where those straps cross its own. ``scripts/power/feed_points.tcl`` writes these crossings into the ``[power]`` table of ``signoff/memc.toml``. The static IR-drop limit of 2.5% per rail is the block's share alone. The chip's drop down to its TopMetal2 straps adds to it and must be budgeted at the chip level.
 
-Release 4's sign-off run fed each net over the whole length of its straps and gave a drop of 0.69% (8.33 mV). **The drop with feed points only at the 150 um crossings is not yet known: ``make signoff`` gives it once the sign-off configuration lists those points in its ``[power]`` table.**
+Release 6's sign-off run, fed only at those crossings, gave a worst static drop of 0.09% on ``VDD`` and 0.23% on ``VSS`` (2.8 mV).
 
 Keep-outs
 ---------
 
-The block draws nothing on TopMetal2, and the chip may route TopMetal2 anywhere over it. The LEF obstructs Metal1 to Metal5 and TopMetal1 over the area that the block's shapes occupy. In release 4 that is the whole width and the height from 0 to 1,588.23 um, which leaves a strip 10.71 um high along the north edge free of obstruction. No chip wire may be placed on Metal1 to TopMetal1 inside the obstructions.
+The block draws nothing on TopMetal2, and the chip may route TopMetal2 anywhere over it. The LEF obstructs Metal1 to Metal5 and TopMetal1 over the area that the block's shapes occupy. In release 6 that is the whole width and the height from 0 to 1,656.27 um, which leaves a strip 10.71 um high along the north edge free of obstruction. No chip wire may be placed on Metal1 to TopMetal1 inside the obstructions.
 
 Test
 ----
 
-Every flip-flop is a scan flip-flop in one of eight chains. Each chain runs from ``scan_in[i]`` to ``scan_out[i]`` without inversion and holds flip-flops of one clock domain only. The chains of release 4, traced and shifted on its netlist by ``make scan-shift``:
+Every flip-flop is a scan flip-flop in one of eight chains. Each chain runs from ``scan_in[i]`` to ``scan_out[i]`` without inversion and holds flip-flops of one clock domain only. The chains of release 6, traced and shifted on its netlist by ``make scan-shift``:
 
 =======  ===========  ============
 chain    clock        flip-flops
 =======  ===========  ============
-0 to 5   ``clk``      1,551 each
-6        ``clk``      1,548
+0 to 5   ``clk``      1,583 each
+6        ``clk``      1,581
 7        ``reg_clk``  193
 =======  ===========  ============
 
-**The next release's chain lengths are not yet known: ``make scan-shift`` prints them.** The 11,047 flip-flops of release 4 are shifted as follows:
+The 11,272 flip-flops are shifted as follows:
 
 #. Hold ``rst_n`` and ``reg_rst_n`` high, because in ``test_mode`` they reach the flip-flops' reset pins directly.
 #. Set ``test_mode`` to 1. This opens every clock gate and holds every SRAM enable low.
-#. Set ``scan_en`` to 1 and run both clocks at 40 ns with their rising edges aligned. Each ``scan_in`` is taken on a rising edge, and ``scan_out`` changes after it. The longest chain needs 1,551 shift cycles.
+#. Set ``scan_en`` to 1 and run both clocks at 40 ns with their rising edges aligned. Each ``scan_in`` is taken on a rising edge, and ``scan_out`` changes after it. The longest chain needs 1,583 shift cycles.
 #. Set ``scan_en`` to 0 for the capture cycle, and then back to 1 to shift out.
 
 Neither mode times the transition of ``scan_en``, because ``func`` holds it at 0 and ``shift`` at 1. The tester must therefore change it only while both clocks are stopped low, at least one shift period before the next rising edge. The placement and routing stages timed ``scan_en`` as a ``clk`` input with 3.3 ns of an 8.333 ns period, but sign-off does not check that path. No mode times a capture cycle either (``test_mode`` at 1 and ``scan_en`` at 0), so capture must run at the shift rate.
@@ -149,14 +149,14 @@ Power
 
 Power is computed on the routed block with its typical parasitics and the activity of three testbench runs on the netlist, by ``make idle-power``. The standard cells of each idle run must draw at most 15% of their full-load figure.
 
-Release 4 (commit 5a51d82), by ``scripts/power/run.sh`` on its routed database with the typical parasitics of its views:
+Release 6 (commit 6f0b6e1), by ``scripts/power/run.sh`` on its routed database with the typical parasitics of its views:
 
 ===========  ==================  ===============  ==========  =========  ============  ===========================
 run          window (ns)         standard cells   macros      total      of full load  activity
 ===========  ==================  ===============  ==========  =========  ============  ===========================
-workload_3d  111,380 to 763,482  59.80 mW         8.63 mW     68.43 mW   100%          ``workload_3d.saif.gz``
-passthrough  358,491 to 766,224  11.60 mW         0.23 mW     11.83 mW   19.4%         ``passthrough.saif.gz``
-blanking     193,020 to 226,356  8.24 mW          0.01 mW     8.24 mW    13.8%         ``blanking.saif.gz``
+workload_3d  111,646 to 762,382  52.68 mW         4.22 mW     56.90 mW   100%          ``workload_3d.saif.gz``
+passthrough  358,758 to 766,982  6.13 mW          0.09 mW     6.23 mW    11.6%         ``passthrough.saif.gz``
+blanking     193,570 to 226,906  2.73 mW          0.01 mW     2.73 mW    5.2%          ``blanking.saif.gz``
 ===========  ==================  ===============  ==========  =========  ============  ===========================
 
-The windows are those that the testbench prints as ``FIGURE`` lines, and the activity files are kept in ``build/scripts/power/activity``. Release 4 misses the limit in pass-through. **The next release's figures are not yet known: ``make idle-power`` prints them with their windows and activity files.**
+The windows are those that the testbench prints as ``FIGURE`` lines, and the activity files are kept in ``runs/activity``. Release 4, with its gates at their registers and chains of large buffers ahead of the free-running registers and SRAM clock pins, drew 11.60 mW (19.4%) in pass-through.

@@ -37,13 +37,13 @@ The SRAM views block Metal1 to Metal4, so only Metal5, which runs east-west, cro
    * - ``u_vectors``
      - middle of the east column, against the east edge, 20 um below ``u_chroma_prev``
      - R0
-     - south, into a 60 um channel that opens to the west
+     - south, into a 100 um channel that opens to the west
    * - ``u_chroma_next``
      - bottom of the east column, against the east edge
      - R0
      - south
 
-The column is 784.48 um wide and 581.5 um tall, centred between the luma rows, and leaves 298 um of rows above it and 301 um below it, halos aside. Every macro has a 20 um halo, and a placement blockage fills each channel narrower than 40 um, between macros or between a macro and the core's edge. After global placement ``flow/lib/pin_rows.tcl`` moves every flip-flop that alone drives a macro input, or captures a macro output, to the row just outside the halo facing its pin, and legalization spreads each row.
+The column is 784.48 um wide and 621.5 um tall, centred between the luma rows, and leaves about 279 um of rows above and below it, halos aside. The vector memory's channel holds its register rows and all of its nets on their way west, and a 60 um channel overflowed at global route (``runs/floorplan_east_column.rst``). Every macro has a 20 um halo, and a placement blockage fills each channel narrower than 40 um, between macros or between a macro and the core's edge. After global placement ``flow/lib/pin_rows.tcl`` moves every flip-flop that alone drives a macro input, or captures a macro output, to the row just outside the halo facing its pin, and legalization spreads each row.
 
 The pixel input, the register port, the resets, ``reg_clk`` and the scan ports are on the west edge. The pixel output is on the east edge above the column, because a port split above and below it put the output FIFO on both sides, with its nets routed round the column (``runs/floorplan_east_column.rst``). ``clk`` is on the south edge in the gap between the N luma banks.
 
@@ -59,7 +59,7 @@ Clock tree
 
 Every clock gate takes the free clock, and each SRAM clock pin hangs on a gate opened by that macro's own access. ``flow/lib/clock_tree.tcl`` builds both trees before the flow's tree builder runs, which then builds only the small ``reg_clk`` top above the bank that the script builds for that clock. The script works as follows:
 
-#. The gates stand in a bank of rows of ten at the centroid of their clock's sinks, each with a ``sg13g2_buf_16`` beside it, because ``sg13g2_slgcp_1`` has a single weak output stage. The FIFO entries' gates are the exception and stand beside their storage, because their enables come from the stream handshakes at the block's edges.
+#. The gates stand in a bank of rows of ten at the centroid of their clock's sinks, each with a ``sg13g2_buf_16`` beside it, because ``sg13g2_slgcp_1`` has a single weak output stage. The input FIFO's entry gates are the exception. They stand beside their storage and take their clock from the free-running branch, because their enables come from ``s_axis_tvalid`` with 3.3 ns of the period spent outside the block, and a gate in the bank sees its edge about 1.1 ns before the registers that the input budget counts from.
 #. Below each strong buffer, the gate's registers are grouped by recursive bisection across the wider side of their spread, at most 8 to a group (the library's fanout limit) and within 120 um of half-perimeter, and each group gets a ``sg13g2_buf_8`` at its centre. The buffers are grouped again, at most 8 to a ``sg13g2_buf_16``, until 8 or fewer remain on the strong buffer.
 #. The free-running registers hang in the same way below one ``sg13g2_buf_16`` in the bank, without any chain, so that the part of the tree that never stops stays small.
 #. The gates' clock pins and the free branch are grouped upward in the bank, and one ``sg13g2_buf_16`` at the ``clk`` port drives the bank over the trunk.
