@@ -25,6 +25,23 @@ proc output_net {inst} {
     return $net
 }
 
+# a buffer of its own at a scan port, at the core's edge beside the pin, so that no port meets a flip-flop or logic
+proc port_buffer {port input_net} {
+    set block [ord::get_db_block]
+    set name "[string map {[ _ ] {}} [$port getName]]_buffer"
+    set buffer [odb::dbInst_create $block [[ord::get_db] findMaster sg13g2_buf_2] $name]
+    set net [odb::dbNet_create $block "${name}_net"]
+    [$buffer findITerm A] connect $input_net
+    [$buffer findITerm X] connect $net
+    set pin [[lindex [$port getBPins] 0] getBBox]
+    set core [$block getCoreArea]
+    set x [expr {max([$core xMin], min([$core xMax] - [[$buffer getMaster] getWidth], [$pin xMin]))}]
+    set y [expr {max([$core yMin], min([$core yMax] - [[$buffer getMaster] getHeight], [$pin yMin]))}]
+    $buffer setLocation $x $y
+    $buffer setPlacementStatus PLACED
+    return $net
+}
+
 set chain 0
 foreach {clock count} {clk 7 reg_clk 1} {
     set flops {}
@@ -59,6 +76,7 @@ foreach {clock count} {clk 7 reg_clk 1} {
             set previous [odb::dbNet_create $block "scan_in\[$chain\]"]
             $input connect $previous
         }
+        set previous [port_buffer $input $previous]
         foreach inst $ordered {
             [$inst findITerm SCD] connect $previous
             set previous [output_net $inst]
@@ -72,6 +90,7 @@ foreach {clock count} {clk 7 reg_clk 1} {
                 $load connect $previous
             }
         }
+        set previous [port_buffer $output $previous]
         $output connect $previous
         if {[info exists driver] && [llength [$tie_net getITerms]] == 1} {
             odb::dbInst_destroy $driver

@@ -17,7 +17,7 @@ Unless a row says otherwise, the figures come from release 6: commit 6f0b6e1 bui
 | hold, every corner, both modes | slack >= 0 | +0.098 ns at fast in both modes, +0.136 typical, +0.177 slow | sign-off, 6f0b6e1 | closed |
 | scan shift | 40 ns, full scan, 8 chains | setup +3.572 ns and hold +0.098 ns in `shift`; 11,272 of 11,272 scan flip-flops in 8 chains, each shifted on the final netlist | sign-off and `make scan-shift`, 6f0b6e1 | closed |
 | slew, capacitance, fanout | Liberty's, fanout 8 on clocks too | no violation at any corner | sign-off, 6f0b6e1 | closed |
-| port buffers | a buffer between every port and logic | 6 scan ports meet a flip-flop or logic directly (`signoff/pending`) | sign-off, 6f0b6e1 | open |
+| port buffers | a buffer between every port and logic | 6 scan ports meet a flip-flop or logic directly (`signoff/pending`); the stitching of the next commit buffers every scan port | sign-off, 6f0b6e1 | open |
 | clock insertion | <= 2.7 ns at every corner, trees within 0.2 ns | `clk` latest 2.228 ns at slow (1.488 typical, 1.054 fast), SRAM pins 2.226 ns; means 1.861 and 1.832 ns at slow, 0.029 ns apart (0.068 at fast) | `make clock-tree`, 6f0b6e1 | closed |
 | clock-pin slew, port-register skew | <= 150 ps at typical; 300 ps or 500 ps with macros | clocks passes 16 of 16 items; clock slew 46 ps | sign-off, 6f0b6e1 | closed |
 | standard-cell idle power | <= 15% of full load | pass-through 11.6% (6.13 of 52.68 mW), blanking 5.2% (2.73 mW), typical corner with extracted parasitics; activity in `runs/activity` | `make idle-power`, 6f0b6e1 | closed |
@@ -51,7 +51,7 @@ RTL freeze was declared at commit 02dbc82. Two changes followed, each for a reas
 
 Closed: the specification and its review (DR-1 to DR-25), the bit-exact reference model, the RTL at full size, the testbench with mutants and coverage, the four-state simulation, the constraints of both modes, the east-column floorplan with the fixed outline, the power grid and IR drop at the chip's feed points, scan chains and their shift, setup and hold at every corner in both modes, slew, capacitance and fanout, the clock tree's insertion delay and balance, idle power, routing with 0 markers and 0 antenna violations, LVS, parasitics, the final netlist's equivalence with synthesis and with the RTL, the hand-off views and their check, and the throughput goals.
 
-Open: sign-off's port-buffer item on six scan ports (`signoff/pending`), which needs a buffer at each scan port when the chains are stitched and a new run from placement; DRC of the repaired layout, which this release did not run; and the release run (`signoff run --release`) with the `v1.0` tag. The design is not signed off: the last sign-off run ended `SIGNOFF FAIL memc (not signed off): 27 passed; failed: electrical; not run: drc`.
+Open: sign-off's port-buffer item on six scan ports (`signoff/pending`). `flow/lib/chains.tcl` now gives each scan port a buffer of its own when the chains are stitched, which CI's placement shows, but no run has taken that change through routing and sign-off; DRC of the repaired layout, which this release did not run; and the release run (`signoff run --release`) with the `v1.0` tag. The design is not signed off: the last sign-off run ended `SIGNOFF FAIL memc (not signed off): 27 passed; failed: electrical; not run: drc`.
 
 
 ## Using the repository
