@@ -71,10 +71,8 @@ goals        pass    4 of 4; die 3,862,326 um2
 
 Every other check that ran passed. ``electrical`` fails on its last item alone: ``flow/lib/chains.tcl`` joins the first scan input of a chain and its last output straight to the ``scan_in`` and ``scan_out`` ports. Release 4's run passed this item, and why its ports had buffers was not traced. Sign-off notes that the SRAMs are black boxes for LVS, that the extraction rules are nominal (slow and fast are 1.12 and 0.88 times their capacitance), and that power leaves glitches out.
 
-DRC ran on the routed layout before the ECO, as ``signoff run --only drc,lvs`` on that database finished by the same names and GDS steps (18:51 to @@DRCEND@@)::
-
-    @@DRCLINE@@
+DRC was started on the routed layout before the ECO, as ``signoff run --only drc,lvs`` on that database finished by the same names and GDS steps (from 18:51, beside the ECO and the sign-off run). Its LVS passed (11 of 11, 2,255 s), and its DRC had not finished its last rule set at 21:24, when this record was written, so no DRC verdict is claimed for release 6.
 
 The ECO changed 549 cells and routed 1,067 nets again inside the routed layout, and its DRC was not run in this release.
 
-The project's checks on the repaired database: ``make check-floorplan``, ``make check-views``, ``make clock-tree`` (table above), ``make scan-shift`` (11,272 of 11,272 scan flip-flops in 8 chains of 1,583, 1,581 and 193, each shifted) and ``make idle-power`` (pass-through 11.6%, blanking 5.2% of full load, ``runs/activity``) @@PROJECT@@.
+The project's checks on the repaired database: ``make check-floorplan``, ``make check-views``, ``make clock-tree`` (table above), ``make scan-shift`` (11,272 of 11,272 scan flip-flops in 8 chains of 1,583, 1,581 and 193, each shifted) and ``make idle-power`` (pass-through 11.6%, blanking 5.2% of full load, ``runs/activity``) and the four-state simulation all pass, run after the sign-off command as ``make signoff`` runs them.

@@ -8,7 +8,7 @@ Release 6 (commit 6f0b6e1), drawn from its final DEF with the fill cells: the P 
 
 ## Targets and results
 
-Unless a row says otherwise, the figures come from release 6: commit 6f0b6e1 built through routing with `NUM_CORES=5`, repaired by the two ECO rounds of `make final`, and judged by `signoff run signoff/memc.toml --only` every check but `drc`, with `--record`, and by the project's own checks (2026-12-20, `runs/release_sixth.rst`). Its figures are in `runs/signoff.csv`. DRC ran on the same commit's routed layout before the ECO (`signoff run --only drc,lvs` on that database), because a whole DRC run takes about two hours and did not fit after the ECO.
+Unless a row says otherwise, the figures come from release 6: commit 6f0b6e1 built through routing with `NUM_CORES=5`, repaired by the two ECO rounds of `make final`, and judged by `signoff run signoff/memc.toml --only` every check but `drc`, with `--record`, and by the project's own checks (2026-12-20, `runs/release_sixth.rst`). Its figures are in `runs/signoff.csv`. DRC was started on the same commit's routed layout before the ECO (`signoff run --only drc,lvs` on that database), because a whole DRC run takes over two hours and did not fit after the ECO; it had not finished when these figures were recorded.
 
 | target | limit | measured | run, commit | state |
 | --- | --- | --- | --- | --- |
@@ -24,7 +24,7 @@ Unless a row says otherwise, the figures come from release 6: commit 6f0b6e1 bui
 | full-load power | reported | 56.45 mW at typical, of which 13.74 mW clock and 4.26 mW macros | sign-off, 6f0b6e1 | reported |
 | static IR drop | <= 2.5% per rail | 0.23% (2.8 mV) on VSS, 0.09% on VDD, fed only where the chip's TopMetal2 straps cross the block's, 150 um apart | sign-off, 6f0b6e1 | closed |
 | LVS | clean | 11 of 11 items on the repaired layout, and on the layout before the ECO; the kit's SRAMs are black boxes | sign-off, 6f0b6e1 | closed |
-| DRC | clean, no waiver | @@DRC@@; not run on the repaired layout, whose maximal deck a trial on release 4's ECO passed with 0 errors | sign-off `--only drc,lvs`, 6f0b6e1 | open |
+| DRC | clean, no waiver | not judged for release 6: the run on its layout before the ECO (`signoff run --only drc,lvs`, started 18:51) had not finished its last rule set when this release was recorded, and the repaired layout was not run; release 4 passed with 0 violations | sign-off `--only drc,lvs`, 6f0b6e1 | open |
 | routing, antennas, grid, placement, macros | clean | all pass; 0 router markers, 0 antenna violations, 4.14 m of wire | sign-off, 6f0b6e1 | closed |
 | parasitics | every loaded net annotated | passes at the three corners | sign-off, 6f0b6e1 | closed |
 | equivalence | final netlist equals synthesis and the RTL | equiv 6 of 6 items, rtl 6 of 6 items | sign-off, 6f0b6e1 | closed |
