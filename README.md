@@ -51,7 +51,7 @@ RTL freeze was declared at commit 02dbc82. Two changes followed, each for a reas
 
 Closed: the specification and its review (DR-1 to DR-25), the bit-exact reference model, the RTL at full size, the testbench with mutants and coverage, the four-state simulation, the constraints of both modes, the east-column floorplan with the fixed outline, the power grid and IR drop at the chip's feed points, scan chains and their shift, setup and hold at every corner in both modes, slew, capacitance and fanout, the clock tree's insertion delay and balance, idle power, routing with 0 markers and 0 antenna violations, LVS, parasitics, the final netlist's equivalence with synthesis and with the RTL, the hand-off views and their check, and the throughput goals.
 
-Open: sign-off's port-buffer item on six scan ports (`signoff/pending`). `flow/lib/chains.tcl` now gives each scan port a buffer of its own when the chains are stitched, which CI's placement shows, but no run has taken that change through routing and sign-off; DRC of the repaired layout, which this release did not run; and the release run (`signoff run --release`) with the `v1.0` tag. The design is not signed off: the last sign-off run ended `SIGNOFF FAIL memc (not signed off): 27 passed; failed: electrical; not run: drc`.
+Open: sign-off's port-buffer item on six scan ports (`signoff/pending`), for which `flow/lib/chains.tcl` now gives each scan port a buffer of its own when the chains are stitched (seen in CI's placement, not yet routed or signed off); DRC, which release 6 did not finish; and the release run (`signoff run --release`) with the `v1.0` tag. The design is not signed off: the last sign-off run ended `SIGNOFF FAIL memc (not signed off): 27 passed; failed: electrical; not run: drc`.
 
 
 ## Using the repository
