@@ -137,12 +137,19 @@ $(VIEWS)/memc_func.sdc $(VIEWS)/memc_shift.sdc: $(VIEWS)/memc_%.sdc: $(VIEWS)/me
 	VIEW=sdc VIEW_MODE=$* $(VIEW)
 
 # the views against each other: LEF with GDS, ports of the Liberty and netlist, and SDC that stands alone
-.PHONY: check-views
+.PHONY: check-views drc-extra
 check-views: $(VIEW_FILES)
 	"$${PYTHON_EXE:?must name a Python with the klayout module}" scripts/check_views/check_views.py \
 		--lef $(VIEWS)/memc.lef --gds $(VIEWS)/memc.gds --netlist $(VIEWS)/memc.v \
 		--lib $(foreach corner,$(CORNER_NAMES),$(VIEWS)/memc_$(corner).lib) \
 		--sdc $(VIEWS)/memc_func.sdc $(VIEWS)/memc_shift.sdc
+
+# the kit's extra DRC rule sets on the hand-off GDS, apart from sign-off (over two hours flat)
+drc-extra: $(FINAL_RESULTS)/6_final.gds
+	mkdir -p build/signoff
+	sed 's/^extra_rules = false$$/extra_rules = true/' signoff/memc.toml >build/signoff/memc_drc_extra.toml
+	grep -q '^extra_rules = true$$' build/signoff/memc_drc_extra.toml
+	signoff run build/signoff/memc_drc_extra.toml -j $(NUM_CORES) --only drc --out build/signoff/drc_extra
 
 early: $(FLOW_RESULTS)/3_place.odb
 	signoff run signoff/memc.toml -j $(NUM_CORES) --early $(FLOW_RESULTS)/3_place.odb --out build/signoff/early

@@ -16,6 +16,11 @@ name = "RM_IHPSG13_1P_512x64_c2_bm_bist"
 [[macro]]
 name = "RM_IHPSG13_1P_256x48_c2_bm_bist"
 
+# the kit's main DRC rules; the extra rule sets, which the release bar leaves out over 10,000 cells, take over two
+# hours flat and run apart from sign-off by `make drc-extra` on the same GDS
+[decks]
+extra_rules = false
+
 [[mode]]
 name = "func"
 sdc = ["constraints/memc_func.sdc"]
