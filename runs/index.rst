@@ -38,6 +38,10 @@ run 4, 17:27                   6f0b6e1  global route      no viol. n/a       +0.
 release 6 (run 4), routed     6f0b6e1  detailed route    +0.259   0.000     -0.012          0         0       3.777
 same run, after the ECO        6f0b6e1  ECO, 2 rounds     +0.067   0.000     +0.098          0         0       3.777
 same run, sign-off 20:22       6f0b6e1  sign-off, no DRC  +0.067   0.000     +0.098          0         0       3.777
+release 6 DRC, 12-20 22:06     6f0b6e1  sign-off, DRC     n/a      n/a       n/a             n/a       0       3.777
+release 7, 21:49               4177bd2  detailed route    +0.417   0.000     -0.010          0         0       3.777
+same run, after the ECO        4177bd2  ECO, 2 rounds     +0.418   0.000     +0.083          0         0       3.777
+same run, sign-off 23:52       4177bd2  sign-off          +0.418   0.000     +0.083          0         0       3.777
 CI on a clean clone, 18:31     6f0b6e1  placement         n/a      n/a       n/a             n/a       n/a     3.777
 =============================  =======  ================  =======  ========  ==============  ========  ======  ==========
 
@@ -67,3 +71,4 @@ Records:
 * ``floorplan_east_column.rst``: the macros on the edges, the fixed outline and the bank of root gates, judged at global route
 * ``eco_stage.rst``: why extraction broke the ECO's routing, and the two-round repair on release 4
 * ``release_sixth.rst``: release 6 routed, repaired by the ECO and judged by sign-off and the project's checks
+* ``release_seventh.rst``: release 7 from a clean checkout to SIGNOFF PASS, the release run and the extra DRC rule sets

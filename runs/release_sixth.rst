@@ -73,6 +73,11 @@ Every other check that ran passed. ``electrical`` fails on its last item alone: 
 
 DRC was started on the routed layout before the ECO, as ``signoff run --only drc,lvs`` on that database finished by the same names and GDS steps (from 18:51, beside the ECO and the sign-off run). Its LVS passed (11 of 11, 2,255 s), and its DRC had not finished its last rule set at 21:24, when this record was written, so no DRC verdict is claimed for release 6.
 
-The ECO changed 549 cells and routed 1,067 nets again inside the routed layout, and its DRC was not run in this release.
+The ECO changed 549 cells and routed 1,067 nets again inside the routed layout. Its GDS was judged the next day by ``signoff run --only drc`` with ``[decks] extra_rules = false`` (the kit's main rules, as at a release of over 10,000 cells), from 21:48 on 4 jobs::
+
+    PASS  drc          3 of 3 items passed, 1048 s
+            note: the kit's extra rules were not run: decks.extra_rules is false in a design of over 10,000 cells
+
+The extra rule sets were started on the same GDS at 22:16 and are recorded with release 7.
 
 The project's checks on the repaired database: ``make check-floorplan``, ``make check-views``, ``make clock-tree`` (table above), ``make scan-shift`` (11,272 of 11,272 scan flip-flops in 8 chains of 1,583, 1,581 and 193, each shifted) and ``make idle-power`` (pass-through 11.6%, blanking 5.2% of full load, ``runs/activity``) and the four-state simulation all pass, run after the sign-off command as ``make signoff`` runs them.
