@@ -136,7 +136,7 @@ Register timing
 
 A write is performed at the ``reg_clk`` edge after the one that accepts the later of its two halves, and ``bvalid`` rises at that same edge. A read returns the register as it stood just before the edge that accepts the read.
 
-``STATUS.done``, ``PICTURES``, ``CYCLES`` and ``STALLS`` change together at one ``reg_clk`` edge. It is the second ``clk`` edge after the one that accepts the picture's last output beat if that edge is a ``reg_clk`` edge, and the third otherwise. ``STATUS.busy`` rises at the ``clk`` edge after the one that accepts a picture's first beat and, with no other picture in flight, falls at the ``clk`` edge after the one that accepts its last output beat, so a read can see ``busy`` already low while ``done`` is still clear. ``irq`` is registered and follows ``STATUS.done`` and ``CTRL.irq_enable`` one ``reg_clk`` edge later.
+``STATUS.done``, ``PICTURES``, ``CYCLES`` and ``STALLS`` change together at one ``reg_clk`` edge. It is the second ``clk`` edge after the one that accepts the picture's last output beat if that edge is a ``reg_clk`` edge, and the third otherwise. ``STATUS.framing`` is set at the first ``reg_clk`` edge after the ``clk`` edge that accepts the beat that sets it. ``STATUS.busy`` rises at the ``clk`` edge after the one that accepts a picture's first beat and, with no other picture in flight, falls at the ``clk`` edge after the one that accepts its last output beat, so a read can see ``busy`` already low while ``done`` is still clear. ``irq`` is registered and follows ``STATUS.done`` and ``CTRL.irq_enable`` one ``reg_clk`` edge later.
 
 Where requests meet
 ~~~~~~~~~~~~~~~~~~~

@@ -20,7 +20,7 @@ run                  what it shows
 ``random``           random output back-pressure, input gaps and register-port timing (seeded), over the cases of ``settings_change``
 ``reset_core``       ``rst_n`` alone twice: in picture 0's input before any output, and in a later picture with both pixel streams running and register reads and writes inside the reset. After each release a beat offered from the first cycle is taken at the third edge, and after the second a register read offered in the first ``reg_clk`` cycle is taken at the next edge
 ``reset_reg``        ``reg_rst_n`` alone with both pixel streams running, which keep moving, and the picture finishing on its own settings; an access in the first cycle after; a second reset in which the last picture completes and is not counted
-``settings_change``  a register write mid-picture, pictures with different settings back to back, then 3D, pass-through, 2D, pass-through and 3D pictures back to back. The next picture's CTRL changes at the edge that takes picture 0's first beat. Each picture's last output beat is timed so that status reads, and one clear of ``done``, meet the edge where ``done`` and ``PICTURES`` change
+``settings_change``  a register write mid-picture, pictures with different settings back to back, then 3D, pass-through, 2D, pass-through and 3D pictures back to back. The next picture's CTRL changes at the edge that takes picture 0's first beat. Each picture's last output beat is timed so that status reads, and clears of ``done``, meet the edge where ``done`` and ``PICTURES`` change. Before the first picture, discarded beats set ``framing`` at planned edges
 ``vectors``          the ``edges`` case (left and right engines, top and bottom rows, fast pan at the stripe's ends), then the vector range limits, the DR-3 median pattern and the MAD rule
 ``odd_height``       heights that are not multiples of 28, back to back, and a wrong input mark, then pictures of 11 and 9 block rows, so the window slots wrap fully
 ``fifo_input``       DR-17 on the input. Every 53 beats the DMA stops for 40 cycles, so the input FIFO empties and the writer waits, and then offers the next 16 beats one at a time with 3 to 8 idle cycles between them, over the ``mode_change`` pictures
@@ -29,7 +29,7 @@ run                  what it shows
 
 The two FIFO runs time their pauses from the ports alone, because a bench that reaches into the design fails the sign-off's design check. A stop long enough to empty the input FIFO, or to fill the output FIFO, is followed by single beats spaced wider than the writer's one beat in three cycles, or the compensator's one beat in eight, so most of them meet a raised flag. A copy of the bench with probes on the two flags, kept out of the repository for that reason, counted 2,536 of the 12,240 input beats of ``fifo_input`` accepted with the input flag raised (472 of them in the flag's first cycle), and 1,681 of the 8,640 output beats of ``fifo_output`` taken with the output flag raised. The same copy ran both runs on RTL with each FIFO's storage or read pointer put under the stall, and both runs failed on the first mismatching beat, while ``workload_3d``, ``interp_2d`` and ``settings_change`` passed.
 
-Besides the comparison with the model, the bench checks the block row interval of the workload against the search schedule's 5,911 cycles, that ``STALLS`` is 0 in a picture where neither stream stopped and above 0 in the FIFO runs, the register map and the AXI4-Lite rules, the reset behaviour of the interface chapter, and the outcomes that it gives where requests meet. The clear of ``framing`` against a new framing event in the same cycle is not met by any run.
+Besides the comparison with the model, the bench checks the block row interval of the workload against the search schedule's 5,911 cycles, that ``STALLS`` is 0 in a picture where neither stream stopped and above 0 in the FIFO runs, the register map and the AXI4-Lite rules, the reset behaviour of the interface chapter, and the outcomes that it gives where requests meet. The ``settings_change`` run performs clears of ``done`` and ``framing`` at the edge where an event sets the bit and at the edges just before and after it, and checks ``STATUS`` and ``irq`` at each.
 
 A short four-state simulation in Icarus (``tests/four_state/run.sh``) starts every flip-flop at X, applies both resets and runs one picture. It fails if any control output is unknown at any edge from the first one after the synchronized resets assert.
 

@@ -55,7 +55,8 @@ module memc_tb;
     COMMAND_WAIT,
     COMMAND_RESET,
     COMMAND_AWAIT_CORE,
-    COMMAND_STATUS_RACE
+    COMMAND_STATUS_RACE,
+    COMMAND_FRAMING_RACE
   } command_kind_t;
 
   typedef struct {
@@ -64,8 +65,8 @@ module memc_tb;
     logic [31:0] data;
     logic [3:0] strobe;
     int order;
-    // edges from the write to the read of a read-write pair, the variant of a status race, or 1 on a write timed
-    // against a picture's first beat
+    // edges from the write to the read of a read-write pair, the variant of a status or framing race, or 1 on a write
+    // timed against a picture's first beat
     int delay;
   } command_t;
 
@@ -480,6 +481,12 @@ module memc_tb;
   int raced_pictures = 0;
   int races_run = 0;
 
+  // a beat discarded between pictures, offered at a planned clk edge
+  longint discard_offer_cycle = -1;
+  bit discard_offered = 1'b0;
+  int discards_accepted = 0;
+  longint discard_accept_cycle = 0;
+
   // the last picture's last output beat held until the register domain is in its second reset
   bit completion_hold = 1'b0;
   bit completion_released = 1'b0;
@@ -775,7 +782,13 @@ module memc_tb;
     if (output_accepted)
       last_output_cycle_any = cycle;
 
-    if (input_accepted) begin
+    if (input_accepted && discard_offered) begin
+      discard_offered = 1'b0;
+      discards_accepted++;
+      discard_accept_cycle = cycle;
+      framing_events++;
+      framing_event_cycle = cycle;
+    end else if (input_accepted) begin
       progress_cycle = cycle;
       note_input_beat();
     end
@@ -823,7 +836,15 @@ module memc_tb;
 
     // pixel input
     if (!(s_axis_tvalid && !s_axis_tready)) begin
-      if (core_ready && input_offer_allowed()) begin
+      if (discard_offer_cycle >= 0 && cycle >= discard_offer_cycle) begin
+        core_random = next_random(core_random);
+        s_axis_tvalid <= 1'b1;
+        s_axis_tdata <= {core_random, ~core_random};
+        s_axis_tuser <= 4'b0000;
+        s_axis_tlast <= 1'b0;
+        discard_offered = 1'b1;
+        discard_offer_cycle = -1;
+      end else if (core_ready && input_offer_allowed()) begin
         s_axis_tvalid <= 1'b1;
         s_axis_tdata <= input_lines[in_next][63:0];
         s_axis_tuser <= input_lines[in_next][67:64] ^ ((in_next == wrong_mark_beat) ? 4'b1000 : 4'b0000);
@@ -957,21 +978,28 @@ module memc_tb;
   longint core_release_register_cycle = 0;
   bit core_release_watch = 1'b0;
 
-  // status race, in reg_clk edges from the command's start: the status changes at edge race_change, the reads are
-  // accepted at race_first_read and two edges later, and a clear of done is written to change STATUS at race_change
+  // status and framing races, in reg_clk edges from the command's start: the bit is set at edge race_change, the
+  // reads are accepted at race_first_read and every two edges after, and a clear of the bit is performed at
+  // race_clear_step
+  bit race_framing = 1'b0;
   int race_kind = 0;
   int race_picture = 0;
   int race_step = 0;
   int race_change = 0;
+  int race_clear_step = -1;
+  int race_performed = -1;
   int race_first_read = 0;
   logic [11:0] race_address = '0;
+  int race_read_count = 2;
   int race_reads = 0;
   int race_results = 0;
-  int race_accepts [2];
-  logic [31:0] race_values [2];
+  int race_accepts [3];
+  logic [31:0] race_values [3];
+  bit race_irq [48];
   bit race_write_done = 1'b0;
-  bit race_done_before = 1'b0;
+  bit race_bit_before = 1'b0;
   int race_pictures_before = 0;
+  int framing_races_run = 0;
 
   // expected read value and the bits that are settled enough to judge
   function automatic void model_value(logic [11:0] address, output logic [31:0] value, output logic [31:0] mask);
@@ -1071,24 +1099,49 @@ module memc_tb;
         if (rst_n)
           flow_error("the register accesses inside the core reset outlasted it");
       COMMAND_STATUS_RACE: begin
+        race_framing = 1'b0;
         race_timing = command.delay % 2;
         race_kind = command.delay / 2;
         race_picture = out_picture;
         race_change = 2 + race_timing;
         race_first_read = (race_kind == 3) ? race_change + 2 : (race_kind == 2) ? race_change - 1 : race_change;
         race_address = (race_kind == 1) ? PICTURES_ADDRESS : STATUS_ADDRESS;
-        race_step = 0;
-        race_reads = 0;
-        race_results = 0;
-        race_write_done = (race_kind != 3);
-        race_done_before = done_model;
+        // a clear one edge before the change needs the later change of a clk-only edge, so that an edge is left
+        // to accept the write
+        race_clear_step = (race_kind == 3) ? race_change : (race_kind == 1 && race_timing == 1) ? race_change - 1 :
+                          (race_kind == 2 && race_timing == 0) ? race_change + 1 : -1;
+        race_read_count = (race_clear_step >= 0 && race_kind != 3) ? 3 : 2;
+        race_bit_before = done_model;
         race_pictures_before = pictures_model;
-        race_start_cycle = cycle;
         race_armed = 1'b1;
-        race_actions();
+        start_race();
+      end
+      COMMAND_FRAMING_RACE: begin
+        race_framing = 1'b1;
+        race_timing = command.delay % 2;
+        race_kind = command.delay / 2;
+        // the beat is taken at edge 2 or at the clk edge after it, and both set framing at edge 3
+        race_change = 3;
+        race_clear_step = (race_kind == 0) ? race_change - 1 : (race_kind == 3) ? race_change + 1 : race_change;
+        race_first_read = (race_kind == 3) ? race_change + 1 : race_change;
+        race_address = STATUS_ADDRESS;
+        race_read_count = 2;
+        race_bit_before = framing_model;
+        discard_offer_cycle = cycle + 3 + race_timing;
+        start_race();
       end
       default: ;
     endcase
+  endfunction
+
+  function automatic void start_race();
+    race_step = 0;
+    race_reads = 0;
+    race_results = 0;
+    race_performed = -1;
+    race_write_done = (race_clear_step < 0);
+    race_start_cycle = cycle;
+    race_actions();
   endfunction
 
   function automatic void race_actions();
@@ -1096,56 +1149,97 @@ module memc_tb;
       s_axil_araddr <= race_address;
       s_axil_arvalid <= 1'b1;
     end
-    if (race_kind == 3 && race_step == race_change - 2) begin
+    if (race_step == race_clear_step - 2) begin
       s_axil_awaddr <= STATUS_ADDRESS;
-      s_axil_wdata <= STATUS_DONE;
+      s_axil_wdata <= race_framing ? STATUS_FRAMING : STATUS_DONE;
       s_axil_wstrb <= 4'hF;
       s_axil_awvalid <= 1'b1;
       s_axil_wvalid <= 1'b1;
     end
   endfunction
 
+  // the bit after an edge of the race, a set winning over a clear at the same edge
+  function automatic bit race_bit_after(int edge_index);
+    bit value = race_bit_before;
+    for (int k = 1; k <= edge_index; k++)
+      value = (k == race_change) || (value && k != race_clear_step);
+    return value;
+  endfunction
+
   function automatic void race_verdict();
-    bit [31:0] expected [2];
-    bit [31:0] mask = (race_kind == 1) ? 32'hFFFF_FFFF : STATUS_DONE;
-    string name = "STATUS.done";
-    string edge_kind = "reg_clk";
-    longint last = last_output_cycle[race_picture];
-    races_run++;
-    if (race_kind == 1)
-      name = "PICTURES";
+    string race_name = race_framing ? "framing race" : "status race";
+    string bit_name = race_framing ? "STATUS.framing" : "STATUS.done";
+    logic [31:0] bit_mask = race_framing ? STATUS_FRAMING : STATUS_DONE;
+    string edge_kind = race_framing ? "discarded beat at a reg_clk edge" : "last beat at a reg_clk edge";
+    string irq_trace = "";
+    bit irq_wrong = 1'b0;
     if (race_timing == 1)
-      edge_kind = "clk-only";
-    if (last != race_start_cycle + 2 + race_timing)
-      flow_error($sformatf("status race %0d: last beat taken %0d clk edges after the start, planned %0d", race_kind,
-                           last - race_start_cycle, 2 + race_timing));
-    if (race_accepts[0] != race_first_read || race_accepts[1] != race_first_read + 2)
-      flow_error($sformatf("status race %0d: reads accepted at reg_clk edges %0d and %0d, planned %0d and %0d", race_kind,
-                           race_accepts[0], race_accepts[1], race_first_read, race_first_read + 2));
-    case (race_kind)
-      1: begin
-        expected[0] = race_pictures_before;
-        expected[1] = race_pictures_before + 1;
-      end
-      3: begin
-        expected[0] = STATUS_DONE;
-        expected[1] = STATUS_DONE;
-      end
-      default: begin
-        expected[0] = race_done_before ? STATUS_DONE : 32'h0;
-        expected[1] = STATUS_DONE;
-      end
-    endcase
-    for (int i = 0; i < 2; i++) begin
-      $display("%0.1f ns: status race %0d, last beat at a %s edge: %s read %0d reg_clk edges after the change gives %0h",
-               $realtime, race_kind, edge_kind, name, race_accepts[i] - race_change,
-               race_values[i] & mask);
-      if ((race_values[i] & mask) != expected[i])
-        register_error($sformatf("status race %0d: %s read %0d reg_clk edges after the change returned %08h, expected %08h",
-                                 race_kind, name, race_accepts[i] - race_change, race_values[i] & mask, expected[i]));
+      edge_kind = race_framing ? "discarded beat at a clk-only edge" : "last beat at a clk-only edge";
+
+    // stimulus where planned
+    if (race_framing) begin
+      framing_races_run++;
+      if (discard_accept_cycle != race_start_cycle + 4 + race_timing)
+        flow_error($sformatf("framing race %0d: discarded beat taken %0d clk edges after the start, planned %0d", race_kind,
+                             discard_accept_cycle - race_start_cycle, 4 + race_timing));
+    end else begin
+      longint last = last_output_cycle[race_picture];
+      races_run++;
+      if (last != race_start_cycle + 2 + race_timing)
+        flow_error($sformatf("status race %0d: last beat taken %0d clk edges after the start, planned %0d", race_kind,
+                             last - race_start_cycle, 2 + race_timing));
     end
-    if (race_kind == 3 && ctrl_model[8] && !irq)
-      register_error("status race 3: irq low after a clear of done met a new completion");
+    for (int i = 0; i < race_read_count; i++)
+      if (race_accepts[i] != race_first_read + 2 * i)
+        flow_error($sformatf("%s %0d: read %0d accepted at reg_clk edge %0d, planned %0d", race_name, race_kind, i,
+                             race_accepts[i], race_first_read + 2 * i));
+    if (race_clear_step >= 0) begin
+      $display("%0.1f ns: %s %0d, %s: clear of %s performed at reg_clk edge %0d, %0d from the change", $realtime,
+               race_name, race_kind, edge_kind, bit_name, race_performed, race_performed - race_change);
+      if (race_performed != race_clear_step)
+        flow_error($sformatf("%s %0d: clear performed at reg_clk edge %0d by bvalid, planned %0d", race_name, race_kind,
+                             race_performed, race_clear_step));
+    end
+
+    // reads
+    for (int i = 0; i < race_read_count; i++) begin
+      string name = bit_name;
+      logic [31:0] mask = bit_mask;
+      logic [31:0] expected = race_bit_after(race_accepts[i] - 1) ? bit_mask : 32'h0;
+      if (!race_framing && race_kind == 1 && i < 2) begin
+        name = "PICTURES";
+        mask = 32'hFFFF_FFFF;
+        expected = race_pictures_before + i;
+      end
+      $display("%0.1f ns: %s %0d, %s: %s read %0d reg_clk edges after the change gives %0h", $realtime, race_name,
+               race_kind, edge_kind, name, race_accepts[i] - race_change, race_values[i] & mask);
+      if ((race_values[i] & mask) != expected)
+        register_error($sformatf("%s %0d: %s read %0d reg_clk edges after the change returned %08h, expected %08h",
+                                 race_name, race_kind, name, race_accepts[i] - race_change, race_values[i] & mask,
+                                 expected));
+    end
+
+    // irq one edge behind done at every edge
+    for (int k = 1; k <= race_step; k++) begin
+      bit expected = ctrl_model[8] && (race_framing ? done_model : race_bit_after(k - 2));
+      irq_trace = {irq_trace, race_irq[k] ? "1" : "0"};
+      irq_wrong |= (race_irq[k] != expected);
+    end
+    $display("%0.1f ns: %s %0d, %s: irq at reg_clk edges 1 to %0d, the change at %0d: %s", $realtime, race_name,
+             race_kind, edge_kind, race_step, race_change, irq_trace);
+    if (irq_wrong)
+      register_error($sformatf("%s %0d: irq at reg_clk edges 1 to %0d was %s, not one edge behind done and irq_enable",
+                               race_name, race_kind, race_step, irq_trace));
+
+    // model after the race
+    if (race_framing) begin
+      framing_model = race_bit_after(race_step);
+      framing_events_seen = framing_events;
+      framing_change = register_cycle;
+    end else if (race_clear_step >= 0) begin
+      done_model = race_bit_after(race_step);
+      done_change = register_cycle;
+    end
   endfunction
 
   function automatic void finish_command();
@@ -1286,7 +1380,9 @@ module memc_tb;
         irq_change = register_cycle;
         irq_reported = 1'b0;
       end
-      if (register_ready && register_cycle - irq_change >= SETTLE_REGISTER_CYCLES && irq != irq_model && !irq_reported) begin
+      // a race checks irq at every edge itself
+      if (register_ready && register_cycle - irq_change >= SETTLE_REGISTER_CYCLES && irq != irq_model && !irq_reported &&
+          !(command_active && (command.kind == COMMAND_STATUS_RACE || command.kind == COMMAND_FRAMING_RACE))) begin
         register_error($sformatf("irq %0d, expected %0d (done %0d, irq_enable %0d)", irq, irq_model, done_model, ctrl_model[8]));
         irq_reported = 1'b1;
       end
@@ -1326,33 +1422,38 @@ module memc_tb;
             finish_command();
           end
         end
-        COMMAND_STATUS_RACE: begin
+        COMMAND_STATUS_RACE, COMMAND_FRAMING_RACE: begin
           race_step++;
+          race_irq[race_step] = irq;
           if (write_address_fire)
             s_axil_awvalid <= 1'b0;
           if (write_data_fire)
             s_axil_wvalid <= 1'b0;
-          if (write_address_fire && write_data_fire && race_step != race_change - 1)
-            flow_error($sformatf("status race: clear of done accepted at reg_clk edge %0d, planned %0d", race_step,
-                                 race_change - 1));
+          if (write_address_fire && write_data_fire && race_step != race_clear_step - 1)
+            flow_error($sformatf("race: clear accepted at reg_clk edge %0d, planned %0d", race_step, race_clear_step - 1));
+          // bvalid rises at the edge that performs the write
+          if (race_clear_step >= 0 && s_axil_bvalid && race_performed < 0)
+            race_performed = race_step - 1;
           if (own_response)
             race_write_done = 1'b1;
           if (read_address_fire) begin
             race_accepts[race_reads] = race_step;
             race_reads++;
-            if (race_reads == 2)
+            if (race_reads == race_read_count)
               s_axil_arvalid <= 1'b0;
+            else if (race_reads == 2)
+              s_axil_araddr <= STATUS_ADDRESS;
           end
           if (read_fire) begin
             race_values[race_results] = s_axil_rdata;
             race_results++;
           end
           race_actions();
-          if (race_results == 2 && race_write_done) begin
+          if (race_results == race_read_count && race_write_done) begin
             race_verdict();
             finish_command();
           end else if (race_step > 40)
-            stop_run("watchdog: status race unfinished after 40 reg_clk edges");
+            stop_run("watchdog: race unfinished after 40 reg_clk edges");
         end
         // the next command starts at the first reg_clk edge after rst_n rose
         COMMAND_AWAIT_CORE:
@@ -1564,6 +1665,7 @@ module memc_tb;
     logic [31:0] cycles_read;
     logic [31:0] stalls_read;
     longint measured;
+    bit keep_done;
     register_wait(SETTLE_REGISTER_CYCLES);
     register_check(STATUS_ADDRESS);
     register_check(PICTURES_ADDRESS);
@@ -1596,7 +1698,9 @@ module memc_tb;
     // the status bits sit in byte 0, so a clear without its strobe clears nothing
     register_write(STATUS_ADDRESS, STATUS_DONE | STATUS_FRAMING, 4'hE);
     register_check(STATUS_ADDRESS);
-    register_write(STATUS_ADDRESS, framing_model ? (STATUS_DONE | STATUS_FRAMING) : STATUS_DONE);
+    // the status races of kinds 1 and 3 from a clk-only edge start with done set
+    keep_done = status_race_test && (races_run % 8 == 3 || races_run % 8 == 7);
+    register_write(STATUS_ADDRESS, (keep_done ? 32'h0 : STATUS_DONE) | (framing_model ? STATUS_FRAMING : 32'h0));
     register_check(STATUS_ADDRESS);
   endtask
 
@@ -1637,6 +1741,32 @@ module memc_tb;
   task automatic status_race();
     issue(COMMAND_STATUS_RACE, '0, '0, '0, 0, races_run % 8);
     settle();
+  endtask
+
+  task automatic discard_beat();
+    int accepted = discards_accepted;
+    discard_offer_cycle = cycle;
+    wait (discards_accepted > accepted);
+  endtask
+
+  // clears of framing one edge before, at and one edge after the edge where a discarded beat sets it
+  task automatic framing_races();
+    logic [31:0] status;
+    register_write(CTRL_ADDRESS, CTRL_DEFAULT | IRQ_ENABLE);
+    for (int variant = 0; variant < 8; variant++) begin
+      bit set_before = (variant < 4);
+      if (set_before)
+        discard_beat();
+      else
+        register_write(STATUS_ADDRESS, STATUS_FRAMING);
+      register_wait(SETTLE_REGISTER_CYCLES);
+      register_read(STATUS_ADDRESS, status);
+      if (status[2] != set_before)
+        register_error($sformatf("framing race %0d: STATUS %08h before the race, framing expected %0d", variant / 2, status,
+                                 set_before));
+      issue(COMMAND_FRAMING_RACE, '0, '0, '0, 0, variant);
+      settle();
+    end
   endtask
 
   task automatic core_reset_checks();
@@ -1729,6 +1859,8 @@ module memc_tb;
 
     wait (register_ready && core_ready);
     register_map_test();
+    if (status_race_test)
+      framing_races();
     while (!run_complete() || (reset_register_test && !register_reset_done) || (core_resets_acted > core_reset_round)) begin
       if (core_reset_state == 1 && core_reset_round > 0 && !core_accesses_pending) begin
         core_reset_accesses();
@@ -1774,6 +1906,8 @@ module memc_tb;
       flow_error("no first beat met a CTRL write");
     if (status_race_test && races_run < 8)
       flow_error($sformatf("%0d status races run, 8 planned", races_run));
+    if (status_race_test && framing_races_run < 8)
+      flow_error($sformatf("%0d framing races run, 8 planned", framing_races_run));
     for (int edges = 0; edges <= 2; edges++)
       if (!collision_edges[edges + 4])
         flow_error($sformatf("no read of a register accepted %0d edges after a write to it", edges));
