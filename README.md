@@ -47,6 +47,8 @@ The outline follows from the frozen RTL with its scan flip-flops: 902,815 um2 of
 
 CI (`.ci/run`) passed on a clean clone of 4177bd2 with an empty HOME and `NUM_CORES=4` in 18 minutes (1,053 s), beside the release build: model tests, `signoff --only lock,design,bench,coverage,mutants`, the four-state simulation, synthesis through placement, `signoff --early` and the floorplan check.
 
+After the release, commit 57d5121 added to the `settings_change` run clears of `done` and `framing` at the edge where the event sets the bit, and one edge before and after it (the interface chapter's table of requests that meet). With it, `signoff run --only lock,design,bench,gatesim` on release 1.0's netlists passed (bench 16 of 16, gatesim 24 of 24, 289 s), and so did `make function` (coverage 97.14% of lines and 94.52% of branches, mutants 30 of 30 and 17 of 20). A copy of `regs.sv` in which the clear wins failed the run with `framing race 1: STATUS.framing read 2 reg_clk edges after the change returned 00000000, expected 00000004`.
+
 ## Closed and open
 
 RTL freeze was declared at commit 02dbc82. Two changes followed, each for a reason from a report: the SRAM clock pins on gates opened by each macro's own access (release 4's idle power) and the SRAM input rows (release 4's setup report), with the bench, four-state simulation, mutants and coverage passing again.
