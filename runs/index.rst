@@ -42,6 +42,9 @@ release 6 DRC, 12-20 22:06     6f0b6e1  sign-off, DRC     n/a      n/a       n/a
 release 7, 21:49               4177bd2  detailed route    +0.417   0.000     -0.010          0         0       3.777
 same run, after the ECO        4177bd2  ECO, 2 rounds     +0.418   0.000     +0.083          0         0       3.777
 same run, sign-off 23:52       4177bd2  sign-off          +0.418   0.000     +0.083          0         0       3.777
+same run, release run 00:26    4177bd2  sign-off release  +0.418   0.000     +0.083          0         0       3.777
+same run, extra DRC 02:35      4177bd2  sign-off, DRC     n/a      n/a       n/a             n/a       0       3.777
+v1.0 rebuilt, 02:42            bd55910  sign-off          +0.418   0.000     +0.083          0         0       3.777
 CI on a clean clone, 18:31     6f0b6e1  placement         n/a      n/a       n/a             n/a       n/a     3.777
 =============================  =======  ================  =======  ========  ==============  ========  ======  ==========
 

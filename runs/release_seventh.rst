@@ -86,6 +86,21 @@ Its report gives ``"release": true`` and no check not run. Density was not check
 DRC with the extra rule sets
 ----------------------------
 
-``make drc-extra`` (``signoff run --only drc`` with ``[decks] extra_rules = true``, on 6 jobs) was started on release 7's GDS at 00:06, and the same rule sets on release 6's repaired GDS at 22:16 the day before. Release 6's extra sets 1, 2, 3 and 5 and its main rules finished with 0 markers (``extra1`` 1,012 s, ``extra2`` 1,242 s, ``extra3`` 1,253 s, ``extra5`` 695 s). The sets ``extra0`` and ``extra4`` (the latch-up rules ``LU.c`` and ``LU.c1``, flat on one thread) had not finished on either layout when this record was written, so no verdict on the extra rules is claimed.
+``make drc-extra`` (``signoff run --only drc`` with ``[decks] extra_rules = true``, 6 jobs) on release 7's GDS, from 00:06, beside the release run and the rebuild below::
 
-CI passed on a clean clone of 4177bd2 with an empty HOME and ``NUM_CORES=4`` in 1,053 s.
+    PASS  drc          3 of 3 items passed, 8967 s
+            note: density was not checked
+
+Every extra rule set ended with ``Number of DRC errors for maximum rule set: 0``. The latch-up set ``extra4`` (``LU.c`` and ``LU.c1``) took the longest. The same run on release 6's repaired GDS, from 22:16 the day before, also passed (9,537 s).
+
+Rebuild of the tagged commit
+----------------------------
+
+``make signoff NUM_CORES=8``, without ``--record``, on a fresh clone of the commit tagged ``v1.0`` (2026-12-21 00:31 to 02:42, 2 h 11 min) gave the same final netlist, byte for byte, and the same figures as release 7, apart from the bench's own simulation time. Its sign-off command compared them with the recorded ones::
+
+    PASS  record       26 of 26 items passed, 0 s
+    SIGNOFF PASS memc: 30 passed; not applicable: frozen, rebuilt, levels, faults
+
+The project's checks that ``make signoff`` runs after it (floorplan, views, clock tree, scan shift, idle power and four-state) passed, with the same clock-tree and idle-power figures, and ``make signoff`` exited 0.
+
+CI passed on clean clones with an empty HOME and ``NUM_CORES=4``, on 4177bd2 in 1,053 s and on a3e01a5 in 1,006 s.

@@ -2,7 +2,7 @@
 
 Conebill-MEMC is one stripe engine of a 3D TV frame-rate converter. It takes the luma and chroma of two consecutive frames for a 272-pixel window, estimates a forward and a backward vector for every 8x8 block with a bank of eight SAD lanes, filters and classifies the vectors (normal, covered, uncovered), and blends quarter-pel bilinear fetches from both frames into the 240-pixel stripe that it owns. It is built flat in IHP SG13G2 at 120 MHz with seven SRAM macros.
 
-Release 1.0 is the commit tagged `v1.0`. It adds to commit 4177bd2 only the records of that commit's build: `runs/signoff.csv`, the activity files, the picture and the documents. `make signoff NUM_CORES=8 SIGNOFF_ARGS=--record` on a clean checkout of 4177bd2 built the block to GDS, repaired it in two ECO rounds, wrote the hand-off views and ended with `SIGNOFF PASS memc: 29 passed`, and the project's own checks passed on the same database. `signoff run signoff/memc.toml --release` on that database then ended `SIGNOFF PASS memc: 30 passed`. The design is signed off at its targets. The kit's extra DRC rule sets, which a release of over 10,000 cells leaves out, have not finished on the released layout.
+Release 1.0 is the commit tagged `v1.0`. It adds to commit 4177bd2 only the records of that commit's build: `runs/signoff.csv`, the activity files, the picture and the documents. `make signoff NUM_CORES=8 SIGNOFF_ARGS=--record` on a clean checkout of 4177bd2 built the block to GDS, repaired it in two ECO rounds, wrote the hand-off views and ended with `SIGNOFF PASS memc: 29 passed`, and the project's own checks passed on the same database. `signoff run signoff/memc.toml --release` on that database then ended `SIGNOFF PASS memc: 30 passed`. A second `make signoff NUM_CORES=8` on a clean checkout of the tagged commit rebuilt the same netlist and figures and ended `SIGNOFF PASS memc: 30 passed`, with every figure matching the record. The kit's extra DRC rule sets, which a release of over 10,000 cells leaves out, passed on the released GDS by `make drc-extra`. The design is signed off at its targets.
 
 ![Routed layout of release 1.0: P luma macros on the north edge, N luma macros on the south edge with the clock entry between them, and the chroma pair with the vector memory in a column against the east edge](doc/pictures/routed.png)
 
@@ -26,7 +26,7 @@ Unless a row says otherwise, the figures come from release 7, which is release 1
 | full-load power | reported | 56.46 mW at typical, of which 13.76 mW clock and 4.26 mW macros | sign-off, 4177bd2 | reported |
 | static IR drop | <= 2.5% per rail | 0.26% (3.1 mV) on VSS, 0.10% on VDD, fed only where the chip's TopMetal2 straps cross the block's, 150 um apart | sign-off, 4177bd2 | closed |
 | LVS | clean | 11 of 11 items; the kit's SRAMs are black boxes | sign-off, 4177bd2 | closed |
-| DRC | clean, no waiver | 0 markers from the kit's main rules (590 rules), also in the release run; the extra rule sets, which a release of over 10,000 cells leaves out, had not finished (`runs/release_seventh.rst`) | sign-off, 4177bd2; `make drc-extra` | closed for the main rules |
+| DRC | clean, no waiver | 0 markers from the kit's main rules (590 rules), also in the release run; the extra rule sets, which a release of over 10,000 cells leaves out, 0 markers in 8,967 s | sign-off and `make drc-extra`, 4177bd2 | closed |
 | routing, antennas, grid, placement, macros | clean | all pass; 0 router markers, 0 antenna violations, 4.13 m of wire | sign-off, 4177bd2 | closed |
 | parasitics | every loaded net annotated | passes at the three corners | sign-off, 4177bd2 | closed |
 | equivalence | final netlist equals synthesis and the RTL | equiv 6 of 6 items, rtl 6 of 6 items | sign-off, 4177bd2 | closed |
@@ -45,7 +45,7 @@ Unless a row says otherwise, the figures come from release 7, which is release 1
 
 The outline follows from the frozen RTL with its scan flip-flops: 902,815 um2 of standard cells without synthesis buffers, 11,047 flip-flops grown by 14.515 um2 each to `sg13g2_sdfrbpq_1`, and 971,464 um2 of macros, over 0.54 at 1.4:1, rounded up to whole sites and rows (`doc/physical.rst`). The SRAM input rows added 229 flip-flops after that count, which the check's 54.16% includes.
 
-CI (`.ci/run`) passed on a clean clone of 4177bd2 with an empty HOME and `NUM_CORES=4` in 18 minutes (1,053 s), beside the release build: model tests, `signoff --only lock,design,bench,coverage,mutants`, the four-state simulation, synthesis through placement, `signoff --early` and the floorplan check.
+CI (`.ci/run`) passed on clean clones with an empty HOME and `NUM_CORES=4`, of 4177bd2 in 1,053 s and of a3e01a5 in 1,006 s, beside the release builds: model tests, `signoff --only lock,design,bench,coverage,mutants`, the four-state simulation, synthesis through placement, `signoff --early` and the floorplan check.
 
 After the release, commit 57d5121 added to the `settings_change` run clears of `done` and `framing` at the edge where the event sets the bit, and one edge before and after it (the interface chapter's table of requests that meet). With it, `signoff run --only lock,design,bench,gatesim` on release 1.0's netlists passed (bench 16 of 16, gatesim 24 of 24, 289 s), and so did `make function` (coverage 97.14% of lines and 94.52% of branches, mutants 30 of 30 and 17 of 20). A copy of `regs.sv` in which the clear wins failed the run with `framing race 1: STATUS.framing read 2 reg_clk edges after the change returned 00000000, expected 00000004`.
 
@@ -53,9 +53,9 @@ After the release, commit 57d5121 added to the `settings_change` run clears of `
 
 RTL freeze was declared at commit 02dbc82. Two changes followed, each for a reason from a report: the SRAM clock pins on gates opened by each macro's own access (release 4's idle power) and the SRAM input rows (release 4's setup report), with the bench, four-state simulation, mutants and coverage passing again.
 
-Closed: the specification and its review (DR-1 to DR-25), the bit-exact reference model, the RTL at full size, the testbench with mutants and coverage, the four-state simulation, the constraints of both modes, the east-column floorplan with the fixed outline, the power grid and IR drop at the chip's feed points, scan chains with a buffer at every scan port and their shift, setup and hold at every corner in both modes, slew, capacitance and fanout, the clock tree's insertion delay and balance, idle power, routing with 0 markers and 0 antenna violations, DRC with the kit's main rules, LVS, parasitics, the final netlist's equivalence with synthesis and with the RTL, the hand-off views and their check, and the throughput goals. `signoff/pending` is empty.
+Closed: the specification and its review (DR-1 to DR-25), the bit-exact reference model, the RTL at full size, the testbench with mutants and coverage, the four-state simulation, the constraints of both modes, the east-column floorplan with the fixed outline, the power grid and IR drop at the chip's feed points, scan chains with a buffer at every scan port and their shift, setup and hold at every corner in both modes, slew, capacitance and fanout, the clock tree's insertion delay and balance, idle power, routing with 0 markers and 0 antenna violations, DRC with the kit's main and extra rules, LVS, parasitics, the final netlist's equivalence with synthesis and with the RTL, the hand-off views and their check, and the throughput goals. `signoff/pending` is empty.
 
-Open: nothing that sign-off judges. Beyond it, the kit's extra DRC rule sets (`make drc-extra`) have not finished on the released layout, and four of the six passed with 0 markers on release 6's. Weaknesses that are known and left alone: the flow's clock split measures a macro from its origin, so the ECO splits 7 clock nets again; the free-running registers are clocked up to 0.7 ns before the mean, which costs about 1,700 hold buffers; the frame write-data rows each feed three macros, so they cannot sit at every pin edge (DR-25); the LEF leaves a 10.7 um strip along the north edge unobstructed, where the block draws nothing; and the block carries no metal fill, which the chip's fill must cover.
+Open: nothing that sign-off judges. Weaknesses that are known and left alone: the flow's clock split measures a macro from its origin, so the ECO splits 7 clock nets again; the free-running registers are clocked up to 0.7 ns before the mean, which costs about 1,700 hold buffers; the frame write-data rows each feed three macros, so they cannot sit at every pin edge (DR-25); the LEF leaves a 10.7 um strip along the north edge unobstructed, where the block draws nothing; and the block carries no metal fill, which the chip's fill must cover.
 
 ## Using the repository
 
