@@ -55,7 +55,13 @@ RTL freeze was declared at commit 02dbc82. Two changes followed, each for a reas
 
 Closed: the specification and its review (DR-1 to DR-25), the bit-exact reference model, the RTL at full size, the testbench with mutants and coverage, the four-state simulation, the constraints of both modes, the east-column floorplan with the fixed outline, the power grid and IR drop at the chip's feed points, scan chains with a buffer at every scan port and their shift, setup and hold at every corner in both modes, slew, capacitance and fanout, the clock tree's insertion delay and balance, idle power, routing with 0 markers and 0 antenna violations, DRC with the kit's main and extra rules, LVS, parasitics, the final netlist's equivalence with synthesis and with the RTL, the hand-off views and their check, and the throughput goals. `signoff/pending` is empty.
 
-Open: nothing that sign-off judges. Weaknesses that are known and left alone: the flow's clock split measures a macro from its origin, so the ECO splits 7 clock nets again; the free-running registers are clocked up to 0.7 ns before the mean, which costs about 1,700 hold buffers; the frame write-data rows each feed three macros, so they cannot sit at every pin edge (DR-25); the LEF leaves a 10.7 um strip along the north edge unobstructed, where the block draws nothing; and the block carries no metal fill, which the chip's fill must cover.
+Open: nothing that sign-off judges. These weaknesses are known and left alone:
+
+- The flow's clock split measures a macro from its origin, so the ECO splits 7 clock nets again from the clock pin.
+- The free-running registers are clocked up to 0.7 ns before the mean, which costs about 1,700 hold buffers.
+- The frame write-data rows each feed three macros, so they cannot sit at every pin edge (DR-25).
+- The LEF leaves a 10.7 um strip along the north edge unobstructed, where the block draws nothing.
+- The block carries no metal fill, which the chip's fill must cover.
 
 ## Using the repository
 
