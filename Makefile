@@ -112,11 +112,13 @@ VIEW_FILES = $(VIEWS)/memc.gds $(VIEWS)/memc.lef $(VIEWS)/memc.v $(VIEWS)/memc_f
 	$(foreach corner,$(CORNER_NAMES),$(VIEWS)/memc_$(corner).spef $(VIEWS)/memc_$(corner).lib)
 VIEW = FINAL_ODB=$(FINAL_RESULTS)/6_final.odb VIEWS_DIR=$(VIEWS) openroad -no_init -no_splash -exit flow/lib/views.tcl
 
+# the views that are too large for the repository are named by their digests
 views: $(VIEW_FILES)
+	cd $(VIEWS) && sha256sum memc.gds memc.v $(foreach corner,$(CORNER_NAMES),memc_$(corner).spef)
 
-$(VIEWS)/memc.gds: $(FINAL_RESULTS)/6_final.gds
+$(VIEWS)/memc.gds: $(FINAL_RESULTS)/6_final.gds flow/lib/gds_view.py
 	mkdir -p $(VIEWS)
-	cp $< $@
+	"$${PYTHON_EXE:?must name a Python with the klayout module}" flow/lib/gds_view.py $< $@
 
 $(VIEWS)/memc.v: $(FINAL_RESULTS)/6_final.gds
 	mkdir -p $(VIEWS)
@@ -136,6 +138,14 @@ $(VIEWS)/memc_%.lib: $(VIEWS)/memc_%.spef constraints/memc_func.sdc constraints/
 $(VIEWS)/memc_func.sdc $(VIEWS)/memc_shift.sdc: $(VIEWS)/memc_%.sdc: $(VIEWS)/memc_typ.spef constraints/memc_%.sdc constraints/memc_common.sdc flow/lib/views.tcl
 	VIEW=sdc VIEW_MODE=$* $(VIEW)
 
+# the views that chip planning and timing read, committed with the commit and digests of their build
+COMMITTED_VIEWS = memc.lef $(foreach corner,$(CORNER_NAMES),memc_$(corner).lib) memc_func.sdc memc_shift.sdc
+.PHONY: release-views
+release-views: views
+	mkdir -p views
+	cp $(addprefix $(VIEWS)/,$(COMMITTED_VIEWS)) views/
+	scripts/release_views.sh $(VIEWS) >views/README.md
+
 # the views against each other: LEF with GDS, ports of the Liberty and netlist, and SDC that stands alone
 .PHONY: check-views drc-extra
 check-views: $(VIEW_FILES)
@@ -145,7 +155,7 @@ check-views: $(VIEW_FILES)
 		--sdc $(VIEWS)/memc_func.sdc $(VIEWS)/memc_shift.sdc
 
 # the kit's extra DRC rule sets on the hand-off GDS, apart from sign-off (over two hours flat)
-drc-extra: $(FINAL_RESULTS)/6_final.gds
+drc-extra: $(VIEWS)/memc.gds
 	mkdir -p build/signoff
 	sed 's/^extra_rules = false$$/extra_rules = true/' signoff/memc.toml >build/signoff/memc_drc_extra.toml
 	grep -q '^extra_rules = true$$' build/signoff/memc_drc_extra.toml

@@ -8,7 +8,7 @@ related_clocks = [["clk", "reg_clk"]]
 [files]
 synth = "build/flow/results/ihp-sg13g2/memc/base/1_2_yosys.v"
 odb = "build/flow/results/ihp-sg13g2/memc/final/6_final.odb"
-gds = "build/flow/results/ihp-sg13g2/memc/final/6_final.gds"
+gds = "build/views/memc.gds"
 
 [[macro]]
 name = "RM_IHPSG13_1P_512x64_c2_bm_bist"

@@ -24,8 +24,16 @@ set dbu [$block getDbUnitsPerMicron]
 
 # clock nets within the library's fanout limit of 8, with every register and macro near its driver
 # the register port's tree comes from the tree builder, which can leave a small branch with far sinks
+# a sink's place: a macro's clock pin lies far from its origin, so a macro is placed by its pin, as the ECO does
+proc sink_place {iterm} {
+    if {[[[$iterm getInst] getMaster] isBlock]} {
+        set box [$iterm getBBox]
+        return [list [expr {([$box xMin] + [$box xMax]) / 2}] [expr {([$box yMin] + [$box yMax]) / 2}]]
+    }
+    return [[$iterm getInst] getLocation]
+}
 proc load_places {loads} {
-    return [lmap iterm $loads { list {*}[[$iterm getInst] getLocation] $iterm }]
+    return [lmap iterm $loads { list {*}[sink_place $iterm] $iterm }]
 }
 proc group_by_place {places reach} {
     set groups {}
@@ -56,7 +64,7 @@ proc split_clock_net {net far_limit reach} {
     set far_loads {}
     foreach load $loads {
         if {[string match sg13g2_buf_* [[[$load getInst] getMaster] getName]] || [string match sg13g2_slgcp_* [[[$load getInst] getMaster] getName]]} continue
-        lassign [[$load getInst] getLocation] x y
+        lassign [sink_place $load] x y
         if {abs($x - $driver_x) + abs($y - $driver_y) > $far_limit} { lappend far_loads $load }
     }
     if {[llength $loads] <= 8} {

@@ -14,6 +14,13 @@ read_db $odb
 
 switch $view {
     lef {
+        # no pin lies on the north edge, so the occupied layers alone stop at the core there and leave a strip open
+        set block [ord::get_db_block]
+        set die [$block getDieArea]
+        foreach layer {Metal1 Metal2 Metal3 Metal4 Metal5 TopMetal1} {
+            odb::dbObstruction_create $block [[ord::get_db_tech] findLayer $layer] \
+                [$die xMin] [$die yMin] [$die xMax] [$die yMax]
+        }
         write_abstract_lef -bloat_occupied_layers $out/memc.lef
     }
     spef {
@@ -22,7 +29,10 @@ switch $view {
         define_process_corner -ext_model_index 0 X
         extract_parasitics -ext_model_file $::env(FLOW_HOME)/platforms/ihp-sg13g2/rcx_patterns.rules
         adjust_rc -cc_factor $scale -gndc_factor $scale
-        write_spef $out/memc_$corner.spef
+        # the writer stamps the date into the header, which is left empty so that a rebuild repeats the file exactly
+        write_spef $out/memc_$corner.spef.dated
+        exec sed {1,10s/^\*DATE .*$/*DATE ""/} $out/memc_$corner.spef.dated >$out/memc_$corner.spef
+        file delete $out/memc_$corner.spef.dated
     }
     lib {
         # the constraints are read without their driving cells, because write_timing_model adds a driver's delay

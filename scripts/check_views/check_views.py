@@ -315,6 +315,12 @@ def check_gds(macro, gds_path, map_path, failures):
             raise ViewError("%s: no drawn layer for %s" % (map_path, layer))
         layer_index = index(drawn[layer])
         covered = rects + [rect for pin in macro["pins"].values() for rect in pin["ports"].get(layer, [])]
+
+        # the chip may not route over any part of the block on these layers
+        open_area = db.Region(db.Box(0, 0, width, height)) - db.Region([db.Box(*rect) for rect in covered])
+        if not open_area.is_empty():
+            failures.append("OBS: %s leaves %s um2 of the outline open, within (%s) um" % (
+                layer, "%.2f" % (open_area.area() / 1e6), " ".join(um(v) for v in (lambda b: (b.left, b.bottom, b.right, b.top))(open_area.bbox()))))
         reach = (min(r[0] for r in covered), min(r[1] for r in covered),
                  max(r[2] for r in covered), max(r[3] for r in covered))
         if layer_index is None or top.bbox_per_layer(layer_index).empty():
