@@ -146,6 +146,13 @@ release-views: views
 	cp $(addprefix $(VIEWS)/,$(COMMITTED_VIEWS)) views/
 	scripts/release_views.sh $(VIEWS) >views/README.md
 
+# layout pictures of the documents, drawn from the final DEF
+.PHONY: pictures
+pictures: doc/pictures/placement.png doc/pictures/routed.png
+
+doc/pictures/%.png: $(FINAL_RESULTS)/6_final.gds scripts/layout_picture.py
+	"$${PYTHON_EXE:?must name a Python with the klayout module}" scripts/layout_picture.py $* $(FINAL_RESULTS)/6_final.def $@
+
 # the views against each other: LEF with GDS, ports of the Liberty and netlist, and SDC that stands alone
 .PHONY: check-views drc-extra
 check-views: $(VIEW_FILES)
@@ -186,7 +193,7 @@ idle-power: $(VIEWS)/memc_typ.spef
 
 # the whole sign-off from a clean build, then the project's own checks
 # each further project check is a make target named in PROJECT_CHECKS
-PROJECT_CHECKS = check-floorplan check-views clock-tree scan-shift idle-power four-state
+PROJECT_CHECKS = check-floorplan check-views clock-tree scan-shift idle-power four-state mutant-proofs
 
 signoff: final views
 	status=0; \
@@ -207,6 +214,11 @@ model-test:
 
 four-state:
 	tests/four_state/run.sh
+
+# the control mutants that survive the bench, each against its unit by induction
+.PHONY: mutant-proofs
+mutant-proofs:
+	tests/mutant_proofs/run.sh
 
 function:
 	signoff run signoff/memc.toml -j $(NUM_CORES) --only lock,design,bench,coverage,mutants --out build/signoff/function

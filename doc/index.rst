@@ -12,4 +12,5 @@ Conebill-MEMC is one occlusion-aware motion-compensated interpolation stripe eng
    verification
    physical
    integration
+   releases
    design_review

@@ -6,18 +6,20 @@ Integration notes
 Views
 -----
 
-``make views`` writes the hand-off views from the final routed database into ``build/views``, each in an OpenROAD session of its own. ``make check-views`` compares them with each other.
+The views that chip planning and timing read are kept in ``views/``: the abstract, the three timing models and the constraints of both modes. ``make views`` writes every hand-off view from the final routed database into ``build/views``, each in an OpenROAD session of its own, and prints the SHA-256 of the views that are too large for the repository. ``make release-views`` copies the kept views into ``views/`` and writes ``views/README.md`` with the commit they were built from and the digests of the others. Every whole sign-off run compares the kept views with the ones it has just built, and ``make check-views`` compares the built views with each other.
 
-==============  =====================================  ====================================================================
-view            file                                   contents
-==============  =====================================  ====================================================================
-layout          ``memc.gds``                           the whole block, SRAM layouts included
-abstract        ``memc.lef``                           outline, pins with their layers, obstructions on Metal1 to TopMetal1
-netlist         ``memc.v``                             the scan-inserted, routed netlist, without supply ports
-parasitics      ``memc_slow.spef`` and the others      one for each corner
-timing model    ``memc_slow.lib`` and the others       one for each corner, written with only that corner's libraries loaded
-constraints     ``memc_func.sdc``, ``memc_shift.sdc``  one for each mode
-==============  =====================================  ====================================================================
+==============  =========================================  ==================  ====================================================================
+view            file                                       kept in             contents
+==============  =========================================  ==================  ====================================================================
+abstract        ``memc.lef``                               ``views/``          outline, pins with their layers, obstructions on Metal1 to TopMetal1
+timing model    ``memc_slow.lib``, ``_typ``, ``_fast``     ``views/``          one for each corner, written with only that corner's libraries loaded
+constraints     ``memc_func.sdc``, ``memc_shift.sdc``      ``views/``          one for each mode
+layout          ``memc.gds``                               digest only         the whole block, SRAM layouts included, without timestamps
+netlist         ``memc.v``                                 digest only         the scan-inserted, routed netlist, without supply ports
+parasitics      ``memc_slow.spef``, ``_typ``, ``_fast``    digest only         one for each corner, with an empty date in the header
+==============  =========================================  ==================  ====================================================================
+
+The GDS is written again from the flow's stream without the dates of its library and structure headers, and each SPEF without the date of its header, so a rebuild at the same thread count repeats them byte for byte. Sign-off reads that GDS. The netlist is not kept because the project keeps no netlists, layouts or parasitics in its repository.
 
 The timing models are written without any driving cell on the inputs, because ``write_timing_model`` adds a driving cell's delay to every arc from that input, the clock insertion delay included. The chip's own netlist supplies the drivers. In release 4's typical model a driver had added 0.052 ns to the ``clk`` insertion delay. The models list ``VDD`` and ``VSS`` as plain input pins without arcs.
 
@@ -28,7 +30,7 @@ The SDC files are written by ``write_sdc`` after the project's constraints have 
 * The LEF's size equals the GDS outline.
 * Every LEF pin rectangle equals a GDS pin shape on the same layer, and every pin carries its GDS label on one of its rectangles. No GDS pin shape is left over.
 * Every signal pin lies on exactly one edge.
-* Metal1 to Metal5 and TopMetal1 carry obstructions, and these with the pins reach every shape that the GDS draws on those layers.
+* Metal1 to Metal5 and TopMetal1 carry obstructions, and these with the pins cover the whole outline and every shape that the GDS draws on those layers.
 * The Liberty and netlist ports are the LEF pins.
 * The SDC files contain only plain SDC commands and queries, with no variable.
 
@@ -103,7 +105,7 @@ Release 7's sign-off run, fed only at those crossings, gave a worst static drop 
 Keep-outs
 ---------
 
-The block draws nothing on TopMetal2, and the chip may route TopMetal2 anywhere over it. The LEF obstructs Metal1 to Metal5 and TopMetal1 over the area that the block's shapes occupy. In release 7 that is the whole width and the height from 0 to 1,656.27 um, which leaves a strip 10.71 um high along the north edge free of obstruction. No chip wire may be placed on Metal1 to TopMetal1 inside the obstructions. The block's GDS holds no metal or Activ fill, and the kit's density rules were not run on it, so the chip's fill step must cover the block's area.
+The block draws nothing on TopMetal2, and the chip may route TopMetal2 anywhere over it. The LEF obstructs Metal1 to Metal5 and TopMetal1 over the whole outline. No chip wire may be placed on Metal1 to TopMetal1 inside the obstructions. The block's GDS holds no metal or Activ fill, and the kit's density rules were not run on it, so the chip's fill step must cover the block's area.
 
 Test
 ----

@@ -10,6 +10,31 @@ synth = "build/flow/results/ihp-sg13g2/memc/base/1_2_yosys.v"
 odb = "build/flow/results/ihp-sg13g2/memc/final/6_final.odb"
 gds = "build/views/memc.gds"
 
+# the views kept in the repository, against those of this build
+[[rebuilt]]
+committed = "views/memc.lef"
+built = "build/views/memc.lef"
+
+[[rebuilt]]
+committed = "views/memc_slow.lib"
+built = "build/views/memc_slow.lib"
+
+[[rebuilt]]
+committed = "views/memc_typ.lib"
+built = "build/views/memc_typ.lib"
+
+[[rebuilt]]
+committed = "views/memc_fast.lib"
+built = "build/views/memc_fast.lib"
+
+[[rebuilt]]
+committed = "views/memc_func.sdc"
+built = "build/views/memc_func.sdc"
+
+[[rebuilt]]
+committed = "views/memc_shift.sdc"
+built = "build/views/memc_shift.sdc"
+
 [[macro]]
 name = "RM_IHPSG13_1P_512x64_c2_bm_bist"
 
