@@ -33,6 +33,8 @@ Besides the comparison with the model, the bench checks the block row interval o
 
 A short four-state simulation in Icarus (``tests/four_state/run.sh``) starts every flip-flop at X, applies both resets and runs one picture. It fails if any control output is unknown at any edge from the first one after the synchronized resets assert.
 
+Control mutants that the bench leaves alive are taken to their unit by ``make mutant-proofs`` (``tests/mutant_proofs/run.sh``). Each mutant is applied to a copy of its unit, and both copies are compared output for output by k-induction from any common state, with each clock gate modelled as its latch and AND gate and its test enable held low. The script also runs a mutant that does change an output, and fails unless that proof fails.
+
 Figures
 -------
 

@@ -34,8 +34,8 @@ east column, run 1, 16:12      beecaef  after the tree    -0.479   n/a       +0.
 run 2, 16:41                   beecaef  global route      -0.193   n/a       +0.100          0         n/a     3.777
 same run, routed, extracted    beecaef  detailed route    -1.09    -7.41     -0.00           0         0       3.777
 run 3, 17:20                   beecaef  global route      n/a      n/a       n/a             1,179     n/a     3.777
-run 4, 17:27                   6f0b6e1  global route      no viol. n/a       +0.078          0         n/a     3.777
-release 6 (run 4), routed     6f0b6e1  detailed route    +0.259   0.000     -0.012          0         0       3.777
+run 4, 17:27                   6f0b6e1  global route      met      n/a       +0.078          0         n/a     3.777
+release 6 (run 4), routed      6f0b6e1  detailed route    +0.259   0.000     -0.012          0         0       3.777
 same run, after the ECO        6f0b6e1  ECO, 2 rounds     +0.067   0.000     +0.098          0         0       3.777
 same run, sign-off 20:22       6f0b6e1  sign-off, no DRC  +0.067   0.000     +0.098          0         0       3.777
 release 6 DRC, 12-20 22:06     6f0b6e1  sign-off, DRC     n/a      n/a       n/a             n/a       0       3.777
@@ -46,6 +46,13 @@ same run, release run 00:26    4177bd2  sign-off release  +0.418   0.000     +0.
 same run, extra DRC 02:35      4177bd2  sign-off, DRC     n/a      n/a       n/a             n/a       0       3.777
 v1.0 rebuilt, 02:42            bd55910  sign-off          +0.418   0.000     +0.083          0         0       3.777
 CI on a clean clone, 18:31     6f0b6e1  placement         n/a      n/a       n/a             n/a       n/a     3.777
+views build, 12-21 06:42       7cfe198  ECO, 2 rounds     +0.522   0.000     +0.068          0         0       3.777
+same run, sign-off 08:16       c1f0ada  sign-off          +0.522   0.000     +0.100          0         0       3.777
+CI on a clean clone, 09:10     c1f0ada  placement         n/a      n/a       n/a             n/a       n/a     3.777
+release 8, 08:16               c1f0ada  detailed route    +0.476   0.000     +0.011          0         0       3.777
+same run, after the ECO        c1f0ada  ECO, 2 rounds     +0.522   0.000     +0.068          0         0       3.777
+same run, sign-off 10:24       c1f0ada  sign-off          +0.522   0.000     +0.100          0         0       3.777
+same run, release run 10:40    c1f0ada  sign-off release  +0.522   0.000     +0.100          0         0       3.777
 =============================  =======  ================  =======  ========  ==============  ========  ======  ==========
 
 Release 1's placement and route rows are its own stage figures; its detailed route reached 0 markers and stopped in the flow's antenna repair, so it wrote no routed database. Release 2's global-route row is after the stage's repair, and its sign-off row is the whole sign-off run with extracted parasitics (hold at the fast corner). The ECO row is the script's own estimate after repair, with margins of 0.05 ns for setup and 0.1 ns for hold, before detailed routing stopped with DRT-1010. The first route's global-route row is the stage's estimate before repair, with 2,070 failing endpoints; its repair was cut short to reach routing in this session. The detailed-route row gives the router's markers after its third pass; the router stopped early in its fourth pass when its session ended, and wrote no routed database. The CI and power placements ran on 4 or 6 threads, the flow's own runs on 8. The CI run of eaf4603 took 21 minutes and passed every step, with the floorplan check's new macro and supply items.
@@ -53,6 +60,8 @@ Release 1's placement and route rows are its own stage figures; its detailed rou
 Release 3 repeated release 2 on this machine; its sign-off row is the first whole run that finished every check, DRC included. Release 4's global-route row is after the stage's repair. The second ECO trial's row is the script's own measure on extracted parasitics before its repair; its detailed route was stopped after a first pass with 568,924 violations. CI on b75c424 ran on 4 threads beside both sign-off runs and passed in 21 minutes. Release 5 tried the top of the clock tree in groups of 4; its sign-off row is from ``--only slack,clocks,electrical,parasitics``, and the flow went back to release 4's tree.
 
 The ECO row is release 4's database repaired by the script of 6f0b6e1, measured on its own extraction at slow (setup) and fast (hold); DRC there is the router's markers. Runs 1 to 3 of the east column ran on 5 or 6 threads with the scripts on their way to beecaef (run 1 without the ``scan_en`` false path, run 3 with a 60 um vector channel), and their rows give the tree stage's own repair figures, run 2's global route after the stage's repair, and run 2's routed block extracted at slow. Run 4's global route left no setup violation after the stage's repair, with hold at +0.078 ns against a 0.1 ns margin. Release 6's routed and ECO rows are the flow's extraction at slow (setup) and fast (hold), one corner a session; its sign-off row is every check but DRC, and CI on 6f0b6e1 passed in 18 minutes on 4 threads beside the release run.
+
+The views build is 7cfe198 built from release 7's placement, which that commit leaves unchanged, to give the views that c1f0ada keeps in ``views/``. Its routed and ECO figures are the flow's extraction at slow (setup) and fast (hold). Its sign-off row is a whole run of c1f0ada's configuration on that database (``-j 4``), which passed every check but ``record``, since the excepted endpoints had moved from release 7's 3,246 to 3,252. Release 8 is c1f0ada from a clean checkout, and its rows give the same figures. CI on c1f0ada passed in 17 minutes 39 seconds on 4 threads beside it.
 
 Records:
 
@@ -75,3 +84,5 @@ Records:
 * ``eco_stage.rst``: why extraction broke the ECO's routing, and the two-round repair on release 4
 * ``release_sixth.rst``: release 6 routed, repaired by the ECO and judged by sign-off and the project's checks
 * ``release_seventh.rst``: release 7 from a clean checkout to SIGNOFF PASS, the release run and the extra DRC rule sets
+* ``mutants_proofs.rst``: the three control survivors against their units by k-induction
+* ``release_eighth.rst``: release 8, which is release 1.0.1, with the views kept and compared, and the clock split by the SRAM clock pins

@@ -47,3 +47,8 @@ No case sent pictures of different modes back to back, which is where the N gate
 Coverage in the same run: 97.09% of lines (1,502 of 1,547) and 94.47% of branches (785 of 831).
 
 The two new survivors are hold conditions behind a clock gate whose enable already implies them. Patched copies of ``comp.sv`` and of ``regs.sv`` passed all 12 runs. ``u_regs.u_read_gate`` opens only on ``read_fire`` or in reset, so ``s_axil_rdata`` sees an edge only when ``read_fire`` holds. ``u_comp.u_job_gate`` opens only in ``JOB_SCALE``, in ``JOB_PLACE`` and at a blend start, so the mutant adds loads at the scale and place edges only. The job parameters are written only at the place edge, and a job leaves ``JOB_WAIT`` only after the blend start that copies them into the blend parameters, so at every scale and place edge the job parameters still hold the values of the blend in progress. Pass-through and the later phases of 2D interpolation go from ``JOB_WAIT`` to ``JOB_SCALE`` directly, with the same pair of edges. After a core reset the first scale edge can load a job that was placed but never blended, but ``blend_active`` and every stage valid are then low, and the first blend start of the new picture loads its own values. A probe in an unpatched copy compared the two register sets at every extra edge over the 12 runs: 7,408 edges during a blend and 4,232 outside one, none with a differing value. Both conditions matter only while the gates are transparent, in test mode, where pictures are not processed correctly anyway (a trial with ``test_mode`` held high gave 20 errors on the unchanged RTL, see the architecture chapter's clock gating section). This is reasoning over the RTL and the patched runs, not a proof.
+
+Proofs of the three
+-------------------
+
+The record "Mutants: proofs of the three control survivors" (``mutants_proofs.rst``) takes all three to a proof at the level of the unit. The ``search.sv`` and ``regs.sv`` mutants change no output of their unit, by k-induction from any common start. The ``comp.sv`` mutant does change the unit's outputs, so the argument above is incomplete there. After a core reset that leaves a placed job unblended, the first scale edge of the next picture copies that job's marks into the blend parameters, and the select stage takes them at every edge of its gate, valid or not. Four edges later ``pixel_row_first`` and ``pixel_picture_first`` differ while ``pixel_valid`` is low. What is proved is that every output is equal whenever ``pixel_valid`` is high, and that the other outputs are always equal. That ``pix_out`` never passes the difference to a port is argued, not proved, so this mutant stays a survivor.
