@@ -1,10 +1,11 @@
 Releases
 ========
 
-A release is a commit whose own build, ``make signoff NUM_CORES=8`` on a clean checkout, ended with ``SIGNOFF PASS`` and passed the project's checks on the same database, after which ``signoff run signoff/memc.toml --release`` passed on that database. The release commit adds to the built commit only the records of that build, so that its own ``make signoff`` compares its figures with them. Tags are kept in the repository where it was tagged but may be missing from a copy, so each release is named by its commit.
+A release starts from the build of one commit by ``make signoff NUM_CORES=8`` on a clean checkout, which must end with ``SIGNOFF PASS`` and pass the project's checks on the same database, after which ``signoff run signoff/memc.toml --release`` must pass on that database. The release is the next commit, which adds only that build's records, so that its own ``make signoff`` compares its figures with them. Tags can be missing from a copy of the repository, so each release is named by its commit. The verdict is that of the release run.
 
 =======  ========  ===========  ==========  ===================================================  ================================  ===========================
 release  commit    tag          date        changes                                              verdict                           run record
 =======  ========  ===========  ==========  ===================================================  ================================  ===========================
 1.0      bd55910   ``v1.0``     2026-12-21  first signed-off block, built from 4177bd2           ``SIGNOFF PASS``, 30 passed       ``runs/release_seventh.rst``
+1.0.1    65925ca   ``v1.0.1``   2026-12-21  views kept and compared, built from c1f0ada          ``SIGNOFF PASS``, 31 passed       ``runs/release_eighth.rst``
 =======  ========  ===========  ==========  ===================================================  ================================  ===========================

@@ -2,11 +2,11 @@
 
 Conebill-MEMC is one stripe engine of a 3D TV frame-rate converter. It takes the luma and chroma of two consecutive frames for a 272-pixel window, estimates a forward and a backward vector for every 8x8 block with a bank of eight SAD lanes, filters and classifies the vectors (normal, covered, uncovered), and blends quarter-pel bilinear fetches from both frames into the 240-pixel stripe that it owns. It is built flat in IHP SG13G2 at 120 MHz with seven SRAM macros.
 
-Release 1.0.1 is the commit tagged `v1.0.1`. It adds to commit c1f0ada only the records of that commit's build: `runs/signoff.csv`, the activity files, the pictures and the documents. `make signoff NUM_CORES=8 SIGNOFF_ARGS=--record` on a clean checkout of c1f0ada built the block to GDS, repaired it in two ECO rounds, wrote the hand-off views, compared the views kept in `views/` with them and ended with `SIGNOFF PASS memc: 30 passed`, and the project's own checks passed on the same database. `signoff run signoff/memc.toml --release` on that database then ended `SIGNOFF PASS memc: 31 passed`. The design is signed off at its targets. Release 1.0.1 changes no target and no RTL. Against release 1.0 (commit bd55910, tag `v1.0`) it keeps the hand-off views in the repository, obstructs the LEF over the whole outline, writes the GDS and SPEF so that a rebuild repeats them byte for byte, and places the split buffers of the SRAM clock nets by their clock pins, so that the ECO no longer splits them again. The releases are listed in `doc/releases.rst`.
+Release 1.0.1 is commit 65925ca, tagged `v1.0.1`. It adds to commit c1f0ada only the records of that commit's build: `runs/signoff.csv`, the activity files, the pictures and the documents. `make signoff NUM_CORES=8 SIGNOFF_ARGS=--record` on a clean checkout of c1f0ada built the block to GDS, repaired it in two ECO rounds, wrote the hand-off views, compared the views kept in `views/` with them and ended with `SIGNOFF PASS memc: 30 passed`, and the project's own checks passed on the same database. `signoff run signoff/memc.toml --release` on that database then ended `SIGNOFF PASS memc: 31 passed`. The design is signed off at its targets. Release 1.0.1 changes no target and no RTL. Against release 1.0 (commit bd55910, tag `v1.0`) it keeps the hand-off views in the repository, obstructs the LEF over the whole outline, writes the GDS and SPEF so that a rebuild repeats them byte for byte, and places the split buffers of the SRAM clock nets by their clock pins, so that the ECO no longer splits them again. The releases are listed in `doc/releases.rst`.
 
 ![Routed wires of release 1.0.1: the clock from the south-edge port to the bank of gates at the centre in red, each gate's branch in magenta, and the VDD and VSS straps in orange and blue](doc/pictures/routed.png)
 
-Release 1.0.1 (release 8, commit c1f0ada), drawn from its final DEF by `scripts/layout_picture.py routed` without cells and fill: signal wires in light colours by layer, the VDD and VSS straps in orange and blue on TopMetal1 across the core and on Metal5 over the seven SRAM macros, the clock from the `clk` port on the south edge and the `reg_clk` port on the west edge to the clock gates in red, with the bank at the centre, and each gate's branch down to its first fan-out in magenta. The placement by unit is in the physical design chapter of the reference manual.
+Release 1.0.1 (release 8, built from commit c1f0ada), drawn from its final DEF by `scripts/layout_picture.py routed` without cells and fill: signal wires in light colours by layer, the VDD and VSS straps in orange and blue on TopMetal1 across the core and on Metal5 over the seven SRAM macros, the clock from the `clk` port on the south edge and the `reg_clk` port on the west edge to the clock gates in red, with the bank at the centre, and each gate's branch down to its first fan-out in magenta. The placement by unit is in the physical design chapter of the reference manual.
 
 ## Targets and results
 
