@@ -1,3 +1,4 @@
 source $::env(PROJECT_ROOT)/flow/lib/pin_rows.tcl
 source $::env(PROJECT_ROOT)/flow/lib/chains.tcl
 source $::env(PROJECT_ROOT)/flow/lib/ties.tcl
+source $::env(PROJECT_ROOT)/flow/lib/fanout_trees.tcl

@@ -14,6 +14,7 @@ export SYNTH_HDL_FRONTEND = slang
 # state machines keep the RTL's encoding, so that the final netlist compares with the RTL register by register
 export SYNTH_ARGS = -nofsm
 export SYNTH_CANONICALIZE_TCL = $(FLOW_LIB)/registers.tcl
+export SYNTH_SCRIPT = $(FLOW_LIB)/synth.tcl
 export ABC_AREA = 1
 export REMOVE_ABC_BUFFERS = 1
 
@@ -47,6 +48,9 @@ export PLACE_DENSITY = 0.62
 export GPL_TIMING_DRIVEN = 1
 export GPL_ROUTABILITY_DRIVEN = 1
 export POST_GLOBAL_PLACE_TCL = $(FLOW_LIB)/global_place.tcl
+# nets of more than this many loads get a balanced buffer tree ahead of repair, leaves within the span in um
+export FANOUT_TREE_LOADS = 24
+export FANOUT_TREE_SPAN = 150
 export POST_DETAIL_PLACE_TCL = $(FLOW_LIB)/supply.tcl
 export SKIP_REPORT_METRICS = 1
 
@@ -54,6 +58,12 @@ export SKIP_REPORT_METRICS = 1
 # the core clock's tree comes from the project's hook, so the tree builder is given only the register port
 # CTS_ARGS replaces the flow's own arguments, so the library's fanout limit of 8 is repeated as the cluster size
 export PRE_CTS_TCL = $(FLOW_LIB)/clock_tree.tcl
+# leaves within a half-perimeter in um, on a sg13g2_buf_4 up to the load in fF; the SRAM branches lead the gated
+# registers and the free-running registers lag them by the times in ns
+export CLOCK_LEAF_SPAN = 120
+export CLOCK_LEAF_SMALL_FF = 40
+export CLOCK_SRAM_LEAD = 0.9
+export CLOCK_FREE_LAG = 0.1
 export CTS_ARGS = -clk_nets reg_clk -sink_clustering_enable -repair_clock_nets -sink_clustering_size 8 -distance_between_buffers 400
 export SKIP_CTS_REPAIR_TIMING = 1
 export POST_CTS_TCL = $(FLOW_LIB)/clock.tcl
