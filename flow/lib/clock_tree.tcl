@@ -12,6 +12,7 @@ set block [ord::get_db_block]
 set dbu [$block getDbUnitsPerMicron]
 set ::clock_buffers 0
 set ::leaf_span [expr {round($::env(CLOCK_LEAF_SPAN) * $dbu)}]
+set ::leaf_reach [expr {round($::env(CLOCK_LEAF_REACH) * $dbu)}]
 
 proc clock_buffer {master_name input_net x y} {
     set block [ord::get_db_block]
@@ -29,9 +30,12 @@ proc clock_buffer {master_name input_net x y} {
 source $::env(PROJECT_ROOT)/flow/lib/places.tcl
 
 # one level of buffers under net, one for each group of its places; returns the buffers' inputs as places
+# the leaves gather sinks round seeds, since bisection cut between neighbours a few microns apart and left over
+# half the leaves with one or two sinks
 proc buffer_groups {net places master limit} {
     set inputs {}
-    foreach group [bisect $places 8 $limit] {
+    set groups [expr {$master eq "leaf" ? [group_by_place $places $::leaf_reach] : [bisect $places 8 $limit]}]
+    foreach group $groups {
         set buffer [clock_buffer [leaf_master $master $group] $net {*}[centre $group]]
         foreach place $group {
             [lindex $place 2] disconnect

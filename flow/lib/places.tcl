@@ -35,3 +35,21 @@ proc centre {places} {
     }
     return [list [expr {$sum_x / [llength $places]}] [expr {$sum_y / [llength $places]}]]
 }
+
+# groups of at most 8 places gathered round a seed within reach, seeds taken from the west
+proc group_by_place {places reach} {
+    set groups {}
+    set free [lsort -integer -index 0 $places]
+    while {[llength $free]} {
+        lassign [lindex $free 0] seed_x seed_y
+        set near {}
+        foreach place $free {
+            set distance [expr {abs([lindex $place 0] - $seed_x) + abs([lindex $place 1] - $seed_y)}]
+            if {$distance <= $reach} { lappend near [list $distance $place] }
+        }
+        set members [lmap entry [lrange [lsort -integer -index 0 $near] 0 7] { lindex $entry 1 }]
+        set free [lmap place $free { expr {$place in $members ? [continue] : $place} }]
+        lappend groups $members
+    }
+    return $groups
+}

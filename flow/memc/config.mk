@@ -58,9 +58,10 @@ export SKIP_REPORT_METRICS = 1
 # the core clock's tree comes from the project's hook, so the tree builder is given only the register port
 # CTS_ARGS replaces the flow's own arguments, so the library's fanout limit of 8 is repeated as the cluster size
 export PRE_CTS_TCL = $(FLOW_LIB)/clock_tree.tcl
-# leaves within a half-perimeter in um, on a sg13g2_buf_4 up to the load in fF; the SRAM branches lead the gated
+# leaves within a half-perimeter in um, gathered within a reach of their seed in um, on a sg13g2_buf_4 up to the load in fF; the SRAM branches lead the gated
 # registers and the free-running registers lag them by the times in ns
 export CLOCK_LEAF_SPAN = 120
+export CLOCK_LEAF_REACH = 60
 export CLOCK_LEAF_SMALL_FF = 40
 export CLOCK_SRAM_LEAD = 0.9
 export CLOCK_FREE_LAG = 0.1
