@@ -48,6 +48,9 @@ export PLACE_DENSITY = 0.62
 export GPL_TIMING_DRIVEN = 1
 export GPL_ROUTABILITY_DRIVEN = 1
 export POST_GLOBAL_PLACE_TCL = $(FLOW_LIB)/global_place.tcl
+# the scan walk looks this many flops ahead, and a hop to another clock branch counts as this many um longer
+export SCAN_BRANCH_WINDOW = 16
+export SCAN_BRANCH_PENALTY = 40
 # nets of more than this many loads get a balanced buffer tree ahead of repair, leaves within the span in um
 export FANOUT_TREE_LOADS = 24
 export FANOUT_TREE_SPAN = 150
