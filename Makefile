@@ -42,7 +42,7 @@ $(FLOW_RESULTS)/3_place.odb: $(FLOW_RESULTS)/2_floorplan.odb flow/lib/global_pla
 	$(ORFS) place
 	$(ORFS) run RUN_SCRIPT=$(PROJECT_ROOT)/flow/lib/report.tcl RUN_LOG_NAME_STEM=3_timing
 
-$(FLOW_RESULTS)/4_cts.odb: $(FLOW_RESULTS)/3_place.odb flow/lib/clock_tree.tcl flow/lib/places.tcl flow/lib/clock.tcl
+$(FLOW_RESULTS)/4_cts.odb: $(FLOW_RESULTS)/3_place.odb flow/lib/clock_tree.tcl flow/lib/places.tcl flow/lib/clock.tcl flow/lib/restitch.tcl
 	$(ORFS) clean_cts
 	$(ORFS) cts
 

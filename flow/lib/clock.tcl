@@ -122,6 +122,8 @@ while {$gap > 0.05 && $::reg_clk_delays < 60} {
 puts [format "clock: %d buffers ahead of the reg_clk tree, now %.3f ns from clk at slow" $::reg_clk_delays $gap]
 detailed_placement
 
+source $::env(PROJECT_ROOT)/flow/lib/restitch.tcl
+
 # the gates now stand in a bank at the root, far from the logic that enables them
 repair_design_helper
 detailed_placement

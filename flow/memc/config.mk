@@ -51,6 +51,9 @@ export POST_GLOBAL_PLACE_TCL = $(FLOW_LIB)/global_place.tcl
 # the scan walk looks this many flops ahead, and a hop to another clock branch counts as this many um longer
 export SCAN_BRANCH_WINDOW = 16
 export SCAN_BRANCH_PENALTY = 40
+# after the tree, a hop to a clock more than the tolerance in ns later counts as this many um longer
+export SCAN_LATE_PENALTY = 200
+export SCAN_LATE_TOLERANCE = 0.02
 # nets of more than this many loads get a balanced buffer tree ahead of repair, leaves within the span in um
 export FANOUT_TREE_LOADS = 24
 export FANOUT_TREE_SPAN = 150
@@ -64,8 +67,8 @@ export PRE_CTS_TCL = $(FLOW_LIB)/clock_tree.tcl
 # leaves within a half-perimeter in um, gathered within a reach of their seed in um, on a sg13g2_buf_4 up to the load in fF; the SRAM branches lead the gated
 # registers and the free-running registers lag them by the times in ns
 export CLOCK_LEAF_SPAN = 120
-export CLOCK_LEAF_REACH = 60
-export CLOCK_LEAF_SMALL_FF = 40
+export CLOCK_LEAF_REACH = 120
+export CLOCK_LEAF_SMALL_FF = 80
 export CLOCK_SRAM_LEAD = 0.9
 export CLOCK_FREE_LAG = 0.1
 export CTS_ARGS = -clk_nets reg_clk -sink_clustering_enable -repair_clock_nets -sink_clustering_size 8 -distance_between_buffers 400

@@ -1,0 +1,92 @@
+# scan chains walked again once the tree is built
+# a hop whose capture clock arrives later than its launch needs a hold buffer, so each chain keeps its flops and its
+# first and last flop, and the next flop is the nearest of the next few along the old walk, a hop to another clock
+# branch and a hop to a later clock counting as longer
+set block [ord::get_db_block]
+set dbu [$block getDbUnitsPerMicron]
+set window $::env(SCAN_BRANCH_WINDOW)
+set branch_penalty [expr {round($::env(SCAN_BRANCH_PENALTY) * $dbu)}]
+set late_penalty [expr {round($::env(SCAN_LATE_PENALTY) * $dbu)}]
+set tolerance $::env(SCAN_LATE_TOLERANCE)
+
+proc driver_of {net} {
+    foreach iterm [$net getITerms] {
+        if {[$iterm isOutputSignal]} { return [$iterm getInst] }
+    }
+    return ""
+}
+
+# the gate or port above a clock pin, through the tree's buffers
+proc branch_of {inst} {
+    set net [[$inst findITerm CLK] getNet]
+    while {[set driver [driver_of $net]] ne "" && [string match sg13g2_buf_* [[$driver getMaster] getName]]} {
+        set net [[$driver findITerm A] getNet]
+    }
+    return [expr {$driver eq "" ? [$net getName] : [$driver getName]}]
+}
+
+proc next_in_chain {net} {
+    foreach iterm [$net getITerms] {
+        if {[$iterm isInputSignal] && [[$iterm getMTerm] getName] eq "SCD"} { return [$iterm getInst] }
+    }
+    return ""
+}
+
+set_propagated_clock [all_clocks]
+estimate_parasitics -placement
+set arrival [dict create]
+foreach pin [all_registers -clock_pins] {
+    dict set arrival [[sta::sta_to_db_pin $pin] getInst] [get_property $pin arrival_max_rise]
+}
+set moved 0
+set chains 0
+foreach input [lsort [lmap bterm [$block getBTerms] { expr {[string match scan_in* [$bterm getName]] ? $bterm : [continue]} }]] {
+    set head [[lindex [lmap iterm [[$input getNet] getITerms] { expr {[$iterm isInputSignal] ? $iterm : [continue]} }] 0] getInst]
+    set start_net [[$head findITerm X] getNet]
+    set walk {}
+    set inst [next_in_chain $start_net]
+    while {$inst ne ""} {
+        lappend walk $inst
+        set inst [next_in_chain [[$inst findITerm Q] getNet]]
+    }
+    if {[llength $walk] < 3} continue
+    set branch [dict create]
+    foreach inst $walk { dict set branch $inst [branch_of $inst] }
+
+    set ordered [list [lindex $walk 0]]
+    set waiting [lrange $walk 1 end-1]
+    while {[llength $waiting]} {
+        set current [lindex $ordered end]
+        lassign [$current getLocation] x y
+        set best 0
+        set best_cost ""
+        set index 0
+        foreach inst [lrange $waiting 0 [expr {$window - 1}]] {
+            lassign [$inst getLocation] next_x next_y
+            set cost [expr {abs($next_x - $x) + abs($next_y - $y)}]
+            if {[dict get $branch $inst] ne [dict get $branch $current]} { incr cost $branch_penalty }
+            if {[dict get $arrival $inst] > [dict get $arrival $current] + $tolerance} { incr cost $late_penalty }
+            if {$best_cost eq "" || $cost < $best_cost} {
+                set best $index
+                set best_cost $cost
+            }
+            incr index
+        }
+        lappend ordered [lindex $waiting $best]
+        set waiting [lreplace $waiting $best $best]
+    }
+    lappend ordered [lindex $walk end]
+
+    # the scan inputs follow the new walk; every flop keeps its own output net
+    set previous $start_net
+    foreach inst $ordered old $walk {
+        if {$inst ne $old} { incr moved }
+        set pin [$inst findITerm SCD]
+        $pin disconnect
+        $pin connect $previous
+        set previous [[$inst findITerm Q] getNet]
+    }
+    incr chains
+}
+unset_propagated_clock [all_clocks]
+puts "restitch: $chains chains walked again, $moved flops moved"
