@@ -189,11 +189,24 @@ proc build_clock {port_name} {
     set ::free_sinks($port_name) $free_sinks
 
     # the bank's own distribution, groups of 8 gate inputs and the free branch
+    # the SRAM gates skip its levels on a strong buffer of their own, so that each macro is clocked well ahead of
+    # the rows that launch into it
+    set macro_gates {}
+    foreach gate $gates {
+        foreach iterm [leaf_sinks [[$gate findITerm GCLK] getNet]] {
+            if {[[[$iterm getInst] getMaster] isBlock]} { lappend macro_gates [$gate findITerm CLK] }
+        }
+    }
+    foreach pin $macro_gates { $pin disconnect }
     set inputs [lmap iterm [loads_of $port_net] { place_of $iterm }]
     set levels 0
-    while {[llength $inputs] > 8} {
+    while {[llength $inputs] > 8 - ([llength $macro_gates] > 0)} {
         set inputs [buffer_groups $port_net $inputs sg13g2_buf_16 [expr {1 << 40}]]
         incr levels
+    }
+    if {[llength $macro_gates]} {
+        set feed [clock_buffer sg13g2_buf_16 $port_net $bank_x [expr {$origin_y - 3 * $pitch_y}]]
+        foreach pin $macro_gates { $pin connect [[$feed findITerm X] getNet] }
     }
     puts [format "clock tree: %s has %d gates in a bank at (%.1f, %.1f) um, %d levels in the bank, %d free-running sinks" \
         $port_name [llength $gates] [expr {double($bank_x) / $dbu}] [expr {double($bank_y) / $dbu}] $levels [llength $others]]
@@ -248,8 +261,25 @@ proc sram_branch {branch} {
     }
     return 0
 }
+
+# the rows that launch into the SRAMs, most of whose registers drive a macro pin, are held back instead
+proc row_branch {branch} {
+    set rows 0
+    foreach sink [lindex $branch 1] {
+        set output [[$sink getInst] findITerm Q]
+        if {$output eq "NULL" || [$output getNet] eq "NULL"} continue
+        foreach load [[$output getNet] getITerms] {
+            if {[[[$load getInst] getMaster] isBlock]} {
+                incr rows
+                break
+            }
+        }
+    }
+    return [expr {2 * $rows > [llength [lindex $branch 1]]}]
+}
 set sram_lead $::env(CLOCK_SRAM_LEAD)
 set free_lag $::env(CLOCK_FREE_LAG)
+set row_lag $::env(CLOCK_ROW_LAG)
 
 # the free-running registers' root counts as a branch of its own, held back by free_lag from the others' target
 foreach port_name {clk reg_clk} {
@@ -265,7 +295,7 @@ foreach port_name {clk reg_clk} {
         set means [branch_means $port_name]
         set gated {}
         foreach branch $::branches($port_name) mean $means {
-            if {[lindex $branch 2] ne "free" && ![sram_branch $branch]} { lappend gated $mean }
+            if {[lindex $branch 2] ne "free" && ![sram_branch $branch] && ![row_branch $branch]} { lappend gated $mean }
         }
         set target [tcl::mathfunc::max {*}$gated]
         set added 0
@@ -273,6 +303,7 @@ foreach port_name {clk reg_clk} {
             set goal $target
             if {[lindex $branch 2] eq "free"} { set goal [expr {$target - $free_lag}] }
             if {[sram_branch $branch]} { set goal [expr {$target - $sram_lead}] }
+            if {[row_branch $branch]} { set goal [expr {$target + $row_lag}] }
             set count [expr {int(floor(($goal - $mean) / $step + 0.3))}]
             if {$count <= 0} continue
             delay_branch [lindex $branch 0] $count
@@ -287,12 +318,12 @@ foreach port_name {clk reg_clk} {
 }
 estimate_parasitics -placement
 foreach port_name {clk reg_clk} {
-    set parts [dict create gated {} sram {} free {}]
+    set parts [dict create gated {} sram {} row {} free {}]
     foreach branch $::branches($port_name) mean [branch_means $port_name] {
-        set part [expr {[lindex $branch 2] eq "free" ? "free" : ([sram_branch $branch] ? "sram" : "gated")}]
+        set part [expr {[lindex $branch 2] eq "free" ? "free" : ([sram_branch $branch] ? "sram" : ([row_branch $branch] ? "row" : "gated"))}]
         dict lappend parts $part $mean
     }
-    foreach part {gated sram free} {
+    foreach part {gated sram row free} {
         set means [dict get $parts $part]
         if {![llength $means]} continue
         puts [format "clock tree: %s %s branches %.3f to %.3f ns at slow" $port_name $part \

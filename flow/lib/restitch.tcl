@@ -89,4 +89,5 @@ foreach input [lsort [lmap bterm [$block getBTerms] { expr {[string match scan_i
     incr chains
 }
 unset_propagated_clock [all_clocks]
+estimate_parasitics -placement
 puts "restitch: $chains chains walked again, $moved flops moved"

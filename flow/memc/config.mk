@@ -65,12 +65,13 @@ export SKIP_REPORT_METRICS = 1
 # CTS_ARGS replaces the flow's own arguments, so the library's fanout limit of 8 is repeated as the cluster size
 export PRE_CTS_TCL = $(FLOW_LIB)/clock_tree.tcl
 # leaves within a half-perimeter in um, gathered within a reach of their seed in um, on a sg13g2_buf_4 up to the load in fF; the SRAM branches lead the gated
-# registers and the free-running registers lag them by the times in ns
+# registers, the free-running registers lag them and the SRAM write rows follow them by the times in ns
 export CLOCK_LEAF_SPAN = 120
 export CLOCK_LEAF_REACH = 120
 export CLOCK_LEAF_SMALL_FF = 80
 export CLOCK_SRAM_LEAD = 0.9
 export CLOCK_FREE_LAG = 0.1
+export CLOCK_ROW_LAG = 0.2
 export CTS_ARGS = -clk_nets reg_clk -sink_clustering_enable -repair_clock_nets -sink_clustering_size 8 -distance_between_buffers 400
 export SKIP_CTS_REPAIR_TIMING = 1
 export POST_CTS_TCL = $(FLOW_LIB)/clock.tcl
