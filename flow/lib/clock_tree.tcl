@@ -30,13 +30,13 @@ proc clock_buffer {master_name input_net x y} {
 source $::env(PROJECT_ROOT)/flow/lib/places.tcl
 
 # one level of buffers under net, one for each group of its places; returns the buffers' inputs as places
-# the leaves gather sinks round seeds, since bisection cut between neighbours a few microns apart and left over
-# half the leaves with one or two sinks
-proc buffer_groups {net places master limit} {
+# level 0 is the leaves, which gather sinks round seeds, since bisection cut between neighbours a few microns apart
+# and left over half the leaves with one or two sinks; the bank's own levels take sg13g2_buf_16 throughout
+proc buffer_groups {net places level limit} {
     set inputs {}
-    set groups [expr {$master eq "leaf" ? [group_by_place $places $::leaf_reach] : [bisect $places 8 $limit]}]
+    set groups [expr {$level == 0 ? [group_by_place $places $::leaf_reach] : [bisect $places 8 $limit]}]
     foreach group $groups {
-        set buffer [clock_buffer [leaf_master $master $group] $net {*}[centre $group]]
+        set buffer [clock_buffer [branch_master $level $group] $net {*}[centre $group]]
         foreach place $group {
             [lindex $place 2] disconnect
             [lindex $place 2] connect [[$buffer findITerm X] getNet]
@@ -46,23 +46,30 @@ proc buffer_groups {net places master limit} {
     return $inputs
 }
 
-# a leaf with a light load gets a smaller buffer, whose input and switching cost less on every edge
-# the estimate counts 3 fF a clock pin and 0.2 fF for each micron of half-perimeter
-proc leaf_master {master group} {
-    if {$master ne "leaf"} { return $master }
+# a branch's buffer is sized by its load, since a strong buffer costs its input and its switching on every edge
+# the estimate counts each load pin's capacitance in fF and 0.2 fF for each micron of half-perimeter
+proc pin_capacitance {iterm} {
+    set inst [$iterm getInst]
+    set pin [lindex [get_lib_pins [[$inst getMaster] getName]/[[$iterm getMTerm] getName]] 0]
+    return [expr {$pin eq "" ? 3.0 : 1000.0 * [get_property $pin capacitance]}]
+}
+proc branch_master {level group} {
+    if {$level eq "bank"} { return sg13g2_buf_16 }
     set dbu [[ord::get_db_block] getDbUnitsPerMicron]
-    set load [expr {3.0 * [llength $group] + 0.2 * [tcl::mathop::+ {*}[span $group]] / $dbu}]
-    return [expr {$load <= $::env(CLOCK_LEAF_SMALL_FF) ? "sg13g2_buf_4" : "sg13g2_buf_8"}]
+    set pins [tcl::mathop::+ {*}[lmap place $group { pin_capacitance [lindex $place 2] }]]
+    set load [expr {$pins + 0.2 * [tcl::mathop::+ {*}[span $group]] / $dbu}]
+    foreach {master limit} [expr {$level == 0 ? $::env(CLOCK_LEAF_SIZES) : $::env(CLOCK_UPPER_SIZES)}] {
+        if {$load <= $limit} { return $master }
+    }
+    return sg13g2_buf_16
 }
 
 # levels under net until at most 8 loads remain on it; returns the number of levels
 proc build_levels {net places} {
     set levels 0
-    set master leaf
     set limit $::leaf_span
     while {[llength $places] > 8 || ($levels == 0 && [tcl::mathop::+ {*}[span $places]] > $::leaf_span)} {
-        set places [buffer_groups $net $places $master $limit]
-        set master sg13g2_buf_16
+        set places [buffer_groups $net $places $levels $limit]
         set limit [expr {1 << 40}]
         incr levels
     }
@@ -201,7 +208,7 @@ proc build_clock {port_name} {
     set inputs [lmap iterm [loads_of $port_net] { place_of $iterm }]
     set levels 0
     while {[llength $inputs] > 8 - ([llength $macro_gates] > 0)} {
-        set inputs [buffer_groups $port_net $inputs sg13g2_buf_16 [expr {1 << 40}]]
+        set inputs [buffer_groups $port_net $inputs bank [expr {1 << 40}]]
         incr levels
     }
     if {[llength $macro_gates]} {
@@ -262,24 +269,8 @@ proc sram_branch {branch} {
     return 0
 }
 
-# the rows that launch into the SRAMs, most of whose registers drive a macro pin, are held back instead
-proc row_branch {branch} {
-    set rows 0
-    foreach sink [lindex $branch 1] {
-        set output [[$sink getInst] findITerm Q]
-        if {$output eq "NULL" || [$output getNet] eq "NULL"} continue
-        foreach load [[$output getNet] getITerms] {
-            if {[[[$load getInst] getMaster] isBlock]} {
-                incr rows
-                break
-            }
-        }
-    }
-    return [expr {2 * $rows > [llength [lindex $branch 1]]}]
-}
 set sram_lead $::env(CLOCK_SRAM_LEAD)
 set free_lag $::env(CLOCK_FREE_LAG)
-set row_lag $::env(CLOCK_ROW_LAG)
 
 # the free-running registers' root counts as a branch of its own, held back by free_lag from the others' target
 foreach port_name {clk reg_clk} {
@@ -295,7 +286,7 @@ foreach port_name {clk reg_clk} {
         set means [branch_means $port_name]
         set gated {}
         foreach branch $::branches($port_name) mean $means {
-            if {[lindex $branch 2] ne "free" && ![sram_branch $branch] && ![row_branch $branch]} { lappend gated $mean }
+            if {[lindex $branch 2] ne "free" && ![sram_branch $branch]} { lappend gated $mean }
         }
         set target [tcl::mathfunc::max {*}$gated]
         set added 0
@@ -303,7 +294,6 @@ foreach port_name {clk reg_clk} {
             set goal $target
             if {[lindex $branch 2] eq "free"} { set goal [expr {$target - $free_lag}] }
             if {[sram_branch $branch]} { set goal [expr {$target - $sram_lead}] }
-            if {[row_branch $branch]} { set goal [expr {$target + $row_lag}] }
             set count [expr {int(floor(($goal - $mean) / $step + 0.3))}]
             if {$count <= 0} continue
             delay_branch [lindex $branch 0] $count
@@ -318,12 +308,12 @@ foreach port_name {clk reg_clk} {
 }
 estimate_parasitics -placement
 foreach port_name {clk reg_clk} {
-    set parts [dict create gated {} sram {} row {} free {}]
+    set parts [dict create gated {} sram {} free {}]
     foreach branch $::branches($port_name) mean [branch_means $port_name] {
-        set part [expr {[lindex $branch 2] eq "free" ? "free" : ([sram_branch $branch] ? "sram" : ([row_branch $branch] ? "row" : "gated"))}]
+        set part [expr {[lindex $branch 2] eq "free" ? "free" : ([sram_branch $branch] ? "sram" : "gated")}]
         dict lappend parts $part $mean
     }
-    foreach part {gated sram row free} {
+    foreach part {gated sram free} {
         set means [dict get $parts $part]
         if {![llength $means]} continue
         puts [format "clock tree: %s %s branches %.3f to %.3f ns at slow" $port_name $part \

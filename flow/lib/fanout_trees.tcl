@@ -19,15 +19,17 @@ proc tree_buffer {master input_net x y} {
     return $buffer
 }
 
-# leaves of at most 8 loads within the leaf span, then levels of at most 8 until 8 or fewer remain on the driver
-proc build_tree {net span} {
+# leaves of at most 8 loads gathered within reach, then levels of at most 8 until 8 or fewer remain on the driver
+# the buffers are small, since repair upsizes those that timing needs and every one toggles with its net
+proc build_tree {net reach} {
     set places [lmap iterm [$net getITerms] { expr {[$iterm isInputSignal] ? [place_of $iterm] : [continue]} }]
-    set master sg13g2_buf_2
+    set master sg13g2_buf_1
     set levels 0
     set new_nets {}
     while {[llength $places] > 8} {
         set inputs {}
-        foreach group [bisect $places 8 $span] {
+        set groups [expr {$levels == 0 ? [group_by_place $places $reach] : [bisect $places 8 [expr {1 << 40}]]}]
+        foreach group $groups {
             set buffer [tree_buffer $master $net {*}[centre $group]]
             set output [[$buffer findITerm X] getNet]
             foreach place $group {
@@ -38,8 +40,7 @@ proc build_tree {net span} {
             lappend inputs [place_of [$buffer findITerm A]]
         }
         set places $inputs
-        set master [expr {[tcl::mathop::+ {*}[span $places]] > 1000 * [[ord::get_db_block] getDbUnitsPerMicron] ? "sg13g2_buf_8" : "sg13g2_buf_4"}]
-        set span [expr {1 << 40}]
+        set master [expr {[tcl::mathop::+ {*}[span $places]] > 1000 * [[ord::get_db_block] getDbUnitsPerMicron] ? "sg13g2_buf_4" : "sg13g2_buf_2"}]
         incr levels
     }
     return [list $levels $new_nets]
@@ -99,7 +100,7 @@ foreach net $roots {
         $load disconnect
         $load connect $net
     }
-    lassign [build_tree $net [expr {round($::env(FANOUT_TREE_SPAN) * $dbu)}]] levels new_nets
+    lassign [build_tree $net [expr {round($::env(FANOUT_TREE_REACH) * $dbu)}]] levels new_nets
     set deepest [expr {max($deepest, $levels)}]
     incr trees
 
