@@ -4,10 +4,10 @@
 # branch and a hop to a later clock counting as longer
 set block [ord::get_db_block]
 set dbu [$block getDbUnitsPerMicron]
-set window $::env(SCAN_BRANCH_WINDOW)
-set branch_penalty [expr {round($::env(SCAN_BRANCH_PENALTY) * $dbu)}]
-set late_penalty [expr {round($::env(SCAN_LATE_PENALTY) * $dbu)}]
-set tolerance $::env(SCAN_LATE_TOLERANCE)
+set ::scan_window $::env(SCAN_BRANCH_WINDOW)
+set ::scan_branch_penalty [expr {round($::env(SCAN_BRANCH_PENALTY) * $dbu)}]
+set ::scan_late_penalty [expr {round($::env(SCAN_LATE_PENALTY) * $dbu)}]
+set ::scan_tolerance $::env(SCAN_LATE_TOLERANCE)
 
 proc driver_of {net} {
     foreach iterm [$net getITerms] {
@@ -32,11 +32,41 @@ proc next_in_chain {net} {
     return ""
 }
 
+# the nearest of the next few flops along a walk, a hop to another branch and a hop to a later clock counting as longer
+proc walk_again {walk branch} {
+    set ordered [list [lindex $walk 0]]
+    set waiting [lrange $walk 1 end-1]
+    while {[llength $waiting]} {
+        set current [lindex $ordered end]
+        lassign [$current getLocation] x y
+        set best 0
+        set best_cost ""
+        set index 0
+        foreach inst [lrange $waiting 0 [expr {$::scan_window - 1}]] {
+            lassign [$inst getLocation] next_x next_y
+            set cost [expr {abs($next_x - $x) + abs($next_y - $y)}]
+            if {[dict get $branch $inst] ne [dict get $branch $current]} { incr cost $::scan_branch_penalty }
+            if {[dict get $::scan_arrival $inst] > [dict get $::scan_arrival $current] + $::scan_tolerance} {
+                incr cost $::scan_late_penalty
+            }
+            if {$best_cost eq "" || $cost < $best_cost} {
+                set best $index
+                set best_cost $cost
+            }
+            incr index
+        }
+        lappend ordered [lindex $waiting $best]
+        set waiting [lreplace $waiting $best $best]
+    }
+    lappend ordered [lindex $walk end]
+    return $ordered
+}
+
 set_propagated_clock [all_clocks]
 estimate_parasitics -placement
-set arrival [dict create]
+set ::scan_arrival [dict create]
 foreach pin [all_registers -clock_pins] {
-    dict set arrival [[sta::sta_to_db_pin $pin] getInst] [get_property $pin arrival_max_rise]
+    dict set ::scan_arrival [[sta::sta_to_db_pin $pin] getInst] [get_property $pin arrival_max_rise]
 }
 set moved 0
 set chains 0
@@ -53,29 +83,9 @@ foreach input [lsort [lmap bterm [$block getBTerms] { expr {[string match scan_i
     set branch [dict create]
     foreach inst $walk { dict set branch $inst [branch_of $inst] }
 
-    set ordered [list [lindex $walk 0]]
-    set waiting [lrange $walk 1 end-1]
-    while {[llength $waiting]} {
-        set current [lindex $ordered end]
-        lassign [$current getLocation] x y
-        set best 0
-        set best_cost ""
-        set index 0
-        foreach inst [lrange $waiting 0 [expr {$window - 1}]] {
-            lassign [$inst getLocation] next_x next_y
-            set cost [expr {abs($next_x - $x) + abs($next_y - $y)}]
-            if {[dict get $branch $inst] ne [dict get $branch $current]} { incr cost $branch_penalty }
-            if {[dict get $arrival $inst] > [dict get $arrival $current] + $tolerance} { incr cost $late_penalty }
-            if {$best_cost eq "" || $cost < $best_cost} {
-                set best $index
-                set best_cost $cost
-            }
-            incr index
-        }
-        lappend ordered [lindex $waiting $best]
-        set waiting [lreplace $waiting $best $best]
-    }
-    lappend ordered [lindex $walk end]
+    set ordered $walk
+    # a second walk finds hops that the first one left behind
+    for {set pass 0} {$pass < 2} {incr pass} { set ordered [walk_again $ordered $branch] }
 
     # the scan inputs follow the new walk; every flop keeps its own output net
     set previous $start_net
