@@ -64,6 +64,20 @@ proc branch_master {level group} {
     return sg13g2_buf_16
 }
 
+# the strong buffer beside a gate also drives the wire from the bank to its branch
+proc strong_master {net x y} {
+    set places [lmap iterm [loads_of $net] { place_of $iterm }]
+    lassign [centre $places] centre_x centre_y
+    set dbu [[ord::get_db_block] getDbUnitsPerMicron]
+    set pins [tcl::mathop::+ {*}[lmap place $places { pin_capacitance [lindex $place 2] }]]
+    set wire [expr {[tcl::mathop::+ {*}[span $places]] + abs($centre_x - $x) + abs($centre_y - $y)}]
+    set load [expr {$pins + 0.2 * $wire / $dbu}]
+    foreach {master limit} $::env(CLOCK_UPPER_SIZES) {
+        if {$load <= $limit} { return $master }
+    }
+    return sg13g2_buf_16
+}
+
 # levels under net until at most 8 loads remain on it; returns the number of levels
 proc build_levels {net places} {
     set levels 0
@@ -137,7 +151,7 @@ proc build_clock {port_name} {
         lassign [centre $places] x y
         $gate setLocation $x $y
         $gate setPlacementStatus PLACED
-        insert_chain $gated_net 1 [expr {$x + round(4.0 * $dbu)}] $y
+        insert_chain $gated_net 1 [expr {$x + round(4.0 * $dbu)}] $y [strong_master $gated_net $x $y]
         lappend others [place_of [$gate findITerm CLK]]
     }
     set sinks $others
@@ -164,7 +178,7 @@ proc build_clock {port_name} {
         build_levels $gated_net $places
         $gate setLocation $x $y
         $gate setPlacementStatus PLACED
-        insert_chain $gated_net 1 [expr {$x + round(4.0 * $dbu)}] $y
+        insert_chain $gated_net 1 [expr {$x + round(4.0 * $dbu)}] $y [strong_master $gated_net $x $y]
         lappend ::branches($port_name) [list $gate [leaf_sinks $gated_net]]
     }
 

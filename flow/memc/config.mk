@@ -69,8 +69,8 @@ export PRE_CTS_TCL = $(FLOW_LIB)/clock_tree.tcl
 # the free-running registers lag them by the times in ns
 export CLOCK_LEAF_SPAN = 120
 export CLOCK_LEAF_REACH = 120
-export CLOCK_LEAF_SIZES = sg13g2_buf_2 30 sg13g2_buf_4 80 sg13g2_buf_8 200
-export CLOCK_UPPER_SIZES = sg13g2_buf_8 150
+export CLOCK_LEAF_SIZES = sg13g2_buf_2 45 sg13g2_buf_4 100 sg13g2_buf_8 220
+export CLOCK_UPPER_SIZES = sg13g2_buf_4 60 sg13g2_buf_8 250
 export CLOCK_SRAM_LEAD = 0.9
 export CLOCK_FREE_LAG = 0.1
 export CTS_ARGS = -clk_nets reg_clk -sink_clustering_enable -repair_clock_nets -sink_clustering_size 8 -distance_between_buffers 400
