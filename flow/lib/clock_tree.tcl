@@ -295,14 +295,17 @@ foreach port_name {clk reg_clk} {
 set delays 0
 foreach port_name {clk reg_clk} {
     set step 0.12
-    for {set round 0} {$round < 3} {incr round} {
+    # the target is the latest gated branch before any delay, so that a branch that overshoots does not raise it
+    for {set round 0} {$round < 4} {incr round} {
         estimate_parasitics -placement
         set means [branch_means $port_name]
-        set gated {}
-        foreach branch $::branches($port_name) mean $means {
-            if {[lindex $branch 2] ne "free" && ![sram_branch $branch]} { lappend gated $mean }
+        if {$round == 0} {
+            set gated {}
+            foreach branch $::branches($port_name) mean $means {
+                if {[lindex $branch 2] ne "free" && ![sram_branch $branch]} { lappend gated $mean }
+            }
+            set target [tcl::mathfunc::max {*}$gated]
         }
-        set target [tcl::mathfunc::max {*}$gated]
         set added 0
         foreach branch $::branches($port_name) mean $means {
             set goal $target
