@@ -1,7 +1,7 @@
 Design review
 =============
 
-The plan was reviewed against the customer's requirements before any design work, and again after the first specification. Each finding below gives the failing case, its severity, the change made or the reason for none, and the test or run that covers it. Bench runs are named as in ``design.json``, and cases as in ``tests/cases``.
+The plan was reviewed against the customer's requirements before any design work, and again after the first specification. The power-recovery plan of release 1.1 was reviewed once more against release 1.0.1's records (DR-26 to DR-30). Each finding below gives the failing case, its severity, the change made or the reason for none, and the test or run that covers it. Bench runs are named as in ``design.json``, and cases as in ``tests/cases``.
 
 .. list-table::
    :header-rows: 1
@@ -137,3 +137,28 @@ The plan was reviewed against the customer's requirements before any design work
      - minor
      - One row a frame, placed by timing. Write data has the whole period less the macro's setup time, and carries no arithmetic.
      - sign-off setup at the SRAM ``A_DIN`` pins
+   * - DR-26
+     - The input FIFO's entry gates take their clock from the free-running branch (DR-22), and a register below them holds the latest ``clk`` pin, 2.088 ns at slow. A 0.7 ns delay at the root of that branch would put it near 2.79 ns, over the 2.7 ns limit, and would make the stall flags and the synchronized reset launch later into the enables of the bank's gates.
+     - serious
+     - The free-running registers get a root of their own below the split to the entry gates, and the delay goes there. The comparison with release 1.0.1 includes the latest pin and the setup of the stall and reset paths into gate enables.
+     - ``make clock-tree`` and sign-off setup in ``func`` on the release build; the release 1.1 run record's comparison at clock tree
+   * - DR-27
+     - The synchronizer's two flip-flops have no reset pin, so a domain enters and leaves reset at the second edge after the port changes. A register stage per region behind the synchronizer would release at the third edge, which the bench rejects, and clearing that stage from the port would let ``busy`` and ``done_pulse`` fall between edges while ``reg_clk`` samples them as data.
+     - serious
+     - No register stage and no second synchronizer. The reset net below the single synchronizer is a balanced tree of strong buffers, and the specification gives assertion as taken at a clock edge.
+     - bench runs ``reset_core`` and ``reset_reg``, gate-level simulation, ``make four-state``, and sign-off recovery and removal at every corner
+   * - DR-28
+     - Every gate in the bank takes the free clock about 1.1 ns before its registers' at the slow corner, so a hold condition that meets timing at its registers must arrive that much earlier as a gate enable, over up to 1 mm of wire. The input FIFO's gates missed setup by 0.53 ns for this reason.
+     - serious
+     - Each candidate enable is timed at the bank at slow before its saving is counted, and a gate placed by its registers is weighed against the clock pin that it adds to the part of the tree that never stops.
+     - sign-off setup in ``func``; the release 1.1 run record's table of new gates with their enable slack and saving
+   * - DR-29
+     - Pass-through draws 6.09 mW of standard cells against 52.57 mW at full load (11.6%), 1.8 mW under the 15% limit. At 50.7 mW full load the headroom falls to about 0.95 mW, while a root delay and each gate in the bank add power in every idle state.
+     - serious
+     - Every change is judged in both idle runs as well as at full load, against 15% of the projected full load.
+     - ``make idle-power`` on the release build; each change's row in the release 1.1 run record
+   * - DR-30
+     - A goal of 420 hold buffers assumed that most came from the free-running branch. The records put most of the hold repair at the SRAM inputs, which need about 0.9 ns of hold at slow on about 1,000 macro input pins, and release 2's tree, which balanced the free registers, still needed 1,184.
+     - serious
+     - Hold buffers are counted by cause. Each SRAM clock pin is scheduled ahead of its input rows by the tree, which gives its read captures the same time, and the goal is at most 500 hold buffers.
+     - ``make hold-buffers`` on the release build, seen to fail on release 1.0.1's database

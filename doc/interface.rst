@@ -10,9 +10,9 @@ Ports
 port                 dir   width  clock         function
 ===================  ====  =====  ============  ====================================================
 ``clk``              in    1                    core clock, 120 MHz
-``rst_n``            in    1      (async)       reset of the ``clk`` domain, active low
+``rst_n``            in    1      ``clk``       reset of the ``clk`` domain, active low, taken at clock edges
 ``reg_clk``          in    1                    register clock, 60 MHz, from the source of ``clk``
-``reg_rst_n``        in    1      (async)       reset of the ``reg_clk`` domain, active low
+``reg_rst_n``        in    1      ``reg_clk``   reset of the ``reg_clk`` domain, active low, taken at clock edges
 ``s_axis_tdata``     in    64     ``clk``       eight pixels, pixel ``k`` in bits ``8k + 7`` to ``8k``
 ``s_axis_tvalid``    in    1      ``clk``
 ``s_axis_tready``    out   1      ``clk``
@@ -157,7 +157,7 @@ a reset of one domain during a transfer on the other           The other domain'
 Resets
 ------
 
-Each reset port is sampled by two flip-flops of its own domain that have no reset pin, so the domain enters reset at the second edge of its clock after the port falls and leaves it at the second edge after the port rises. In test mode the reset ports reach the flip-flops directly. While a domain is in reset its ports accept no transfer: ``s_axis_tready``, ``s_axil_awready``, ``s_axil_wready`` and ``s_axil_arready`` are low, and ``m_axis_tvalid``, ``s_axil_bvalid``, ``s_axil_rvalid`` and ``irq`` are low.
+Each reset port is sampled by two flip-flops of its own domain that have no reset pin, so the domain enters reset at the second edge of its clock after the port falls and leaves it at the second edge after the port rises. Assertion is therefore synchronous as well as release: the port may change at any time, but no register changes between clock edges. In test mode the reset ports reach the flip-flops directly. While a domain is in reset its ports accept no transfer: ``s_axis_tready``, ``s_axil_awready``, ``s_axil_wready`` and ``s_axil_arready`` are low, and ``m_axis_tvalid``, ``s_axil_bvalid``, ``s_axil_rvalid`` and ``irq`` are low.
 
 A transfer that is offered from the first cycle after a reset port rises is accepted at the third edge of that domain's clock after the port rises. The ports of the other domain are not affected by the reset. A register access offered in the first ``reg_clk`` cycle after ``rst_n`` rises is accepted at the next ``reg_clk`` edge, and the pixel streams keep transferring beats while ``reg_rst_n`` is low and after it rises.
 

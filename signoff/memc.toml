@@ -66,6 +66,11 @@ ports = ["scan_out*"]
 stage = "layout"
 reason = "scan chains are stitched after placement; scan_out is tied low in the RTL"
 
+# release 1.1 draws at most 90% of release 1.0.1's full load (56.34 mW)
+[[goal]]
+figure = "power_mw"
+max = 50.7
+
 # full load from the sustained 3D run, over its steady-state block rows
 [power]
 workload = "test=workload_3d"

@@ -24,6 +24,7 @@ Unless a row says otherwise, the figures come from release 8, which is release 1
 | clock-pin slew, port-register skew | <= 150 ps at typical; 300 ps or 500 ps with macros | clocks passes 16 of 16 items; clock slew 45 ps, port skew 0.446 ns | sign-off, c1f0ada | closed |
 | standard-cell idle power | <= 15% of full load | pass-through 11.6% (6.09 of 52.57 mW), blanking 5.1% (2.70 mW), typical corner with extracted parasitics; activity in `runs/activity` | `make idle-power`, c1f0ada | closed |
 | full-load power | reported | 56.34 mW at typical, of which 13.67 mW clock and 4.26 mW macros | sign-off, c1f0ada | reported |
+| full-load power, release 1.1 goal | <= 50.7 mW (`[[goal]]` in `signoff/memc.toml`) | 56.34 mW on release 1.0.1; release 1.1 is not built yet | sign-off, c1f0ada | open |
 | static IR drop | <= 2.5% per rail | 0.25% (3.0 mV), fed only where the chip's TopMetal2 straps cross the block's, 150 um apart | sign-off, c1f0ada | closed |
 | LVS | clean | 11 of 11 items; the kit's SRAMs are black boxes | sign-off, c1f0ada | closed |
 | DRC | clean, no waiver | 0 markers from the kit's main rules, also in the release run; the extra rule sets, which a release of over 10,000 cells leaves out, 0 markers in 9,346 s on the GDS of the 7cfe198 build, whose SHA-256 equals release 8's | sign-off and `make drc-extra`, c1f0ada | closed |
