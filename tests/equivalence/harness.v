@@ -25,6 +25,9 @@ module harness;
 `ifdef TEST
     .`TEST(test_enable),
 `endif
+`ifdef LOW
+    `LOW
+`endif
     .trigger(trigger)
   );
 

@@ -45,12 +45,15 @@ def concat(bit_list):
     return "{ " + " ".join(reversed(bit_list)) + " }"
 
 
+# A rule ending in "when" and a signal of the release holds the pair apart: both flops run on, and they must match
+# only while that signal is high.
 copies = []
 if copies_path != "-":
     for line in open(copies_path):
         if line.strip() and not line.startswith("#"):
             pattern, spec = line.split(None, 1)
-            copies.append((re.compile(pattern), spec.strip()))
+            spec, _, when = spec.partition(" when ")
+            copies.append((re.compile(pattern), spec.strip(), when.strip()))
 
 # flops of both copies by their outputs
 gold = {}
@@ -67,20 +70,28 @@ if not gold or not gate:
     sys.exit("no registers found")
 
 held = []
+apart = []
 unpaired = []
 used = set()
 for q, cell in gate.items():
+    wire = q.split(" ")[0][len("\\u_miter.gate."):]
+    rule = next(((spec, when) for pattern, spec, when in copies if pattern.fullmatch(wire)), None)
+    if rule is not None and rule[1]:
+        source = bits("\\u_miter.gold." + rule[0])
+        if len(source) != len(bits(q)):
+            sys.exit(f"widths differ: {q}")
+        apart.append((q, source, bits("\\u_miter.gold." + rule[1])))
+        used.update(source)
+        continue
     partner = "\\u_miter.gold." + q[len("\\u_miter.gate."):]
     if partner in gold and len(bits(partner)) == len(bits(q)):
         held.append((q, bits(partner)))
         used.update(bits(partner))
         continue
-    wire = q.split(" ")[0][len("\\u_miter.gate."):]
-    rule = next((spec for pattern, spec in copies if pattern.fullmatch(wire)), None)
     if rule is None:
         unpaired.append(q)
         continue
-    source = bits("\\u_miter.gold." + rule)
+    source = bits("\\u_miter.gold." + rule[0])
     held.append((q, [source[i % len(source)] for i in range(len(bits(q)))]))
     used.update(source)
 
@@ -112,6 +123,40 @@ for index, (gate_q, gold_bits) in enumerate(held):
 for start, end, replacement in sorted(edits, reverse=True):
     body = body[:start] + replacement + body[end:]
 
+for index, (gate_q, gold_bits, when) in enumerate(apart):
+    width = len(gold_bits)
+    result = f"$apart_{index}"
+    declared += f"  wire {result}_equal\n  wire {result}_idle\n  wire {result}\n"
+    added += f"""  cell $eq {result}_equal_cell
+    parameter \\A_SIGNED 0
+    parameter \\B_SIGNED 0
+    parameter \\A_WIDTH {width}
+    parameter \\B_WIDTH {width}
+    parameter \\Y_WIDTH 1
+    connect \\A {gate_q}
+    connect \\B {concat(gold_bits)}
+    connect \\Y {result}_equal
+  end
+  cell $logic_not {result}_idle_cell
+    parameter \\A_SIGNED 0
+    parameter \\A_WIDTH {len(when)}
+    parameter \\Y_WIDTH 1
+    connect \\A {concat(when)}
+    connect \\Y {result}_idle
+  end
+  cell $logic_or {result}_cell
+    parameter \\A_SIGNED 0
+    parameter \\B_SIGNED 0
+    parameter \\A_WIDTH 1
+    parameter \\B_WIDTH 1
+    parameter \\Y_WIDTH 1
+    connect \\A {result}_equal
+    connect \\B {result}_idle
+    connect \\Y {result}
+  end
+"""
+    equalities.append(result)
+
 # a tree of logical ands, so that the solver sees each equality alone
 terms = equalities
 counter = 0
@@ -138,7 +183,9 @@ added += f"  connect \\initial_equal {terms[0]}\n"
 added += f"  connect \\registers_equal {terms[0]}\n"
 open(path, "w").write(text[:module.start(1)] + declared + body + added + text[module.end(1):])
 
-print(f"{len(held)} registers of the changed unit held to the release's, {len(unpaired)} free")
+print(f"{len(held)} registers of the changed unit held to the release's, {len(apart)} apart, {len(unpaired)} free")
+for q, _, _ in apart:
+    print(f"apart: {q}")
 for q in unpaired:
     print(f"free: {q}")
 for q in gold:

@@ -21,12 +21,15 @@ if ! git cat-file -e "$release^{commit}" 2> /dev/null; then
   exit 1
 fi
 
-# both designs without the clock gate cell, which the formal model replaces
+# both designs without the clock gate cell and the macros, which formal models replace
 model=tests/mutant_proofs/clock_gate_model.sv
-if [ ! -f $model ]; then
-  echo "EQUIVALENCE FAIL: $model not found"
-  exit 1
-fi
+macros=$here/sram_macros.sv
+for file in $model $macros; do
+  if [ ! -f $file ]; then
+    echo "EQUIVALENCE FAIL: $file not found"
+    exit 1
+  fi
+done
 files='import json, sys; print(" ".join(f for f in json.load(sys.stdin)["files"] if f != "rtl/clock_gate.sv"))'
 rtl=$(python3 -c "$files" < design.json)
 released=$(git show $release:design.json | python3 -c "$files")
@@ -49,7 +52,7 @@ verdict() {
   if [ "$1" != PASS ]; then
     status=1
   fi
-  printf '%-4s %-12s depth %s, %s s%s\n' "$1" "$unit" "$depth" "$elapsed" "$2" | tee -a $build/verdicts.txt
+  printf '%-4s %-28s depth %s, %s s%s\n' "$1" "$name" "$depth" "$elapsed" "$2" | tee -a $build/verdicts.txt
 }
 
 prove() {
@@ -59,7 +62,14 @@ prove() {
   test=$4
   depth=$5
   copies=$6
-  work=$build/$unit
+  parameters=${7:--}
+  name=$unit
+  options=
+  if [ "$parameters" != "-" ]; then
+    name="$unit $parameters"
+    options=$(echo "$parameters" | sed 's/\([^,]*\)/-G \1/g; s/,/ /g')
+  fi
+  work=$build/$(echo "$name" | tr ' =,' '___')
   start=$(date +%s)
   rm -rf $work
   mkdir -p $work
@@ -67,14 +77,23 @@ prove() {
   # miter of the release's unit and the current one
   {
     printf '`define CLOCK in_%s\n`define RESET in_%s\n' $clock $reset
-    if [ "$test" != "-" ]; then
-      printf '`define TEST in_%s\n' $test
+    # a test port given as name=0 is held low, which is functional mode
+    low=
+    for port in $(echo "$test" | tr ',' ' '); do
+      case "$port" in
+        -) ;;
+        *=0) low="$low.in_${port%=0}(1'b0), " ;;
+        *) printf '`define TEST in_%s\n' $port ;;
+      esac
+    done
+    if [ -n "$low" ]; then
+      printf '`define LOW %s\n' "$low"
     fi
   } > $work/harness_defines.vh
   {
-    echo "read_slang --threads 1 $released $model --top $unit"
+    echo "read_slang --threads 1 $released $model $macros --top $unit"
     echo "rename $unit ${unit}_release"
-    echo "read_slang --threads 1 $rtl $model --top $unit"
+    echo "read_slang --threads 1 $rtl $model $macros --top $unit $options"
     echo "chformal -remove"
     echo "proc"
     echo "memory_map"
@@ -128,6 +147,7 @@ set -f
 status=0
 selected=" $* "
 found=0
+matched=
 while read -r line <&3; do
   case "$line" in
     "#"* | "") continue ;;
@@ -137,11 +157,15 @@ while read -r line <&3; do
     continue
   fi
   found=$(( found + 1 ))
+  case " $matched " in
+    *" $1 "*) ;;
+    *) matched="$matched $1" ;;
+  esac
   prove "$@"
 done 3< $here/units.txt
 
 # a name that matches no entry is a proof that did not run
-if [ $found -eq 0 ] || { [ "$selected" != "  " ] && [ $found -ne $(echo $selected | wc -w) ]; }; then
+if [ $found -eq 0 ] || { [ "$selected" != "  " ] && [ $(echo $matched | wc -w) -ne $(echo $selected | wc -w) ]; }; then
   echo "unknown unit among:$selected"
   status=1
 fi
