@@ -97,8 +97,10 @@ module search #(
 
   search_sequencer u_sequencer (
     .clk(sequencer_clk),
+    .free_clk(clk),
     .rst_n(rst_n),
     .stall(stall),
+    .test_enable(test_enable),
     .write_cfg(write_cfg),
     .write_progress(write_progress),
     .block_written(block_written),
@@ -656,6 +658,9 @@ module search #(
       .LANES(GROUP_LANES)
     ) u_group (
       .clk(datapath_clk),
+      .free_clk(clk),
+      .clock_enable(gate_enable),
+      .test_enable(test_enable),
       .rst_n(rst_n),
       .span_next(span),
       .span_valid_next(span_valid),

@@ -3,6 +3,9 @@ module search_group #(
   parameter int LANES = 4
 ) (
   input  logic                   clk,
+  input  logic                   free_clk,
+  input  logic                   clock_enable,
+  input  logic                   test_enable,
   input  logic                   rst_n,
   input  logic [127:0]           span_next,
   input  logic [15:0]            span_valid_next,
@@ -50,6 +53,9 @@ module search_group #(
       .LANE(GROUP * LANES + k)
     ) u_lane (
       .clk(clk),
+      .free_clk(free_clk),
+      .clock_enable(clock_enable),
+      .test_enable(test_enable),
       .vertical(vertical_q),
       .horizontal(horizontal_q),
       .first(first[k]),
