@@ -9,3 +9,5 @@ release  commit    tag          date        changes                             
 1.0      bd55910   ``v1.0``     2026-12-21  first signed-off block, built from 4177bd2           ``SIGNOFF PASS``, 30 passed       ``runs/release_seventh.rst``
 1.0.1    65925ca   ``v1.0.1``   2026-12-21  views kept and compared, built from c1f0ada          ``SIGNOFF PASS``, 31 passed       ``runs/release_eighth.rst``
 =======  ========  ===========  ==========  ===================================================  ================================  ===========================
+
+Release 1.1, the power recovery, is not cut. Its changes are on ``main`` after 65925ca and have been judged at the clock tree and global route only (``runs/release11_experiments.rst``), against the baseline of ``runs/release11_baseline.rst``. Release 1.0.1 stays the signed-off release until a release build of 1.1 passes.
