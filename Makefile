@@ -191,9 +191,26 @@ scan-shift: $(FINAL_RESULTS)/6_final.gds
 idle-power: $(VIEWS)/memc_typ.spef
 	scripts/power/run.sh $(FINAL_RESULTS)/6_final.odb $(VIEWS)/memc_typ.spef
 
+# full-load and idle power by part and by unit, from the activity that the idle-power check leaves
+.PHONY: power-parts hold-buffers buffer-series register-activity
+power-parts: $(VIEWS)/memc_typ.spef
+	scripts/power/parts.sh $(FINAL_RESULTS)/6_final.odb $(VIEWS)/memc_typ.spef build/scripts/power/activity build/scripts/power/logs
+
+# hold buffers by cause, at most 500
+hold-buffers: $(VIEWS)/memc_slow.spef $(VIEWS)/memc_fast.spef
+	scripts/goals/hold_buffers.sh $(FINAL_RESULTS)/6_final.odb $(VIEWS)/memc_slow.spef $(VIEWS)/memc_fast.spef
+
+# no reset or control net through more than six buffers in series
+buffer-series: $(FINAL_RESULTS)/6_final.gds
+	scripts/goals/buffer_series.sh $(FINAL_RESULTS)/6_final.odb
+
+# clock edges at which each register group holds its value, from the bench on the RTL, after the idle-power check
+register-activity: $(VIEWS)/memc_typ.spef $(VIEWS)/memc_slow.spef
+	scripts/activity/run.sh build
+
 # the whole sign-off from a clean build, then the project's own checks
 # each further project check is a make target named in PROJECT_CHECKS
-PROJECT_CHECKS = check-floorplan check-views clock-tree scan-shift idle-power four-state mutant-proofs
+PROJECT_CHECKS = check-floorplan check-views clock-tree scan-shift idle-power power-parts hold-buffers buffer-series four-state mutant-proofs
 
 signoff: final views
 	status=0; \

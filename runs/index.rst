@@ -86,3 +86,4 @@ Records:
 * ``release_seventh.rst``: release 7 from a clean checkout to SIGNOFF PASS, the release run and the extra DRC rule sets
 * ``mutants_proofs.rst``: the three control survivors against their units by k-induction
 * ``release_eighth.rst``: release 8, which is release 1.0.1, with the views kept and compared, and the clock split by the SRAM clock pins
+* ``release11_baseline.rst``: release 1.0.1 by part and by unit, hold buffers by cause, buffers in series and registers that hold, the baseline of release 1.1
