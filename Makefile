@@ -210,7 +210,7 @@ register-activity: $(VIEWS)/memc_typ.spef $(VIEWS)/memc_slow.spef
 
 # the whole sign-off from a clean build, then the project's own checks
 # each further project check is a make target named in PROJECT_CHECKS
-PROJECT_CHECKS = check-floorplan check-views clock-tree scan-shift idle-power power-parts hold-buffers buffer-series four-state mutant-proofs
+PROJECT_CHECKS = check-floorplan check-views clock-tree scan-shift idle-power power-parts hold-buffers buffer-series four-state mutant-proofs equivalence
 
 signoff: final views
 	status=0; \
@@ -231,6 +231,11 @@ model-test:
 
 four-state:
 	tests/four_state/run.sh
+
+# each unit changed since release 1.0.1 against that release's RTL, by induction
+.PHONY: equivalence
+equivalence:
+	tests/equivalence/run.sh
 
 # the control mutants that survive the bench, each against its unit by induction
 .PHONY: mutant-proofs

@@ -27,15 +27,16 @@ proc branch_of {inst} {
     return [expr {$driver eq "" ? [$net getName] : [$driver getName]}]
 }
 
-# the next flop of a chain, through the hold buffers on its scan input, which are collected for removal
+# the next flop of a chain, through the repair and hold buffers on its scan input; the hold buffers are collected
+# for removal
 proc next_in_chain {net} {
     foreach iterm [$net getITerms] {
         if {![$iterm isInputSignal]} continue
         set inst [$iterm getInst]
-        if {[string match hold* [$inst getName]]} {
+        if {[string match {sg13g2_buf_*} [[$inst getMaster] getName]] || [string match hold* [$inst getName]]} {
             set next [next_in_chain [[$inst findITerm X] getNet]]
             if {$next ne ""} {
-                lappend ::scan_hold_buffers $inst
+                if {[string match hold* [$inst getName]]} { lappend ::scan_hold_buffers $inst }
                 return $next
             }
         } elseif {[[$iterm getMTerm] getName] eq "SCD"} {
@@ -82,6 +83,7 @@ foreach pin [all_registers -clock_pins] {
     dict set ::scan_arrival [[sta::sta_to_db_pin $pin] getInst] [get_property $pin arrival_max_rise]
 }
 set moved 0
+set walked 0
 set chains 0
 set ::scan_hold_buffers {}
 foreach input [lsort [lmap bterm [$block getBTerms] { expr {[string match scan_in* [$bterm getName]] ? $bterm : [continue]} }]] {
@@ -94,6 +96,7 @@ foreach input [lsort [lmap bterm [$block getBTerms] { expr {[string match scan_i
         set inst [next_in_chain [[$inst findITerm Q] getNet]]
     }
     if {[llength $walk] < 3} continue
+    incr walked [llength $walk]
     set branch [dict create]
     foreach inst $walk { dict set branch $inst [branch_of $inst] }
 
@@ -123,4 +126,4 @@ foreach buffer $::scan_hold_buffers {
 }
 unset_propagated_clock [all_clocks]
 estimate_parasitics $parasitics
-puts "restitch: $chains chains walked again, $moved flops moved, [llength $::scan_hold_buffers] hold buffers of scan hops removed"
+puts "restitch: $chains chains of $walked flops walked again, $moved flops moved, [llength $::scan_hold_buffers] hold buffers of scan hops removed"
