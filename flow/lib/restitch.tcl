@@ -86,6 +86,7 @@ set moved 0
 set walked 0
 set chains 0
 set ::scan_hold_buffers {}
+if {$parasitics eq "-global_routing"} { global_route -start_incremental }
 foreach input [lsort [lmap bterm [$block getBTerms] { expr {[string match scan_in* [$bterm getName]] ? $bterm : [continue]} }]] {
     set head [[lindex [lmap iterm [[$input getNet] getITerms] { expr {[$iterm isInputSignal] ? $iterm : [continue]} }] 0] getInst]
     set start_net [[$head findITerm X] getNet]
@@ -124,6 +125,7 @@ foreach buffer $::scan_hold_buffers {
         odb::dbNet_destroy $output
     }
 }
+if {$parasitics eq "-global_routing"} { global_route -end_incremental }
 unset_propagated_clock [all_clocks]
 estimate_parasitics $parasitics
 puts "restitch: $chains chains of $walked flops walked again, $moved flops moved, [llength $::scan_hold_buffers] hold buffers of scan hops removed"
