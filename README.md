@@ -4,6 +4,8 @@ Conebill-MEMC is one stripe engine of a 3D TV frame-rate converter. It takes the
 
 Release 1.0.1 is commit 65925ca, tagged `v1.0.1`. It adds to commit c1f0ada only the records of that commit's build: `runs/signoff.csv`, the activity files, the pictures and the documents. `make signoff NUM_CORES=8 SIGNOFF_ARGS=--record` on a clean checkout of c1f0ada built the block to GDS, repaired it in two ECO rounds, wrote the hand-off views, compared the views kept in `views/` with them and ended with `SIGNOFF PASS memc: 30 passed`, and the project's own checks passed on the same database. `signoff run signoff/memc.toml --release` on that database then ended `SIGNOFF PASS memc: 31 passed`. The design is signed off at its targets. Release 1.0.1 changes no target and no RTL. Against release 1.0 (commit bd55910, tag `v1.0`) it keeps the hand-off views in the repository, obstructs the LEF over the whole outline, writes the GDS and SPEF so that a rebuild repeats them byte for byte, and places the split buffers of the SRAM clock nets by their clock pins, so that the ECO no longer splits them again. The releases are listed in `doc/releases.rst`.
 
+Main now also holds the changes of release 1.1, the power recovery, which is not cut. They change no function, target, outline, clock or port: synthesis names every cell after its unit, nets of large fanout get balanced buffer trees, the clock tree's leaves are gathered and sized by load, each SRAM clock pin leads the rows that launch into it, the free-running registers have a root of their own, the scan chains are walked again by the clock arrivals after the tree, the search copies its pass flags per lane group, and fifteen new clock gates replace the hold multiplexers of registers that load rarely. They have been judged at the clock tree and global route only (`runs/release11_experiments.rst`), against release 1.0.1's figures measured part by part (`runs/release11_baseline.rst`). Every figure in the table below is release 1.0.1's, except where a row names a release 1.1 run, and release 1.0.1 stays the signed-off release.
+
 ![Routed wires of release 1.0.1: the clock from the south-edge port to the bank of gates at the centre in red, each gate's branch in magenta, and the VDD and VSS straps in orange and blue](doc/pictures/routed.png)
 
 Release 1.0.1 (release 8, built from commit c1f0ada), drawn from its final DEF by `scripts/layout_picture.py routed` without cells and fill: signal wires in light colours by layer, the VDD and VSS straps in orange and blue on TopMetal1 across the core and on Metal5 over the seven SRAM macros, the clock from the `clk` port on the south edge and the `reg_clk` port on the west edge to the clock gates in red, with the bank at the centre, and each gate's branch down to its first fan-out in magenta. The placement by unit is in the physical design chapter of the reference manual.
@@ -64,15 +66,15 @@ The build of 7cfe198 and release 8 gave the same digests, at 8 threads on the sa
 
 ## Closed and open
 
-RTL freeze was declared at commit 02dbc82. Two changes followed, each for a reason from a report: the SRAM clock pins on gates opened by each macro's own access (release 4's idle power) and the SRAM input rows (release 4's setup report), with the bench, four-state simulation, mutants and coverage passing again. After release 1.0, commit 57d5121 added to the `settings_change` run clears of `done` and `framing` at the edge where the event sets the bit, and one edge before and after it.
+RTL freeze was declared at commit 02dbc82. Two changes followed, each for a reason from a report: the SRAM clock pins on gates opened by each macro's own access (release 4's idle power) and the SRAM input rows (release 4's setup report), with the bench, four-state simulation, mutants and coverage passing again. Release 1.1 adds two more for the reasons that release 1.0.1's power table and series report give: the search's pass flags and lane select copied per lane group or multiplexer, and fifteen clock gates for registers that hold on most edges. Each changed unit is proved equal to release 1.0.1's RTL at its outputs on every cycle with the test enable low (`make equivalence`), and the locked testbench passes on the changed RTL. In test mode the newly gated registers load at every capture edge where release 1.0.1 held them. After release 1.0, commit 57d5121 added to the `settings_change` run clears of `done` and `framing` at the edge where the event sets the bit, and one edge before and after it.
 
 Closed: the specification and its review (DR-1 to DR-25), the bit-exact reference model, the RTL at full size, the testbench with mutants and coverage, the four-state simulation, the constraints of both modes, the east-column floorplan with the fixed outline, the power grid and IR drop at the chip's feed points, scan chains with a buffer at every scan port and their shift, setup and hold at every corner in both modes, slew, capacitance and fanout, the clock tree's insertion delay and balance, idle power, routing with 0 markers and 0 antenna violations, DRC with the kit's main and extra rules, LVS, parasitics, the final netlist's equivalence with synthesis and with the RTL, the hand-off views kept and compared, and the throughput goals. `signoff/pending` is empty.
 
-Open: nothing that sign-off judges. These weaknesses are known and left alone:
+Open: nothing that sign-off judges in release 1.0.1. Release 1.1's own goals are open until its release build: full-load power at most 50.7 mW (the `[[goal]]` in `signoff/memc.toml`), at most 500 hold buffers (`make hold-buffers`), no reset or control net through more than six buffers in series (`make buffer-series`), and both idle figures at most 15% of the new full load (`make idle-power`). Release 1.0.1 fails the first three, as its baseline shows. These weaknesses of release 1.0.1 are known; the first three are the subject of release 1.1:
 
-- The free-running registers are clocked up to 0.7 ns before the mean, which costs about 1,700 hold buffers.
-- Timing repair strings fanout buffers in series. In release 8 the core reset reaches `u_search.control_q` through two `sg13g2_buf_2` and ten `sg13g2_buf_1` (5.3 ns at slow, recovery slack +2.14 ns), and in release 1.0 the worst setup path ran from `u_search.control_q[384]` through seven `sg13g2_buf_1` (3.3 ns) into the lanes' difference registers.
-- The clock tree takes about a quarter of full-load power.
+- 2,138 hold buffers, 1,458 of them on scan hops between clock branches.
+- Timing repair strings fanout buffers in series. In release 8 the core reset reaches `u_search.control_q` through two `sg13g2_buf_2` and ten `sg13g2_buf_1` (5.3 ns at slow, recovery slack +2.14 ns), and `scan_en` passes 94 `sg13g2_buf_1` in series.
+- The clock tree and the registers' clock pins take 29.6 of the 56.79 mW that the project's script gives for full load.
 - The frame write-data rows each feed three macros, so they cannot sit at every pin edge (DR-25).
 - The block carries no metal fill, which the chip's fill must cover.
 - The compensator's control mutant (`blend_start` stuck at 1 in the blend parameters) changes the unit's pixel marks while `pixel_valid` is low. That no port of `memc` sees it is argued, not proved (`runs/mutants_proofs.rst`).
@@ -84,9 +86,9 @@ The test command, which CI runs through `.ci/run`, is
 
     make ci
 
-It runs the model's tests, `signoff run signoff/memc.toml --only lock,design,bench,coverage,mutants`, the four-state simulation, synthesis through placement, `signoff run --early` on the placed database and the floorplan check, which also fails on an illegal macro or an unconnected supply. `make signoff` builds from a clean checkout to GDS, repairs the routed block in two ECO rounds on extracted parasitics (`make eco` gives the same rounds with their timing report), writes the hand-off views (`make views`: GDS, LEF, Liberty and SPEF for each corner, the scan-inserted netlist and the SDC of both modes, under `build/views`) and runs the sign-off command and the project's own checks (floorplan, views, clock tree, scan shift, idle power, four-state, mutant proofs). Results repeat exactly only at a fixed thread count: releases 1.0 and 1.0.1 were built with `NUM_CORES=8`. `make release-views` copies the LEF, Liberty and SDC views of a build into `views/`. `make drc-extra` runs the kit's extra DRC rule sets on the hand-off GDS, apart from sign-off, because they take over two hours flat. `make pictures` draws the layout pictures of the documents from the final DEF. Other targets: `make bench`, `make synth`, `make place`, `make cts`, `make route`, `make final` (the repaired routed database with legal net names, the hand-off), `make check-views`, `make mutant-proofs`, `make early`.
+It runs the model's tests, `signoff run signoff/memc.toml --only lock,design,bench,coverage,mutants`, the four-state simulation, the mutant proofs, synthesis through placement, `signoff run --early` on the placed database and the floorplan check, which also fails on an illegal macro or an unconnected supply. `make signoff` builds from a clean checkout to GDS, repairs the routed block in two ECO rounds on extracted parasitics (`make eco` gives the same rounds with their timing report), writes the hand-off views (`make views`: GDS, LEF, Liberty and SPEF for each corner, the scan-inserted netlist and the SDC of both modes, under `build/views`) and runs the sign-off command and the project's own checks (floorplan, views, clock tree, scan shift, idle power, power by part and unit, hold buffers by cause, buffers in series, four-state, mutant proofs, equivalence with release 1.0.1). Results repeat exactly only at a fixed thread count: releases 1.0 and 1.0.1 were built with `NUM_CORES=8`. `make release-views` copies the LEF, Liberty and SDC views of a build into `views/`. `make drc-extra` runs the kit's extra DRC rule sets on the hand-off GDS, apart from sign-off, because they take over two hours flat. `make pictures` draws the layout pictures of the documents from the final DEF. Other targets: `make bench`, `make synth`, `make place`, `make cts`, `make route`, `make final` (the repaired routed database with legal net names, the hand-off), `make check-views`, `make mutant-proofs`, `make early`.
 
-Tools that the project needs, as installed on the build machine: the `signoff` command (the sign-off; only its SIGNOFF PASS signs the design off), OpenROAD with OpenROAD-flow-scripts in `$FLOW_HOME`, Yosys with `read_slang`, SymbiYosys with Z3 for the mutant proofs, Verilator 5, Icarus Verilog 13, KLayout with its Python module, Python 3.11 with NumPy, and the IHP SG13G2 kit in `$PDK_ROOT`.
+Tools that the project needs, as installed on the build machine: the `signoff` command (the sign-off; only its SIGNOFF PASS signs the design off), OpenROAD with OpenROAD-flow-scripts in `$FLOW_HOME`, Yosys with `read_slang`, SymbiYosys with Z3 for the mutant and equivalence proofs, git with the history back to release 1.0.1 (commit 65925ca) for the equivalence proofs, Verilator 5, Icarus Verilog 13, KLayout with its Python module, Python 3.11 with NumPy, and the IHP SG13G2 kit in `$PDK_ROOT`.
 
 ## Layout of the repository
 
@@ -99,9 +101,10 @@ Tools that the project needs, as installed on the build machine: the `signoff` c
 | `tb/` | the top-level testbench |
 | `tests/four_state/` | the four-state simulation |
 | `tests/mutant_proofs/` | proofs of the control mutants that survive the testbench |
+| `tests/equivalence/` | proofs of the units changed since release 1.0.1 against its RTL |
 | `constraints/` | SDC of the `func` and `shift` modes, and the flow's own SDC |
 | `flow/` | the ORFS configuration and the project's Tcl for each stage |
-| `scripts/` | the floorplan, views, clock tree, scan shift and idle power checks, the IR-drop feed points, the views' README and the layout pictures |
+| `scripts/` | the floorplan, views, clock tree, scan shift and idle power checks, power by part, hold buffers by cause, buffers in series, register activity, the IR-drop feed points, the views' README and the layout pictures |
 | `views/` | the LEF, Liberty and SDC views of the release, generated |
 | `signoff/` | sign-off configuration and the locked limits |
 | `runs/` | the runs that decided something |
