@@ -28,49 +28,67 @@ Placement estimates, typical corner, mW. Run 1 is the unit names, the fanout tre
 ========================================  =======  ======  ======  ======  ======  ======
 part                                      1.0.1    run 1   run 2   run 3   run 4   run 5
 ========================================  =======  ======  ======  ======  ======  ======
-clock: trunk, bank and gates              0.591            0.591   0.612   0.612
-clock: gated branches' buffers            7.813            4.232   3.618   2.558
-clock: free-running branch                0.845            0.318   0.289   0.235
-clock: wire                               2.753            2.641   2.661   2.670
-clock: sinks' clock pins                  17.741           17.618  17.614  17.456
-sequential, other                         12.080           12.143  12.146  12.196
-combinational                             7.700            7.757   7.767   7.815
-hold buffers                              0.172            0.060   0.059   0.058
-other buffers                             3.240            3.633   3.239   3.209
-macros                                    4.219            4.219   4.219   4.219
-full load, ``workload_3d``                57.233   54.459  53.307  52.317  51.124
-pass-through, ``passthrough``             6.266    5.646   5.358   5.291   5.197
-blanking, ``blanking``                    2.744    2.356   2.161   2.165   2.102
-pass-through's cells over full load       11.6%    11.1%   10.7%   10.8%   10.9%
-blanking's cells over full load           5.2%     4.7%    4.4%    4.5%    4.5%
-clock buffers                             3,525    3,401   2,533   2,567   2,692
-clock leaves                              2,779    2,726   1,949   1,955   1,953
-hold buffers after the tree               1,472    876     359     362     370
+clock: trunk, bank and gates              0.591            0.591   0.612   0.612   0.684
+clock: gated branches' buffers            7.813            4.232   3.618   2.558   2.407
+clock: free-running branch                0.845            0.318   0.289   0.235   0.250
+clock: ``reg_clk`` tree                   0.081            0.096   0.092   0.095   0.092
+clock: wire                               2.753            2.641   2.661   2.670   2.572
+clock: sinks' clock pins                  17.741           17.618  17.614  17.456  16.247
+sequential, other                         12.080           12.143  12.146  12.196  12.379
+combinational                             7.700            7.757   7.767   7.815   7.784
+hold buffers                              0.172            0.060   0.059   0.058   0.069
+other buffers                             3.240            3.633   3.239   3.209   3.215
+macros                                    4.219            4.219   4.219   4.219   4.218
+full load, ``workload_3d``                57.233   54.459  53.307  52.317  51.124  49.919
+pass-through, ``passthrough``             6.266    5.646   5.358   5.291   5.197   5.018
+blanking, ``blanking``                    2.744    2.356   2.161   2.165   2.102   2.034
+pass-through's cells over full load       11.6%    11.1%   10.7%   10.8%   10.9%   10.8%
+blanking's cells over full load           5.2%     4.7%    4.4%    4.5%    4.5%    4.4%
+clock buffers                             3,525    3,401   2,533   2,567   2,692   2,652
+clock leaves                              2,779    2,726   1,949   1,955   1,953   1,978
+hold buffers after the tree               1,472    876     359     362     370     390
+utilization after scan replacement        54.16%   54.32%  54.32%  54.32%  54.34%  54.16%
 ========================================  =======  ======  ======  ======  ======  ======
 
-The gated branches' buffers fell from 7.81 to 2.56 mW: fewer leaves, small leaf buffers (1,633 of 1,953 leaves on ``sg13g2_buf_2`` in run 4) and strong buffers only where the wire needs them. The free-running branch's root left its registers about 0.4 ns later than in release 1.0.1. The sinks' clock pins, 17.5 mW, are now a third of full load and are not touched by the tree. Both idle figures stay near 11% and 4.5% of full load while full load falls. Release 1.0.1's clock-tree estimate (57.23 mW) lies 0.44 mW above its routed figure from the same script (56.79 mW) and 0.89 mW above sign-off's (56.34 mW).
+Run 1's parts were not taken, only its totals. The gated branches' buffers fell from 7.81 to 2.41 mW: fewer leaves, small leaf buffers (1,636 of 1,978 leaves on ``sg13g2_buf_2`` in run 5) and strong buffers only where the wire needs them. In run 5 the sinks' clock pins fell by 1.21 mW at full load and 0.20 mW in pass-through, against about 0.53 mW that the register activity had estimated for the fifteen gates from the flip-flops' internal power alone, and the trunk and bank rose by 0.07 mW with the new gates. Run 5 also fixed the balancing target at the first round's latest branch, which had risen round by round in run 4 to 2.06 ns. The free-running branch's root left its registers about 0.4 ns later than in release 1.0.1. The sinks' clock pins, 16.2 mW, are now a third of full load. Both idle figures stay near 11% and 4.5% of full load while full load falls. Release 1.0.1's clock-tree estimate (57.23 mW) lies 0.44 mW above its routed figure from the same script (56.79 mW) and 0.89 mW above sign-off's (56.34 mW).
 
 Hold buffers by cause
 ---------------------
 
-``scripts/goals/hold_buffers.sh`` on each stage's database. After the tree, runs 2 to 5 have no hold buffer on a scan hop that the check finds as such. Removing every hold buffer of run 3's tree database showed that most of them still served scan hops from the SRAM rows, whose worst path through the buffer now ends on the macro, so the cause column reads SRAM input for them. At global route the scan hops come back:
+``scripts/goals/hold_buffers.sh`` on each stage's database. After the tree, runs 2 to 5 have no hold buffer that the check puts on a scan hop, but removing every hold buffer of run 6's tree database (below) left its worst hold misses at the fast corner on the pixel input's settings (``u_pix_in.input_cfg``, -0.22 ns, from the register port), on scan inputs of the compensator and the SRAM read rows (-0.17 ns) and on the SRAM inputs, so a buffer whose worst path now ends on a macro can have been inserted for a scan hop that shares its driver. Run 6 is run 5 with the walk after the tree passing through repair buffers, where run 5's walk had stopped at the first buffered hop of each chain; it moved 10,994 of the 11,278 scan flip-flops. At global route the scan hops come back:
 
-=====================================  ==================  ==================
-cause                                  run 3, global route  run 4, global route
-=====================================  ==================  ==================
-SRAM input hold                        359                 369
-launch from the free-running branch    1                   12
-other skew, over 0.1 ns                21                  37
-short paths at equal clocks            385 (373 on scan)   470 (465 on scan)
-all                                    766                 888
-=====================================  ==================  ==================
+=====================================  ==================  ==================  ==================
+cause                                  run 3, global route  run 4, global route  run 6, global route
+=====================================  ==================  ==================  ==================
+SRAM input hold                        359                 369                 388
+launch from the free-running branch    1                   12                  2
+other skew, over 0.1 ns                21                  37                  36
+short paths at equal clocks            385 (373 on scan)   470 (465 on scan)   259 (254 on scan)
+all                                    766                 888                 685
+=====================================  ==================  ==================  ==================
 
-The global route's clock wires move arrivals by more than a scan hop between branches can take under the 0.1 ns hold margin, so the hops that the walk after the tree had judged safe need buffers again. Release 1.0.1 had 1,689 hold buffers at the same stage.
+The global route's clock wires move arrivals by more than a scan hop between branches can take under the 0.1 ns hold margin, so some hops that the walk after the tree had judged safe need buffers again. Release 1.0.1 had 1,689 hold buffers at the same stage. A third walk on a first global route, before the stage's own route and repair, stopped the stage with ``EST-0104 inconsistent parasitics state`` at its first repair in run 5. It was taken out of the flow again, untried inside an incremental route. The goal of at most 500 hold buffers is not met at global route by any run, and the ECO stage, which added 449 in release 1.0.1, has not been run.
 
 Timing at global route
 ----------------------
 
-Run 3's global route had no overflow, setup at -0.155 ns before the stage's repair and +0.062 ns after it, and 407 hold buffers added. Run 4's had no overflow, -0.625 ns before repair and +0.050 ns after it, and 518 hold buffers added. ``make buffer-series`` passed on run 4's global route: the longest reset series is 3 buffers, the longest control series 6 (``scan_en``) and the longest data series 5.
+Global-route estimates at the slow corner in ``func``, after the stage's repair unless a row says otherwise.
+
+===========================================  ===========  =======  =======  =======
+figure                                       1.0.1        run 3    run 4    run 6
+===========================================  ===========  =======  =======  =======
+overflow                                     0            0        0        0
+setup before the stage's repair, flow SDC    no miss      -0.155   -0.625   -0.358
+setup after it, flow SDC with 0.05 margin    no repair    +0.062   +0.050   +0.045
+setup in ``func``                            +0.136                         +0.013
+worst gate enable in the bank, setup         +0.27                          +0.02
+``clk`` mean / latest insertion              1.740/2.103                    1.771/2.060
+SRAM clock pins, latest                      1.838                          1.151
+``reg_clk`` mean, apart from ``clk``         1.822, 0.082                   1.902, 0.131
+hold buffers added at the stage              217          407      518      297
+===========================================  ===========  =======  =======  =======
+
+``make buffer-series`` passed on runs 4 and 6 at global route: the longest reset series is 3 buffers, the longest control series 6 (``scan_en``: a port buffer, one ``sg13g2_buf_8``, three ``sg13g2_buf_4`` and one ``sg13g2_buf_1``) and the longest data series 5. The worst gate enable of run 6 comes from ``u_comp.blend_count`` through two fanout trees' ``sg13g2_buf_1`` leaves to the red-plane gate of ``u_comp.u_chroma_next``, not from a stall flag: the free-running root left the stall paths out of the worst five. The two trees' means lie 0.131 ns apart at this stage, against 0.2 ns allowed, because ``reg_clk`` was matched to ``clk`` on placement estimates.
 
 Equivalence and bench
 ---------------------

@@ -86,8 +86,6 @@ export HOLD_SLACK_MARGIN = 0.1
 # routing
 # repair at global route takes the worst 5% of failing endpoints, because a pass over all of them (2,070 after the tree) is too slow here
 export TNS_END_PERCENT = 5
-# the scan chains are walked again on a first global route before the stage's own
-export SCAN_RESTITCH_GLOBAL_ROUTE = 0
 export PRE_GLOBAL_ROUTE_TCL = $(FLOW_LIB)/constraints.tcl
 export MAX_REPAIR_ANTENNAS_ITER_GRT = 5
 export PRE_DETAIL_ROUTE_TCL = $(FLOW_LIB)/fill.tcl
