@@ -53,6 +53,10 @@ release 8, 08:16               c1f0ada  detailed route    +0.476   0.000     +0.
 same run, after the ECO        c1f0ada  ECO, 2 rounds     +0.522   0.000     +0.068          0         0       3.777
 same run, sign-off 10:24       c1f0ada  sign-off          +0.522   0.000     +0.100          0         0       3.777
 same run, release run 10:40    c1f0ada  sign-off release  +0.522   0.000     +0.100          0         0       3.777
+1.1 run 5, 12-21 14:10         3f6d886  global route      +0.050   n/a       n/a             0         n/a     3.777
+1.1 run 6, 14:25               092ac90  clock tree        +0.119   n/a       n/a             n/a       n/a     3.777
+1.1 run 7, 14:50               fee6c61  global route      +0.045   n/a       +0.089          0         n/a     3.777
+CI on a clean clone, 14:51     1a6eb19  placement         n/a      n/a       n/a             n/a       n/a     3.777
 =============================  =======  ================  =======  ========  ==============  ========  ======  ==========
 
 Release 1's placement and route rows are its own stage figures; its detailed route reached 0 markers and stopped in the flow's antenna repair, so it wrote no routed database. Release 2's global-route row is after the stage's repair, and its sign-off row is the whole sign-off run with extracted parasitics (hold at the fast corner). The ECO row is the script's own estimate after repair, with margins of 0.05 ns for setup and 0.1 ns for hold, before detailed routing stopped with DRT-1010. The first route's global-route row is the stage's estimate before repair, with 2,070 failing endpoints; its repair was cut short to reach routing in this session. The detailed-route row gives the router's markers after its third pass; the router stopped early in its fourth pass when its session ended, and wrote no routed database. The CI and power placements ran on 4 or 6 threads, the flow's own runs on 8. The CI run of eaf4603 took 21 minutes and passed every step, with the floorplan check's new macro and supply items.
@@ -62,6 +66,8 @@ Release 3 repeated release 2 on this machine; its sign-off row is the first whol
 The ECO row is release 4's database repaired by the script of 6f0b6e1, measured on its own extraction at slow (setup) and fast (hold); DRC there is the router's markers. Runs 1 to 3 of the east column ran on 5 or 6 threads with the scripts on their way to beecaef (run 1 without the ``scan_en`` false path, run 3 with a 60 um vector channel), and their rows give the tree stage's own repair figures, run 2's global route after the stage's repair, and run 2's routed block extracted at slow. Run 4's global route left no setup violation after the stage's repair, with hold at +0.078 ns against a 0.1 ns margin. Release 6's routed and ECO rows are the flow's extraction at slow (setup) and fast (hold), one corner a session; its sign-off row is every check but DRC, and CI on 6f0b6e1 passed in 18 minutes on 4 threads beside the release run.
 
 The views build is 7cfe198 built from release 7's placement, which that commit leaves unchanged, to give the views that c1f0ada keeps in ``views/``. Its routed and ECO figures are the flow's extraction at slow (setup) and fast (hold). Its sign-off row is a whole run of c1f0ada's configuration on that database (``-j 4``), which passed every check but ``record``, since the excepted endpoints had moved from release 7's 3,246 to 3,252. Release 8 is c1f0ada from a clean checkout, and its rows give the same figures. CI on c1f0ada passed in 17 minutes 39 seconds on 4 threads beside it.
+
+Release 1.1's runs 5 to 7 are worktree builds of the commits named, on 6 threads beside other work, judged at the stage reached (``runs/release11_experiments.rst``): setup is the stage's own figure after its repair with the flow's constraints and 0.05 ns margin, and run 7's hold is the worst at fast in ``func`` on its global-route estimate.
 
 Records:
 
@@ -87,3 +93,4 @@ Records:
 * ``mutants_proofs.rst``: the three control survivors against their units by k-induction
 * ``release_eighth.rst``: release 8, which is release 1.0.1, with the views kept and compared, and the clock split by the SRAM clock pins
 * ``release11_baseline.rst``: release 1.0.1 by part and by unit, hold buffers by cause, buffers in series and registers that hold, the baseline of release 1.1
+* ``release11_experiments.rst``: release 1.1's changes judged at clock tree and global route, and the lane gates left out

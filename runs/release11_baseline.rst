@@ -83,20 +83,20 @@ Registers that hold
 
 ``scripts/activity/run.sh`` binds a monitor into the locked testbench, built with Verilator on the RTL, that compares each register group (a register as declared, per instance, arrays as one group) with its value at the previous edge of its own clock. An edge counts as held only if no bit of the group changes. Its edge counts agree with release 1.0.1's gate-level activity within one edge for every group. A flip-flop's clock pin costs 0.0217 pJ an edge at the typical corner with its data unchanged, 2.6 uW when it is clocked on every edge.
 
-===================  ======  =============================  ================================
-unit                 flops   clock pins uW, full/pass/blank  on held edges uW, full/pass/blank
-===================  ======  =============================  ================================
-``u_search``         4,899   7,246 / 0 / 0                  1,412 / 0 / 0
-``u_comp``           3,415   1,349 / 440 / 0                697 / 237 / 0
-``u_vec_post``       364     99 / 0 / 0                     92 / 0 / 0
-``u_pix_in``         575     54 / 38 / 26                   28 / 27 / 26
-``u_pix_out``        896     149 / 123 / 44                 58 / 52 / 44
-``u_regs``           191     9 / 9 / 9                      9 / 9 / 9
-``u_win_write``      178     196 / 55 / 8                   166 / 43 / 8
-SRAM wrappers        610     561 / 230 / 213                151 / 204 / 213
-stall and top        144     59 / 47 / 39                   39 / 38 / 39
-all                  11,272  9,722 / 943 / 340              2,652 / 610 / 340
-===================  ======  =============================  ================================
+===============  ======  ==============================  =================================
+unit             flops   clock pins uW, full/pass/blank  on held edges uW, full/pass/blank
+===============  ======  ==============================  =================================
+``u_search``     4,899   7,246 / 0 / 0                   1,412 / 0 / 0
+``u_comp``       3,415   1,349 / 440 / 0                 697 / 237 / 0
+``u_vec_post``   364     99 / 0 / 0                      92 / 0 / 0
+``u_pix_in``     575     54 / 38 / 26                    28 / 27 / 26
+``u_pix_out``    896     149 / 123 / 44                  58 / 52 / 44
+``u_regs``       191     9 / 9 / 9                       9 / 9 / 9
+``u_win_write``  178     196 / 55 / 8                    166 / 43 / 8
+SRAM wrappers    610     561 / 230 / 213                 151 / 204 / 213
+stall and top    144     59 / 47 / 39                    39 / 38 / 39
+all              11,272  9,722 / 943 / 340               2,652 / 610 / 340
+===============  ======  ==============================  =================================
 
 At full load 2.65 mW of clock-pin power falls on edges where a register holds. A gate in the bank costs 2.7 uW in each idle run and its branch buffers on each edge that it passes, so a set of gates one a register, over the eight lanes' results, the predictor rows, the winner, the sequencer's settings, the window writer's beat buffer and settings and the compensator's settings, saves about 0.72 mW at full load and costs 0.02 mW in pass-through and 0.05 mW in blanking, and frees 422 hold multiplexers. The search lanes' own pipeline (2,010 flip-flops, 5.1 mW of clock pins) mostly changes value on edges whose result is not used, which held edges do not capture.
 

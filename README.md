@@ -26,7 +26,10 @@ Unless a row says otherwise, the figures come from release 8, which is release 1
 | clock-pin slew, port-register skew | <= 150 ps at typical; 300 ps or 500 ps with macros | clocks passes 16 of 16 items; clock slew 45 ps, port skew 0.446 ns | sign-off, c1f0ada | closed |
 | standard-cell idle power | <= 15% of full load | pass-through 11.6% (6.09 of 52.57 mW), blanking 5.1% (2.70 mW), typical corner with extracted parasitics; activity in `runs/activity` | `make idle-power`, c1f0ada | closed |
 | full-load power | reported | 56.34 mW at typical, of which 13.67 mW clock and 4.26 mW macros | sign-off, c1f0ada | reported |
-| full-load power, release 1.1 goal | <= 50.7 mW (`[[goal]]` in `signoff/memc.toml`) | 56.34 mW on release 1.0.1; release 1.1 is not built yet | sign-off, c1f0ada | open |
+| full-load power, release 1.1 goal | <= 50.7 mW (`[[goal]]` in `signoff/memc.toml`) | 56.34 mW on release 1.0.1. Release 1.1 is not routed yet: 49.92 mW at its clock tree with placement estimates (run 5 of `runs/release11_experiments.rst`), where release 1.0.1 gave 57.23 mW by the same script | sign-off, c1f0ada; `scripts/power/run.sh` on the run 5 clock tree | open |
+| hold buffers, release 1.1 goal | <= 500 in the final layout | 2,138 on release 1.0.1 (`make hold-buffers` fails). Release 1.1: 685 at global route (run 6), before the ECO | `make hold-buffers`, c1f0ada and run 6 | open |
+| buffers in series, release 1.1 goal | no reset or control net through more than 6 | release 1.0.1 fails (reset 12, `scan_en` 94). Release 1.1 at global route (run 6): reset 3, control 6, data 5 | `make buffer-series`, c1f0ada and run 6 | open |
+| idle power, release 1.1 | <= 15% of the new full load | 10.8% pass-through and 4.4% blanking at the clock tree (run 5) | `scripts/power/run.sh` on the run 5 clock tree | open |
 | static IR drop | <= 2.5% per rail | 0.25% (3.0 mV), fed only where the chip's TopMetal2 straps cross the block's, 150 um apart | sign-off, c1f0ada | closed |
 | LVS | clean | 11 of 11 items; the kit's SRAMs are black boxes | sign-off, c1f0ada | closed |
 | DRC | clean, no waiver | 0 markers from the kit's main rules, also in the release run; the extra rule sets, which a release of over 10,000 cells leaves out, 0 markers in 9,346 s on the GDS of the 7cfe198 build, whose SHA-256 equals release 8's | sign-off and `make drc-extra`, c1f0ada | closed |
@@ -77,6 +80,7 @@ Open: nothing that sign-off judges in release 1.0.1. Release 1.1's own goals are
 - The clock tree and the registers' clock pins take 29.6 of the 56.79 mW that the project's script gives for full load.
 - The frame write-data rows each feed three macros, so they cannot sit at every pin edge (DR-25).
 - The block carries no metal fill, which the chip's fill must cover.
+- On the RTL of release 1.1 a further control mutant survives, in the chroma fetch's high-word load condition (`rtl/comp_chroma_fetch.sv:266`). Why the bench misses it is not yet shown, by test or proof (`runs/release11_experiments.rst`).
 - The compensator's control mutant (`blend_start` stuck at 1 in the blend parameters) changes the unit's pixel marks while `pixel_valid` is low. That no port of `memc` sees it is argued, not proved (`runs/mutants_proofs.rst`).
 - The extra DRC rule sets run flat on one thread each and take about 2.5 hours, so `make signoff` leaves them out and `make drc-extra` runs them.
 
