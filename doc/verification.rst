@@ -35,6 +35,8 @@ A short four-state simulation in Icarus (``tests/four_state/run.sh``) starts eve
 
 Control mutants that the bench leaves alive are taken to their unit by ``make mutant-proofs`` (``tests/mutant_proofs/run.sh``). Each mutant is applied to a copy of its unit, and both copies are compared output for output by k-induction from any common state, with each clock gate modelled as its latch and AND gate and its test enable held low. The script also runs a mutant that does change an output, and fails unless that proof fails.
 
+Every unit whose RTL changed after release 1.0.1 is proved equal to that release's RTL (commit 65925ca) by ``make equivalence`` (``tests/equivalence/run.sh``), in the same way: a miter of the old and new unit, compared output for output on every cycle from reset by k-induction, with the registers paired by name, each register copy paired with the bit it copies, and each clock gate modelled as its latch and AND gate. The gated units are proved with the test enable low, because in test mode a register that lost its hold multiplexer to a gate loads at every capture edge. The SRAM macros are replaced by models that only observe their inputs. ``tests/equivalence/units.txt`` lists the units, and an undecided proof fails the script.
+
 Figures
 -------
 
