@@ -46,7 +46,7 @@ $(FLOW_RESULTS)/4_cts.odb: $(FLOW_RESULTS)/3_place.odb flow/lib/clock_tree.tcl f
 	$(ORFS) clean_cts
 	$(ORFS) cts
 
-$(FLOW_RESULTS)/5_route.odb: $(FLOW_RESULTS)/4_cts.odb flow/lib/constraints.tcl flow/lib/fill.tcl flow/lib/antennas.tcl
+$(FLOW_RESULTS)/5_route.odb: $(FLOW_RESULTS)/4_cts.odb flow/lib/constraints.tcl flow/lib/restitch.tcl flow/lib/fill.tcl flow/lib/antennas.tcl
 	$(ORFS) clean_route
 	$(ORFS) route
 

@@ -84,7 +84,7 @@ After global placement, ``flow/lib/fanout_trees.tcl`` gives every net of more th
 Scan
 ----
 
-Every flip-flop is replaced by ``sg13g2_sdfrbpq_1`` at the floorplan, before the grid is built. After global placement ``flow/lib/chains.tcl`` stitches eight chains by location, seven in the ``clk`` domain and one in the ``reg_clk`` domain, from ``scan_in[i]`` to ``scan_out[i]``. Each chain walks its strip in 20 um bands, and the next flip-flop is the nearest of the next 16 along the walk, a hop to another clock branch counting as 40 um longer. After the tree, ``flow/lib/restitch.tcl`` walks each chain twice more with the same flip-flops and ends, and a hop to a clock more than 0.02 ns later at slow also counts as 200 um longer. A hop whose capture clock arrives later than its launch needs a hold buffer, and in release 1.0.1 such hops carried 1,458 of the 2,138 hold buffers. ``scan_en`` selects the scan input; ``test_mode`` opens every clock gate, forces the SRAM enables low and takes every flip-flop's reset from its reset port.
+Every flip-flop is replaced by ``sg13g2_sdfrbpq_1`` at the floorplan, before the grid is built. After global placement ``flow/lib/chains.tcl`` stitches eight chains by location, seven in the ``clk`` domain and one in the ``reg_clk`` domain, from ``scan_in[i]`` to ``scan_out[i]``. Each chain walks its strip in 20 um bands, and the next flip-flop is the nearest of the next 16 along the walk, a hop to another clock branch counting as 40 um longer. After the tree, ``flow/lib/restitch.tcl`` walks each chain twice more with the same flip-flops and ends, and a hop to a clock more than 0.02 ns later at slow also counts as 200 um longer. Global routing starts with a first route on which the chains are walked in the same way by the routed clock arrivals, the scan hops' hold buffers of the old walk are removed, and the stage then routes again from the start before its repair. A hop whose capture clock arrives later than its launch needs a hold buffer, and in release 1.0.1 such hops carried 1,458 of the 2,138 hold buffers. ``scan_en`` selects the scan input; ``test_mode`` opens every clock gate, forces the SRAM enables low and takes every flip-flop's reset from its reset port.
 
 Routing
 -------

@@ -14,6 +14,7 @@ run    commit   what it adds
 5      3f6d886  the search's control copies, strong buffers sized by their wire from the bank, larger limits
 6      092ac90  the fifteen clock gates, balancing to the first round's latest branch
 7      fee6c61  the walk after the tree passing through repair buffers
+8      1054b00  run 7's tree database, with the walk again on a first global route that the next commit adds
 =====  =======  ============================================================================================
 
 The changes
@@ -80,7 +81,7 @@ short paths at equal clocks            385 (373 on scan)    470 (465 on scan)   
 all                                    766                  888                  685
 =====================================  ===================  ===================  ===================
 
-The global route's clock wires move arrivals by more than a scan hop between branches can take under the 0.1 ns hold margin, so some hops that the walk after the tree had judged safe need buffers again. Release 1.0.1 had 1,689 hold buffers at the same stage. A third walk on a first global route, before the stage's own route and repair, stopped the stage with ``EST-0104 inconsistent parasitics state`` at its first repair in run 6. It was taken out of the flow again, untried inside an incremental route. The goal of at most 500 hold buffers is not met at global route by any run, and the ECO stage, which added 449 in release 1.0.1, has not been run.
+The global route's clock wires move arrivals by more than a scan hop between branches can take under the 0.1 ns hold margin, so some hops that the walk after the tree had judged safe need buffers again. Release 1.0.1 had 1,689 hold buffers at the same stage. A third walk on a first global route, before the stage's own route and repair, stopped the stage with ``EST-0104 inconsistent parasitics state`` at its first repair in run 6, and again inside an incremental route. Estimating placement parasitics after the walk, so that the stage's own route starts from them, let it run (run 8, on run 7's tree database): 10,440 flip-flops moved, no hold buffer of the tree's repair stood on a scan hop, and the stage added 231 hold buffers where run 7's added 297, 619 in all, with setup at +0.067 ns after the repair against +0.045 ns. The walk on the global route is kept. The goal of at most 500 hold buffers is not met at global route by any run, and the ECO stage, which added 449 in release 1.0.1, has not been run.
 
 Timing at global route
 ----------------------

@@ -1,7 +1,9 @@
-# scan chains walked again on the clock arrivals once the tree is built, ahead of its repair
+# scan chains walked again on the clock arrivals, after the tree and again on the global route
 # a hop whose capture clock arrives later than its launch needs a hold buffer, so each chain keeps its flops and its
 # first and last flop, and the next flop is the nearest of the next few along the old walk, a hop to another clock
-# branch and a hop to a later clock counting as longer
+# branch and a hop to a later clock counting as longer; the hold buffers of the old walk go, and repair adds those
+# that the new one needs
+set parasitics [expr {[info exists ::restitch_parasitics] ? $::restitch_parasitics : "-placement"}]
 set block [ord::get_db_block]
 set dbu [$block getDbUnitsPerMicron]
 set ::scan_window $::env(SCAN_BRANCH_WINDOW)
@@ -25,14 +27,18 @@ proc branch_of {inst} {
     return [expr {$driver eq "" ? [$net getName] : [$driver getName]}]
 }
 
-# the next flop of a chain, through the repair buffers on its scan input
+# the next flop of a chain, through the repair and hold buffers on its scan input; the hold buffers are collected
+# for removal
 proc next_in_chain {net} {
     foreach iterm [$net getITerms] {
         if {![$iterm isInputSignal]} continue
         set inst [$iterm getInst]
-        if {[string match {sg13g2_buf_*} [[$inst getMaster] getName]]} {
+        if {[string match {sg13g2_buf_*} [[$inst getMaster] getName]] || [string match hold* [$inst getName]]} {
             set next [next_in_chain [[$inst findITerm X] getNet]]
-            if {$next ne ""} { return $next }
+            if {$next ne ""} {
+                if {[string match hold* [$inst getName]]} { lappend ::scan_hold_buffers $inst }
+                return $next
+            }
         } elseif {[[$iterm getMTerm] getName] eq "SCD"} {
             return $inst
         }
@@ -71,7 +77,7 @@ proc walk_again {walk branch} {
 }
 
 set_propagated_clock [all_clocks]
-estimate_parasitics -placement
+estimate_parasitics $parasitics
 set ::scan_arrival [dict create]
 foreach pin [all_registers -clock_pins] {
     dict set ::scan_arrival [[sta::sta_to_db_pin $pin] getInst] [get_property $pin arrival_max_rise]
@@ -79,6 +85,8 @@ foreach pin [all_registers -clock_pins] {
 set moved 0
 set walked 0
 set chains 0
+set ::scan_hold_buffers {}
+if {$parasitics eq "-global_routing"} { global_route -start_incremental }
 foreach input [lsort [lmap bterm [$block getBTerms] { expr {[string match scan_in* [$bterm getName]] ? $bterm : [continue]} }]] {
     set head [[lindex [lmap iterm [[$input getNet] getITerms] { expr {[$iterm isInputSignal] ? $iterm : [continue]} }] 0] getInst]
     set start_net [[$head findITerm X] getNet]
@@ -108,6 +116,16 @@ foreach input [lsort [lmap bterm [$block getBTerms] { expr {[string match scan_i
     }
     incr chains
 }
+foreach buffer $::scan_hold_buffers {
+    set output [[$buffer findITerm X] getNet]
+    if {[llength [$output getITerms]] <= 1} {
+        [$buffer findITerm A] disconnect
+        [$buffer findITerm X] disconnect
+        odb::dbInst_destroy $buffer
+        odb::dbNet_destroy $output
+    }
+}
+if {$parasitics eq "-global_routing"} { global_route -end_incremental }
 unset_propagated_clock [all_clocks]
-estimate_parasitics -placement
-puts "restitch: $chains chains of $walked flops walked again, $moved flops moved"
+estimate_parasitics $parasitics
+puts "restitch: $chains chains of $walked flops walked again, $moved flops moved, [llength $::scan_hold_buffers] hold buffers of scan hops removed"

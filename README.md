@@ -4,7 +4,7 @@ Conebill-MEMC is one stripe engine of a 3D TV frame-rate converter. It takes the
 
 Release 1.0.1 is commit 65925ca, tagged `v1.0.1`. It adds to commit c1f0ada only the records of that commit's build: `runs/signoff.csv`, the activity files, the pictures and the documents. `make signoff NUM_CORES=8 SIGNOFF_ARGS=--record` on a clean checkout of c1f0ada built the block to GDS, repaired it in two ECO rounds, wrote the hand-off views, compared the views kept in `views/` with them and ended with `SIGNOFF PASS memc: 30 passed`, and the project's own checks passed on the same database. `signoff run signoff/memc.toml --release` on that database then ended `SIGNOFF PASS memc: 31 passed`. The design is signed off at its targets. Release 1.0.1 changes no target and no RTL. Against release 1.0 (commit bd55910, tag `v1.0`) it keeps the hand-off views in the repository, obstructs the LEF over the whole outline, writes the GDS and SPEF so that a rebuild repeats them byte for byte, and places the split buffers of the SRAM clock nets by their clock pins, so that the ECO no longer splits them again. The releases are listed in `doc/releases.rst`.
 
-Main now also holds the changes of release 1.1, the power recovery, which is not cut. They change no function, target, outline, clock or port: synthesis names every cell after its unit, nets of large fanout get balanced buffer trees, the clock tree's leaves are gathered and sized by load, each SRAM clock pin leads the rows that launch into it, the free-running registers have a root of their own, the scan chains are walked again by the clock arrivals after the tree, the search copies its pass flags per lane group, and fifteen new clock gates replace the hold multiplexers of registers that load rarely. They have been judged at the clock tree and global route only (`runs/release11_experiments.rst`), against release 1.0.1's figures measured part by part (`runs/release11_baseline.rst`). Every figure in the table below is release 1.0.1's, except where a row names a release 1.1 run, and release 1.0.1 stays the signed-off release.
+Main now also holds the changes of release 1.1, the power recovery, which is not cut. They change no function, target, outline, clock or port: synthesis names every cell after its unit, nets of large fanout get balanced buffer trees, the clock tree's leaves are gathered and sized by load, each SRAM clock pin leads the rows that launch into it, the free-running registers have a root of their own, the scan chains are walked again by the clock arrivals after the tree and on a first global route, the search copies its pass flags per lane group, and fifteen new clock gates replace the hold multiplexers of registers that load rarely. They have been judged at the clock tree and global route only (`runs/release11_experiments.rst`), against release 1.0.1's figures measured part by part (`runs/release11_baseline.rst`). Every figure in the table below is release 1.0.1's, except where a row names a release 1.1 run, and release 1.0.1 stays the signed-off release.
 
 ![Routed wires of release 1.0.1: the clock from the south-edge port to the bank of gates at the centre in red, each gate's branch in magenta, and the VDD and VSS straps in orange and blue](doc/pictures/routed.png)
 
@@ -26,10 +26,10 @@ Unless a row says otherwise, the figures come from release 8, which is release 1
 | clock-pin slew, port-register skew | <= 150 ps at typical; 300 ps or 500 ps with macros | clocks passes 16 of 16 items; clock slew 45 ps, port skew 0.446 ns | sign-off, c1f0ada | closed |
 | standard-cell idle power | <= 15% of full load | pass-through 11.6% (6.09 of 52.57 mW), blanking 5.1% (2.70 mW), typical corner with extracted parasitics; activity in `runs/activity` | `make idle-power`, c1f0ada | closed |
 | full-load power | reported | 56.34 mW at typical, of which 13.67 mW clock and 4.26 mW macros | sign-off, c1f0ada | reported |
-| full-load power, release 1.1 goal | <= 50.7 mW (`[[goal]]` in `signoff/memc.toml`) | 56.34 mW on release 1.0.1. Release 1.1 is not routed yet: 49.92 mW at its clock tree with placement estimates (run 5 of `runs/release11_experiments.rst`), where release 1.0.1 gave 57.23 mW by the same script | sign-off, c1f0ada; `scripts/power/run.sh` on the run 5 clock tree | open |
-| hold buffers, release 1.1 goal | <= 500 in the final layout | 2,138 on release 1.0.1 (`make hold-buffers` fails). Release 1.1: 685 at global route (run 6), before the ECO | `make hold-buffers`, c1f0ada and run 6 | open |
-| buffers in series, release 1.1 goal | no reset or control net through more than 6 | release 1.0.1 fails (reset 12, `scan_en` 94). Release 1.1 at global route (run 6): reset 3, control 6, data 5 | `make buffer-series`, c1f0ada and run 6 | open |
-| idle power, release 1.1 | <= 15% of the new full load | 10.8% pass-through and 4.4% blanking at the clock tree (run 5) | `scripts/power/run.sh` on the run 5 clock tree | open |
+| full-load power, release 1.1 goal | <= 50.7 mW (`[[goal]]` in `signoff/memc.toml`) | 56.34 mW on release 1.0.1. Release 1.1 is not routed yet: 49.92 mW at its clock tree with placement estimates (run 6 of `runs/release11_experiments.rst`), where release 1.0.1 gave 57.23 mW by the same script | sign-off, c1f0ada; `scripts/power/run.sh` on the run 6 clock tree | open |
+| hold buffers, release 1.1 goal | <= 500 in the final layout | 2,138 on release 1.0.1 (`make hold-buffers` fails). Release 1.1: 619 at global route (run 8), before the ECO | `make hold-buffers`, c1f0ada; hold buffers counted on run 8's global route | open |
+| buffers in series, release 1.1 goal | no reset or control net through more than 6 | release 1.0.1 fails (reset 12, `scan_en` 94). Release 1.1 at global route (runs 7 and 8): reset 3, control 6, data 5 | `make buffer-series`, c1f0ada and runs 7 and 8 | open |
+| idle power, release 1.1 | <= 15% of the new full load | 10.8% pass-through and 4.4% blanking at the clock tree (run 6) | `scripts/power/run.sh` on the run 6 clock tree | open |
 | static IR drop | <= 2.5% per rail | 0.25% (3.0 mV), fed only where the chip's TopMetal2 straps cross the block's, 150 um apart | sign-off, c1f0ada | closed |
 | LVS | clean | 11 of 11 items; the kit's SRAMs are black boxes | sign-off, c1f0ada | closed |
 | DRC | clean, no waiver | 0 markers from the kit's main rules, also in the release run; the extra rule sets, which a release of over 10,000 cells leaves out, 0 markers in 9,346 s on the GDS of the 7cfe198 build, whose SHA-256 equals release 8's | sign-off and `make drc-extra`, c1f0ada | closed |
