@@ -68,7 +68,7 @@ The ECO row is release 4's database repaired by the script of 6f0b6e1, measured 
 
 The views build is 7cfe198 built from release 7's placement, which that commit leaves unchanged, to give the views that c1f0ada keeps in ``views/``. Its routed and ECO figures are the flow's extraction at slow (setup) and fast (hold). Its sign-off row is a whole run of c1f0ada's configuration on that database (``-j 4``), which passed every check but ``record``, since the excepted endpoints had moved from release 7's 3,246 to 3,252. Release 8 is c1f0ada from a clean checkout, and its rows give the same figures. CI on c1f0ada passed in 17 minutes 39 seconds on 4 threads beside it.
 
-Release 1.1's runs 5 to 8 are worktree builds of the commits named, on 6 threads beside other work, judged at the stage reached (``runs/release11_experiments.rst``): setup is the stage's own figure after its repair with the flow's constraints and 0.05 ns margin, and run 7's hold is the worst at fast in ``func`` on its global-route estimate.
+Release 1.1's runs 5 to 8 are worktree builds of the commits named, on 4 to 6 threads beside other work, judged at the stage reached (``runs/release11_experiments.rst``): setup is the stage's own figure after its repair with the flow's constraints and 0.05 ns margin, and run 7's hold is the worst at fast in ``func`` on its global-route estimate.
 
 Records:
 
