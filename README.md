@@ -26,7 +26,7 @@ Unless a row says otherwise, the figures come from release 8, which is release 1
 | clock-pin slew, port-register skew | <= 150 ps at typical; 300 ps or 500 ps with macros | clocks passes 16 of 16 items; clock slew 45 ps, port skew 0.446 ns | sign-off, c1f0ada | closed |
 | standard-cell idle power | <= 15% of full load | pass-through 11.6% (6.09 of 52.57 mW), blanking 5.1% (2.70 mW), typical corner with extracted parasitics; activity in `runs/activity` | `make idle-power`, c1f0ada | closed |
 | full-load power | reported | 56.34 mW at typical, of which 13.67 mW clock and 4.26 mW macros | sign-off, c1f0ada | reported |
-| full-load power, release 1.1 goal | <= 50.7 mW (`[[goal]]` in `signoff/memc.toml`) | 56.34 mW on release 1.0.1. Release 1.1 is not routed yet: 49.92 mW at its clock tree with placement estimates (run 6 of `runs/release11_experiments.rst`), where release 1.0.1 gave 57.23 mW by the same script | sign-off, c1f0ada; `scripts/power/run.sh` on the run 6 clock tree | open |
+| full-load power, release 1.1 goal | <= 50.7 mW (`[[goal]]` in `signoff/memc.toml`) | 56.34 mW on release 1.0.1. Release 1.1 has no routed run on record yet: 49.92 mW at its clock tree with placement estimates (run 6 of `runs/release11_experiments.rst`), where release 1.0.1 gave 57.23 mW by the same script | sign-off, c1f0ada; `scripts/power/run.sh` on the run 6 clock tree | open |
 | hold buffers, release 1.1 goal | <= 500 in the final layout | 2,138 on release 1.0.1 (`make hold-buffers` fails). Release 1.1: 619 at global route (run 8), before the ECO | `make hold-buffers`, c1f0ada; hold buffers counted on run 8's global route | open |
 | buffers in series, release 1.1 goal | no reset or control net through more than 6 | release 1.0.1 fails (reset 12, `scan_en` 94). Release 1.1 at global route (runs 7 and 8): reset 3, control 6, data 5 | `make buffer-series`, c1f0ada and runs 7 and 8 | open |
 | idle power, release 1.1 | <= 15% of the new full load | 10.8% pass-through and 4.4% blanking at the clock tree (run 6) | `scripts/power/run.sh` on the run 6 clock tree | open |
@@ -51,7 +51,7 @@ Unless a row says otherwise, the figures come from release 8, which is release 1
 
 The outline follows from the frozen RTL with its scan flip-flops: 902,815 um2 of standard cells without synthesis buffers, 11,047 flip-flops grown by 14.515 um2 each to `sg13g2_sdfrbpq_1`, and 971,464 um2 of macros, over 0.54 at 1.4:1, rounded up to whole sites and rows (`doc/physical.rst`). The SRAM input rows added 229 flip-flops after that count, which the check's 54.16% includes.
 
-CI (`.ci/run`) passed on clean clones with an empty HOME and `NUM_CORES=4`: of c1f0ada in 1,059 s beside release 8 and of 1ad9310 in 945 s, and, with the mutant proofs added, of 1a6eb19 in 1,160 s and of 3f4b7d0, the release 1.1 changes, in 1,133 s. It runs the model tests, `signoff --only lock,design,bench,coverage,mutants`, the four-state simulation, the mutant proofs, synthesis through placement, `signoff --early` and the floorplan check.
+CI (`.ci/run`) passed on clean clones with an empty HOME and `NUM_CORES=4`: of c1f0ada in 1,059 s beside release 8 and of 1ad9310 in 945 s, and, with the mutant proofs added, of 1a6eb19 in 1,160 s of 3f4b7d0, the release 1.1 changes, in 1,133 s, and of 8ad7c39, with the scan walk on the first global route, in 1,059 s. It runs the model tests, `signoff --only lock,design,bench,coverage,mutants`, the four-state simulation, the mutant proofs, synthesis through placement, `signoff --early` and the floorplan check.
 
 ## Hand-off views
 
