@@ -111,6 +111,23 @@ Equivalence and bench
 
 CI (``.ci/run`` with an empty HOME and ``NUM_CORES=4``) passed on a clean clone of 1a6eb19 in 1,160 s. Its sign-off run passed the mutant bars (2 of 2 items), but the changed RTL draws a different sample of mutants, and a new control mutant survives: ``rtl/comp_chroma_fetch.sv:266``, the high word's load condition ``flight[2] & flight_second[2]`` stuck at 1, so that ``span_high`` also takes the low word of a two-word row. If a one-word row never selects the high word and a two-word row always loads it again before ``span_valid``, the mutant is invisible at the unit's outputs. Neither premise has been checked, and no test or proof for the mutant has been written yet.
 
+Trial build to the final layout
+-------------------------------
+
+``make signoff NUM_CORES=8`` was started on a clean clone of 3f4b7d0 (run 7's flow, without the walk on the global route) at 15:23 beside the other work, to see the stages after global routing. It repeated run 7 exactly through global route, and detailed routing ended with 0 violations. The figures below are the ECO's own and, for the final layout, ``flow/lib/eco_timing.tcl`` on the final database with the slow SPEF of ``make views``; sign-off had not finished when this record was written.
+
+=========================================  ==================  ============  ============
+figure, slow corner in ``func``            release 1.0.1       trial         trial
+=========================================  ==================  ============  ============
+routed, before the ECO                     +0.476              -0.659        TNS -1.778
+after the ECO's first round                +0.522              -1.152        TNS -10.207
+final layout                               +0.522 (sign-off)   -1.198        TNS -12.759
+hold buffers added by the ECO's rounds     427 + 22            422 + 102
+hold buffers in the final layout           2,138               1,209
+=========================================  ==================  ============  ============
+
+The worst paths end at the compensator's plane gates in the bank (-1.20 and -1.03 ns), at ``u_comp.select_prev`` (-0.95 ns) and at ``s_axis_tready`` (-0.85 ns). Each passes two fanout trees, and between their levels the ECO's ``repair_design`` has strung ``sg13g2_buf_1`` fanout buffers: ``fanout33952`` drives 8 loads and 0.25 pF with a 1.58 ns slew, and ``fanout33956`` on the core reset's tree 0.29 pF with 1.83 ns. The trees' leaves and levels were made small in run 4 (``sg13g2_buf_1`` and ``sg13g2_buf_2``), which cut 0.39 mW at the clock tree but leaves slew to repair once the wires are extracted. Run 2's sizes (``sg13g2_buf_2`` at the leaves, ``sg13g2_buf_4`` or ``sg13g2_buf_8`` above) gave -0.495 ns at the tree against run 4's -1.564 ns. The flow of this commit therefore does not close timing after routing, and the release build needs the larger tree buffers, or trees that the ECO's repair leaves alone, judged through the ECO first. The ECO's own hold repair, about 520 buffers on extracted parasitics, keeps the count above the goal of 500 even with the walk on the global route.
+
 Lane pipeline gates, not adopted
 --------------------------------
 
@@ -119,4 +136,4 @@ A clock gate per SAD lane for its pipeline registers (185 flip-flops a lane) was
 Not done
 --------
 
-No run was routed in detail, repaired by the ECO or extracted, so neither the final number of hold buffers nor sign-off's power is known. Release 1.0.1's ECO added 449 hold buffers to its 1,689 after global routing.
+No run of this record was judged by sign-off, so sign-off's power is not known. The trial build above is the only one routed and repaired, and it misses setup.

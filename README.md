@@ -26,8 +26,9 @@ Unless a row says otherwise, the figures come from release 8, which is release 1
 | clock-pin slew, port-register skew | <= 150 ps at typical; 300 ps or 500 ps with macros | clocks passes 16 of 16 items; clock slew 45 ps, port skew 0.446 ns | sign-off, c1f0ada | closed |
 | standard-cell idle power | <= 15% of full load | pass-through 11.6% (6.09 of 52.57 mW), blanking 5.1% (2.70 mW), typical corner with extracted parasitics; activity in `runs/activity` | `make idle-power`, c1f0ada | closed |
 | full-load power | reported | 56.34 mW at typical, of which 13.67 mW clock and 4.26 mW macros | sign-off, c1f0ada | reported |
-| full-load power, release 1.1 goal | <= 50.7 mW (`[[goal]]` in `signoff/memc.toml`) | 56.34 mW on release 1.0.1. Release 1.1 has no routed run on record yet: 49.92 mW at its clock tree with placement estimates (run 6 of `runs/release11_experiments.rst`), where release 1.0.1 gave 57.23 mW by the same script | sign-off, c1f0ada; `scripts/power/run.sh` on the run 6 clock tree | open |
-| hold buffers, release 1.1 goal | <= 500 in the final layout | 2,138 on release 1.0.1 (`make hold-buffers` fails). Release 1.1: 619 at global route (run 8), before the ECO | `make hold-buffers`, c1f0ada; hold buffers counted on run 8's global route | open |
+| full-load power, release 1.1 goal | <= 50.7 mW (`[[goal]]` in `signoff/memc.toml`) | 56.34 mW on release 1.0.1. Release 1.1 has no sign-off run on record yet: 49.92 mW at its clock tree with placement estimates (run 6 of `runs/release11_experiments.rst`), where release 1.0.1 gave 57.23 mW by the same script | sign-off, c1f0ada; `scripts/power/run.sh` on the run 6 clock tree | open |
+| hold buffers, release 1.1 goal | <= 500 in the final layout | 2,138 on release 1.0.1 (`make hold-buffers` fails). Release 1.1: 619 at global route (run 8); 1,209 in the final layout of a trial build of 3f4b7d0, which lacks run 8's walk | `make hold-buffers`, c1f0ada; hold buffers counted on run 8 and on the trial build | open |
+| core clock after routing, release 1.1 | slack >= 0 | the trial build of 3f4b7d0 misses setup by 1.198 ns at slow in `func` after the ECO (TNS -12.8 ns), on paths through the fanout trees, where the ECO strings weak buffers | `flow/lib/eco_timing.tcl` on the trial build's final database | open |
 | buffers in series, release 1.1 goal | no reset or control net through more than 6 | release 1.0.1 fails (reset 12, `scan_en` 94). Release 1.1 at global route (runs 7 and 8): reset 3, control 6, data 5 | `make buffer-series`, c1f0ada and runs 7 and 8 | open |
 | idle power, release 1.1 | <= 15% of the new full load | 10.8% pass-through and 4.4% blanking at the clock tree (run 6) | `scripts/power/run.sh` on the run 6 clock tree | open |
 | static IR drop | <= 2.5% per rail | 0.25% (3.0 mV), fed only where the chip's TopMetal2 straps cross the block's, 150 um apart | sign-off, c1f0ada | closed |
@@ -73,7 +74,7 @@ RTL freeze was declared at commit 02dbc82. Two changes followed, each for a reas
 
 Closed: the specification and its review (DR-1 to DR-25), the bit-exact reference model, the RTL at full size, the testbench with mutants and coverage, the four-state simulation, the constraints of both modes, the east-column floorplan with the fixed outline, the power grid and IR drop at the chip's feed points, scan chains with a buffer at every scan port and their shift, setup and hold at every corner in both modes, slew, capacitance and fanout, the clock tree's insertion delay and balance, idle power, routing with 0 markers and 0 antenna violations, DRC with the kit's main and extra rules, LVS, parasitics, the final netlist's equivalence with synthesis and with the RTL, the hand-off views kept and compared, and the throughput goals. `signoff/pending` is empty.
 
-Open: nothing that sign-off judges in release 1.0.1. Release 1.1's own goals are open until its release build: full-load power at most 50.7 mW (the `[[goal]]` in `signoff/memc.toml`), at most 500 hold buffers (`make hold-buffers`), no reset or control net through more than six buffers in series (`make buffer-series`), and both idle figures at most 15% of the new full load (`make idle-power`). Release 1.0.1 fails the first three, as its baseline shows. These weaknesses of release 1.0.1 are known; the first three are the subject of release 1.1:
+Open: nothing that sign-off judges in release 1.0.1. The flow on main does not yet close timing after routing: a trial build of 3f4b7d0 missed setup by 1.198 ns after the ECO, because the ECO strings weak buffers between the levels of the small fanout trees (`runs/release11_experiments.rst`), so the fanout trees need larger buffers before the release build. Release 1.1's own goals are open until its release build: full-load power at most 50.7 mW (the `[[goal]]` in `signoff/memc.toml`), at most 500 hold buffers (`make hold-buffers`), no reset or control net through more than six buffers in series (`make buffer-series`), and both idle figures at most 15% of the new full load (`make idle-power`). Release 1.0.1 fails the first three, as its baseline shows. These weaknesses of release 1.0.1 are known; the first three are the subject of release 1.1:
 
 - 2,138 hold buffers, 1,458 of them on scan hops between clock branches.
 - Timing repair strings fanout buffers in series. In release 8 the core reset reaches `u_search.control_q` through two `sg13g2_buf_2` and ten `sg13g2_buf_1` (5.3 ns at slow, recovery slack +2.14 ns), and `scan_en` passes 94 `sg13g2_buf_1` in series.
