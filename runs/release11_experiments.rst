@@ -126,6 +126,8 @@ hold buffers added by the ECO's rounds     427 + 22            422 + 102
 hold buffers in the final layout           2,138               1,209
 =========================================  ==================  ============  ============
 
+Sign-off on the same database (``signoff run signoff/memc.toml -j 8``, started by ``make signoff`` at 16:59) failed ``slack`` (setup -1.1981 ns at slow in ``func``, 31 of 23,235 endpoints, and ``s_axis_tready`` at -0.8366 ns) and ``rebuilt`` (the kept views are release 1.0.1's), and passed ``gatesim`` (24 of 24), ``equiv``, ``clocks`` (16 of 16), ``corners``, ``electrical`` and ``power`` among the checks that had ended when this record was written. Its power check's table of instances adds up to 49.64 mW at full load, against the goal of 50.7 mW and 56.34 mW for release 1.0.1.
+
 The worst paths end at the compensator's plane gates in the bank (-1.20 and -1.03 ns), at ``u_comp.select_prev`` (-0.95 ns) and at ``s_axis_tready`` (-0.85 ns). Each passes two fanout trees, and between their levels the ECO's ``repair_design`` has strung ``sg13g2_buf_1`` fanout buffers: ``fanout33952`` drives 8 loads and 0.25 pF with a 1.58 ns slew, and ``fanout33956`` on the core reset's tree 0.29 pF with 1.83 ns. The trees' leaves and levels were made small in run 4 (``sg13g2_buf_1`` and ``sg13g2_buf_2``), which cut 0.39 mW at the clock tree but leaves slew to repair once the wires are extracted. Run 2's sizes (``sg13g2_buf_2`` at the leaves, ``sg13g2_buf_4`` or ``sg13g2_buf_8`` above) gave -0.495 ns at the tree against run 4's -1.564 ns. The flow of this commit therefore does not close timing after routing, and the release build needs the larger tree buffers, or trees that the ECO's repair leaves alone, judged through the ECO first. The ECO's own hold repair, about 520 buffers on extracted parasitics, keeps the count above the goal of 500 even with the walk on the global route.
 
 Lane pipeline gates, not adopted
@@ -136,4 +138,4 @@ A clock gate per SAD lane for its pipeline registers (185 flip-flops a lane) was
 Not done
 --------
 
-No run of this record was judged by sign-off, so sign-off's power is not known. The trial build above is the only one routed and repaired, and it misses setup.
+Only the trial build above was routed, repaired and judged by sign-off, and it misses setup, so its power of 49.64 mW is not yet a figure of a design that closes timing.

@@ -26,7 +26,7 @@ Unless a row says otherwise, the figures come from release 8, which is release 1
 | clock-pin slew, port-register skew | <= 150 ps at typical; 300 ps or 500 ps with macros | clocks passes 16 of 16 items; clock slew 45 ps, port skew 0.446 ns | sign-off, c1f0ada | closed |
 | standard-cell idle power | <= 15% of full load | pass-through 11.6% (6.09 of 52.57 mW), blanking 5.1% (2.70 mW), typical corner with extracted parasitics; activity in `runs/activity` | `make idle-power`, c1f0ada | closed |
 | full-load power | reported | 56.34 mW at typical, of which 13.67 mW clock and 4.26 mW macros | sign-off, c1f0ada | reported |
-| full-load power, release 1.1 goal | <= 50.7 mW (`[[goal]]` in `signoff/memc.toml`) | 56.34 mW on release 1.0.1. Release 1.1 has no sign-off run on record yet: 49.92 mW at its clock tree with placement estimates (run 6 of `runs/release11_experiments.rst`), where release 1.0.1 gave 57.23 mW by the same script | sign-off, c1f0ada; `scripts/power/run.sh` on the run 6 clock tree | open |
+| full-load power, release 1.1 goal | <= 50.7 mW (`[[goal]]` in `signoff/memc.toml`) | 56.34 mW on release 1.0.1. Release 1.1: 49.64 mW in sign-off's power check of the trial build of 3f4b7d0, which misses setup; 49.92 mW at the clock tree of run 6 with placement estimates, where release 1.0.1 gave 57.23 mW by the same script (`runs/release11_experiments.rst`) | sign-off, c1f0ada and the trial build; `scripts/power/run.sh` on the run 6 clock tree | open |
 | hold buffers, release 1.1 goal | <= 500 in the final layout | 2,138 on release 1.0.1 (`make hold-buffers` fails). Release 1.1: 619 at global route (run 8); 1,209 in the final layout of a trial build of 3f4b7d0, which lacks run 8's walk | `make hold-buffers`, c1f0ada; hold buffers counted on run 8 and on the trial build | open |
 | core clock after routing, release 1.1 | slack >= 0 | the trial build of 3f4b7d0 misses setup by 1.198 ns at slow in `func` after the ECO (TNS -12.8 ns), on paths through the fanout trees, where the ECO strings weak buffers | `flow/lib/eco_timing.tcl` on the trial build's final database | open |
 | buffers in series, release 1.1 goal | no reset or control net through more than 6 | release 1.0.1 fails (reset 12, `scan_en` 94). Release 1.1 at global route (runs 7 and 8): reset 3, control 6, data 5 | `make buffer-series`, c1f0ada and runs 7 and 8 | open |
