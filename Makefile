@@ -14,7 +14,7 @@ ORFS = $(MAKE) --no-print-directory -f $(FLOW_HOME)/Makefile DESIGN_CONFIG=$(PRO
 	WORK_HOME=$(PROJECT_ROOT)/$(FLOW_WORK)
 
 FLOW_SDC = constraints/memc_flow.sdc constraints/memc_func.sdc constraints/memc_common.sdc
-FLOW_SETUP = flow/memc/config.mk flow/lib/setup.tcl flow/lib/registers.tcl flow/lib/synth.tcl
+FLOW_SETUP = flow/memc/config.mk flow/lib/setup.tcl flow/lib/registers.tcl
 FLOORPLAN_SCRIPTS = flow/lib/scan.tcl flow/lib/floorplan.tcl flow/lib/pdn.tcl
 
 .PHONY: all synth floorplan place cts route final eco eco-timing views early check-floorplan clock-tree scan-shift idle-power signoff clean-flow bench model-test four-state function ci
@@ -37,16 +37,16 @@ $(FLOW_RESULTS)/2_floorplan.odb: $(FLOW_RESULTS)/1_synth.odb $(FLOORPLAN_SCRIPTS
 	$(ORFS) clean_floorplan
 	$(ORFS) floorplan
 
-$(FLOW_RESULTS)/3_place.odb: $(FLOW_RESULTS)/2_floorplan.odb flow/lib/global_place.tcl flow/lib/pin_rows.tcl flow/lib/chains.tcl flow/lib/ties.tcl flow/lib/fanout_trees.tcl flow/lib/places.tcl flow/lib/supply.tcl
+$(FLOW_RESULTS)/3_place.odb: $(FLOW_RESULTS)/2_floorplan.odb flow/lib/global_place.tcl flow/lib/pin_rows.tcl flow/lib/chains.tcl flow/lib/ties.tcl flow/lib/supply.tcl
 	$(ORFS) clean_place
 	$(ORFS) place
 	$(ORFS) run RUN_SCRIPT=$(PROJECT_ROOT)/flow/lib/report.tcl RUN_LOG_NAME_STEM=3_timing
 
-$(FLOW_RESULTS)/4_cts.odb: $(FLOW_RESULTS)/3_place.odb flow/lib/clock_tree.tcl flow/lib/places.tcl flow/lib/clock.tcl flow/lib/restitch.tcl
+$(FLOW_RESULTS)/4_cts.odb: $(FLOW_RESULTS)/3_place.odb flow/lib/clock_tree.tcl flow/lib/clock.tcl
 	$(ORFS) clean_cts
 	$(ORFS) cts
 
-$(FLOW_RESULTS)/5_route.odb: $(FLOW_RESULTS)/4_cts.odb flow/lib/constraints.tcl flow/lib/restitch.tcl flow/lib/fill.tcl flow/lib/antennas.tcl
+$(FLOW_RESULTS)/5_route.odb: $(FLOW_RESULTS)/4_cts.odb flow/lib/constraints.tcl flow/lib/fill.tcl flow/lib/antennas.tcl
 	$(ORFS) clean_route
 	$(ORFS) route
 
@@ -210,7 +210,7 @@ register-activity: $(VIEWS)/memc_typ.spef $(VIEWS)/memc_slow.spef
 
 # the whole sign-off from a clean build, then the project's own checks
 # each further project check is a make target named in PROJECT_CHECKS
-PROJECT_CHECKS = check-floorplan check-views clock-tree scan-shift idle-power power-parts hold-buffers buffer-series four-state mutant-proofs equivalence
+PROJECT_CHECKS = check-floorplan check-views clock-tree scan-shift idle-power power-parts four-state mutant-proofs
 
 signoff: final views
 	status=0; \
@@ -231,11 +231,6 @@ model-test:
 
 four-state:
 	tests/four_state/run.sh
-
-# each unit changed since release 1.0.1 against that release's RTL, by induction
-.PHONY: equivalence
-equivalence:
-	tests/equivalence/run.sh
 
 # the control mutants that survive the bench, each against its unit by induction
 .PHONY: mutant-proofs

@@ -61,7 +61,6 @@ module comp
   job_state_t  job_state;
   logic        gated_clk;
   logic        gate_enable;
-  logic        config_clk;
   logic        next_clk;
   logic        next_enable;
   logic        job_clk;
@@ -266,23 +265,6 @@ module comp
     .gated_clk(next_clk)
   );
 
-  // picture settings
-  // They take a gate of their own in place of a hold multiplexer, open in reset as the root gate is.
-  clock_gate u_config_gate (
-    .clk(clk),
-    .enable(gate_enable & (~rst_n | starting)),
-    .test_enable(test_enable),
-    .gated_clk(config_clk)
-  );
-
-  always_ff @(posedge config_clk or negedge rst_n) begin
-    if (!rst_n) begin
-      comp_cfg <= '0;
-    end else begin
-      comp_cfg <= post_cfg;
-    end
-  end
-
   // job sequence
   assign first_phase = comp_cfg.two_d ? 2'd1 : comp_cfg.phase;
   assign next_last_phase = ~comp_cfg.two_d | next_phase == 2'd3;
@@ -292,6 +274,7 @@ module comp
   always_ff @(posedge gated_clk or negedge rst_n) begin
     if (!rst_n) begin
       job_state <= JOB_IDLE;
+      comp_cfg <= '0;
       next_block <= 6'd2;
       next_row <= '0;
       next_phase <= 2'd2;
@@ -313,6 +296,7 @@ module comp
       case (job_state)
         JOB_IDLE: begin
           if (starting) begin
+            comp_cfg <= post_cfg;
             next_block <= 6'd2;
             next_row <= '0;
             next_phase <= post_cfg.two_d ? 2'd1 : post_cfg.phase;

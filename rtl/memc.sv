@@ -508,11 +508,7 @@ module memc
     .rdata(luma_rdata[3])
   );
 
-  // Only the chroma memories gate their address rows. The luma banks are read on about half of the cycles at
-  // full load, where a gate on their rows would cost more clock power than it saves.
-  sram_512x64 #(
-    .GATED_ADDRESS(1'b1)
-  ) u_chroma_prev (
+  sram_512x64 u_chroma_prev (
     .clk(clk),
     .rst_n(core_rst_n),
     .stall(stall_north),
@@ -525,9 +521,7 @@ module memc
     .rdata(chroma_prev_rdata)
   );
 
-  sram_512x64 #(
-    .GATED_ADDRESS(1'b1)
-  ) u_chroma_next (
+  sram_512x64 u_chroma_next (
     .clk(clk),
     .rst_n(core_rst_n),
     .stall(stall_south),

@@ -97,10 +97,8 @@ module search #(
 
   search_sequencer u_sequencer (
     .clk(sequencer_clk),
-    .free_clk(clk),
     .rst_n(rst_n),
     .stall(stall),
-    .test_enable(test_enable),
     .write_cfg(write_cfg),
     .write_progress(write_progress),
     .block_written(block_written),
@@ -567,16 +565,16 @@ module search #(
 
   control_t control_q [STAGES];
   control_t stage0;
-  control_t stage1;
   control_t stage2;
   control_t stage3;
   control_t stage5;
+  control_t stage6;
 
   assign stage0 = control_q[0];
-  assign stage1 = control_q[1];
   assign stage2 = control_q[2];
   assign stage3 = control_q[3];
   assign stage5 = control_q[5];
+  assign stage6 = control_q[6];
 
   // the wrappers' input rows are the read stage, so the bank decode leaves the unit unregistered
   assign luma_read = bank_read;
@@ -658,15 +656,11 @@ module search #(
       .LANES(GROUP_LANES)
     ) u_group (
       .clk(datapath_clk),
-      .free_clk(clk),
-      .clock_enable(gate_enable),
-      .test_enable(test_enable),
-      .rst_n(rst_n),
       .span_next(span),
       .span_valid_next(span_valid),
       .current_next(current_row_q),
-      .vertical_next(stage1.vertical),
-      .horizontal_next(stage2.horizontal),
+      .vertical(stage2.vertical),
+      .horizontal(stage3.horizontal),
       .first(stage5.first[g * GROUP_LANES +: GROUP_LANES]),
       .last(stage5.last[g * GROUP_LANES +: GROUP_LANES]),
       .chain_in(chain[g]),
@@ -677,29 +671,8 @@ module search #(
   end
 
   // normalizer
-  // The lane select reaches every bit of both result multiplexers, so each of them gets its own copy of it.
-  // keep stops synthesis from merging the two, and they are written apart because synthesis folds equal bits
-  // within one register even under keep.
-  logic [LANE_BITS-1:0] sad_lane_q;
-  logic [LANE_BITS-1:0] count_lane_q;
-  logic [7:0]           mad;
-  logic                 counted;
-
-  (* keep *) always_ff @(posedge datapath_clk or negedge rst_n) begin
-    if (!rst_n) begin
-      sad_lane_q <= '0;
-    end else begin
-      sad_lane_q <= stage5.slot_lane;
-    end
-  end
-
-  (* keep *) always_ff @(posedge datapath_clk or negedge rst_n) begin
-    if (!rst_n) begin
-      count_lane_q <= '0;
-    end else begin
-      count_lane_q <= stage5.slot_lane;
-    end
-  end
+  logic [7:0] mad;
+  logic       counted;
 
   search_normalizer #(
     .LANES(SAD_LANES)
@@ -707,8 +680,7 @@ module search #(
     .clk(datapath_clk),
     .result_sad(result_sad),
     .result_count(result_count),
-    .sad_lane(sad_lane_q),
-    .count_lane(count_lane_q),
+    .lane(stage6.slot_lane),
     .mad(mad),
     .counted(counted)
   );

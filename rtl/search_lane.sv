@@ -2,9 +2,6 @@ module search_lane #(
   parameter int LANE = 0
 ) (
   input  logic         clk,
-  input  logic         free_clk,
-  input  logic         clock_enable,
-  input  logic         test_enable,
   input  logic         vertical,
   input  logic         horizontal,
   input  logic         first,
@@ -35,7 +32,6 @@ module search_lane #(
   logic [6:0]      count_next;
   logic [13:0]     sad_q;
   logic [6:0]      count_q;
-  logic            result_clk;
   logic [13:0]     result_sad_q;
   logic [6:0]      result_count_q;
 
@@ -92,18 +88,11 @@ module search_lane #(
     count_q <= count_next;
   end
 
-  // result on a gate of its own in place of a hold multiplexer, since it loads once a candidate
-  // the gate takes the free clock with the search's enable folded in, so that no gate sits behind another
-  clock_gate u_result_gate (
-    .clk(free_clk),
-    .enable(clock_enable & last),
-    .test_enable(test_enable),
-    .gated_clk(result_clk)
-  );
-
-  always_ff @(posedge result_clk) begin
-    result_sad_q <= sad_next;
-    result_count_q <= count_next;
+  always_ff @(posedge clk) begin
+    if (last) begin
+      result_sad_q <= sad_next;
+      result_count_q <= count_next;
+    end
   end
 
   assign result_sad = result_sad_q;

@@ -4,8 +4,7 @@ module search_normalizer #(
   input  logic                       clk,
   input  logic [LANES-1:0][13:0]     result_sad,
   input  logic [LANES-1:0][6:0]      result_count,
-  input  logic [$clog2(LANES)-1:0]   sad_lane,
-  input  logic [$clog2(LANES)-1:0]   count_lane,
+  input  logic [$clog2(LANES)-1:0]   lane,
   output logic [7:0]                 mad,
   output logic                       counted
 );
@@ -22,7 +21,7 @@ module search_normalizer #(
   logic [7:0]  mad_q;
   logic        counted_mad_q;
 
-  assign count = result_count[count_lane];
+  assign count = result_count[lane];
 
   recip_table u_recip (
     .count(count),
@@ -31,7 +30,7 @@ module search_normalizer #(
 
   // lane select and reciprocal
   always_ff @(posedge clk) begin
-    sad_q <= result_sad[sad_lane];
+    sad_q <= result_sad[lane];
     recip_q <= recip;
     counted_q <= (count != '0);
   end

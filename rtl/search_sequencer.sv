@@ -1,9 +1,7 @@
 module search_sequencer (
   input  logic                   clk,
-  input  logic                   free_clk,
   input  logic                   rst_n,
   input  logic                   stall,
-  input  logic                   test_enable,
   input  memc_pkg::picture_cfg_t write_cfg,
   input  memc_pkg::progress_t    write_progress,
   input  logic                   block_written,
@@ -50,8 +48,6 @@ module search_sequencer (
 
   picture_cfg_t cfg_q;
   progress_t    progress_q;
-  logic         picture_start;
-  logic         config_clk;
 
   logic [5:0] block_first;
   logic [5:0] start_first;
@@ -86,10 +82,12 @@ module search_sequencer (
       row_q <= '0;
       row_slot_q <= '0;
       buffer_q <= 1'b0;
+      cfg_q <= '0;
     end else if (!stall) begin
       case (state_q)
         IDLE: begin
           if (!progress_q.busy && (write_progress.seq != progress_q.seq)) begin
+            cfg_q <= write_cfg;
             block_q <= start_first;
             row_q <= '0;
             row_slot_q <= '0;
@@ -143,25 +141,6 @@ module search_sequencer (
           state_q <= IDLE;
         end
       endcase
-    end
-  end
-
-  // picture settings, loaded at a picture's start on a gate of their own in place of a hold multiplexer
-  // the gate is open in reset like the sequencer's own, and its enable includes that one's
-  assign picture_start = ~stall & (state_q == IDLE) & ~progress_q.busy & (write_progress.seq != progress_q.seq);
-
-  clock_gate u_config_gate (
-    .clk(free_clk),
-    .enable(sequencer_enable & (~rst_n | picture_start)),
-    .test_enable(test_enable),
-    .gated_clk(config_clk)
-  );
-
-  always_ff @(posedge config_clk or negedge rst_n) begin
-    if (!rst_n) begin
-      cfg_q <= '0;
-    end else begin
-      cfg_q <= write_cfg;
     end
   end
 

@@ -15,7 +15,6 @@ module sram_256x48 (
   logic        enable_to_macro;
   logic        write_to_macro;
   logic [7:0]  addr_to_macro;
-  logic        address_clk;
   logic [47:0] wdata_to_macro;
   logic [47:0] mask_to_macro;
   logic        data_clk;
@@ -39,17 +38,10 @@ module sram_256x48 (
     end
   end
 
-  // The address row is clocked by accesses alone, because the macro reads it only in an access cycle, which
-  // enable_to_macro marks from the same edge. Between accesses it keeps the last address rather than following addr.
-  clock_gate u_address_gate (
-    .clk(clk),
-    .enable(enable & ~stall),
-    .test_enable(test_enable),
-    .gated_clk(address_clk)
-  );
-
-  always_ff @(posedge address_clk) begin
-    addr_to_macro <= addr;
+  always_ff @(posedge clk) begin
+    if (!stall) begin
+      addr_to_macro <= addr;
+    end
   end
 
   // the data row is clocked by writes alone, because most accesses are reads

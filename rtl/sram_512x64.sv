@@ -1,6 +1,4 @@
-module sram_512x64 #(
-  parameter bit GATED_ADDRESS = 1'b0
-) (
+module sram_512x64 (
   input  logic        clk,
   input  logic        rst_n,
   input  logic        stall,
@@ -37,26 +35,9 @@ module sram_512x64 #(
     end
   end
 
-  // A gated address row is clocked by accesses alone, because the macro reads it only in an access cycle, which
-  // enable_to_macro marks from the same edge. Between accesses it keeps the last address rather than following addr.
-  if (GATED_ADDRESS) begin : g_gated_address
-    logic address_clk;
-
-    clock_gate u_address_gate (
-      .clk(clk),
-      .enable(enable & ~stall),
-      .test_enable(test_enable),
-      .gated_clk(address_clk)
-    );
-
-    always_ff @(posedge address_clk) begin
+  always_ff @(posedge clk) begin
+    if (!stall) begin
       addr_to_macro <= addr;
-    end
-  end else begin : g_address
-    always_ff @(posedge clk) begin
-      if (!stall) begin
-        addr_to_macro <= addr;
-      end
     end
   end
 

@@ -26,8 +26,6 @@ module win_write
 
   logic        gated_clk;
   logic        gate_enable;
-  logic        config_clk;
-  logic        beat_clk;
   logic        want_q;
   logic        want_next;
   logic        starting;
@@ -124,27 +122,10 @@ module win_write
     end
   end
 
-  // picture settings
-  // They and the beat buffer below take gates of their own in place of hold multiplexers. Each enable includes
-  // the unit's own, so that no gate sits behind another in the tree.
-  clock_gate u_config_gate (
-    .clk(clk),
-    .enable(gate_enable & (~rst_n | starting)),
-    .test_enable(test_enable),
-    .gated_clk(config_clk)
-  );
-
-  always_ff @(posedge config_clk or negedge rst_n) begin
-    if (!rst_n) begin
-      write_cfg <= '0;
-    end else begin
-      write_cfg <= input_cfg;
-    end
-  end
-
   // picture start and stream position
   always_ff @(posedge gated_clk or negedge rst_n) begin
     if (!rst_n) begin
+      write_cfg <= '0;
       active <= 1'b0;
       tile_row <= '0;
       tile <= '0;
@@ -156,6 +137,7 @@ module win_write
       chroma_slot <= '0;
       plane <= 1'b0;
     end else if (starting) begin
+      write_cfg <= input_cfg;
       active <= 1'b1;
     end else if (pop) begin
       beat <= beat + 4'd1;
@@ -211,21 +193,16 @@ module win_write
     end
   end
 
-  clock_gate u_beat_gate (
-    .clk(clk),
-    .enable(gate_enable & pop),
-    .test_enable(test_enable),
-    .gated_clk(beat_clk)
-  );
-
-  always_ff @(posedge beat_clk) begin
-    write_data <= fifo_data;
-    write_addr <= is_luma ? luma_addr : chroma_addr;
-    write_target <= is_luma ? {2'b00, 4'b0001 << {tile[0], word[0]}} : {tile[0], ~tile[0], 4'b0000};
-    buffer_word_done <= is_luma & tile[0] & last_beat;
-    buffer_words <= word + 6'd1;
-    buffer_row_done <= last_tile & last_beat;
-    buffer_picture_done <= last_tile & last_beat & last_row;
+  always_ff @(posedge gated_clk) begin
+    if (pop) begin
+      write_data <= fifo_data;
+      write_addr <= is_luma ? luma_addr : chroma_addr;
+      write_target <= is_luma ? {2'b00, 4'b0001 << {tile[0], word[0]}} : {tile[0], ~tile[0], 4'b0000};
+      buffer_word_done <= is_luma & tile[0] & last_beat;
+      buffer_words <= word + 6'd1;
+      buffer_row_done <= last_tile & last_beat;
+      buffer_picture_done <= last_tile & last_beat & last_row;
+    end
   end
 
   // progress counts only what the macros hold

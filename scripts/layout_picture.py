@@ -1,3 +1,4 @@
+import collections
 import os
 import re
 import sys
@@ -21,7 +22,7 @@ groups = [
     ("memory", "SRAM wrappers", "#e377c2"),
     ("top", "stall, resets and top level", "#bcbd22"),
     ("clock", "clock tree and gates", "#404040"),
-    ("buffer", "hold, repair and fan-out buffers", "#c8c8c8"),
+    ("buffer", "hold and repair buffers", "#c8c8c8"),
 ]
 unit_names = [group[0] for group in groups[:7]]
 memories = ("u_luma_", "u_chroma_", "u_vectors")
@@ -90,17 +91,38 @@ def group_of(name):
         return "clock"
     if name.startswith(memories):
         return "memory"
-    if name.startswith(tops) or name.startswith("_"):
+    if name.startswith(tops):
         return "top"
     if name.split(".")[0] in unit_names:
         return name.split(".")[0]
+    if name.startswith("_"):
+        return None
     return "buffer"
 
 
-# unit of every cell, from its name
-# synthesis names each cell after its unit, so a bare name belongs to the top level
+# unit of every cell
+# synthesis flattened the hierarchy, so only registers keep their unit's prefix, and every unnamed cell takes the
+# unit most common among its neighbours, nearest ones first, over nets of at most 32 pins
 def cell_groups():
-    return {name: group_of(name) for name in masters if name not in macros}
+    neighbours = collections.defaultdict(list)
+    for net, pins in nets.items():
+        cells = [cell for cell, pin in pins if cell in masters]
+        if net not in clock_nets and len(cells) <= 32:
+            for cell in cells:
+                neighbours[cell] += cells
+    found = {name: group_of(name) for name in masters if name not in macros}
+    unknown = [name for name, group in found.items() if group is None]
+    while unknown:
+        step = {}
+        for name in unknown:
+            votes = collections.Counter(found[cell] for cell in neighbours[name] if found.get(cell) in unit_names)
+            if votes:
+                step[name] = votes.most_common(1)[0][0]
+        if not step:
+            break
+        found.update(step)
+        unknown = [name for name in unknown if name not in step]
+    return found
 
 
 # top of the clock tree

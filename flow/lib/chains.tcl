@@ -42,37 +42,6 @@ proc port_buffer {port input_net} {
     return $net
 }
 
-# the walk keeps to one clock branch where it can
-# a hop between branches needs a hold buffer about one time in five after the tree, and one within a branch almost
-# never, so the next flop is the nearest of the next few along the walk, a hop to another branch counting as longer
-proc order_by_branch {walk} {
-    set dbu [[ord::get_db_block] getDbUnitsPerMicron]
-    set penalty [expr {round($::env(SCAN_BRANCH_PENALTY) * $dbu)}]
-    set window $::env(SCAN_BRANCH_WINDOW)
-    set ordered [list [lindex $walk 0]]
-    set waiting [lrange $walk 1 end]
-    while {[llength $waiting]} {
-        set current [lindex $ordered end]
-        lassign [$current getLocation] x y
-        set branch [[$current findITerm CLK] getNet]
-        set best 0
-        set best_cost ""
-        set index 0
-        foreach inst [lrange $waiting 0 [expr {$window - 1}]] {
-            lassign [$inst getLocation] next_x next_y
-            set cost [expr {abs($next_x - $x) + abs($next_y - $y) + ([[$inst findITerm CLK] getNet] eq $branch ? 0 : $penalty)}]
-            if {$best_cost eq "" || $cost < $best_cost} {
-                set best $index
-                set best_cost $cost
-            }
-            incr index
-        }
-        lappend ordered [lindex $waiting $best]
-        set waiting [lreplace $waiting $best $best]
-    }
-    return $ordered
-}
-
 set chain 0
 foreach {clock count} {clk 7 reg_clk 1} {
     set flops {}
@@ -92,7 +61,7 @@ foreach {clock count} {clk 7 reg_clk 1} {
             set row [expr {$y / $band}]
             list $inst $row [expr {$row % 2 ? -$x : $x}]
         }]
-        set ordered [order_by_branch [lmap member [lsort -integer -index 1 [lsort -integer -index 2 $keyed]] { lindex $member 0 }]]
+        set ordered [lmap member [lsort -integer -index 1 [lsort -integer -index 2 $keyed]] { lindex $member 0 }]
 
         # a chain must not end on a synchronizer's first stage
         set last [lindex $ordered end]

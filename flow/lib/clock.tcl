@@ -19,13 +19,38 @@ proc split_buffer {master_name input_net x y} {
     incr ::clock_splits
     return $buffer
 }
-
 set block [ord::get_db_block]
 set dbu [$block getDbUnitsPerMicron]
-source $::env(PROJECT_ROOT)/flow/lib/places.tcl
 
 # clock nets within the library's fanout limit of 8, with every register and macro near its driver
 # the register port's tree comes from the tree builder, which can leave a small branch with far sinks
+# a sink's place: a macro's clock pin lies far from its origin, so a macro is placed by its pin, as the ECO does
+proc sink_place {iterm} {
+    if {[[[$iterm getInst] getMaster] isBlock]} {
+        set box [$iterm getBBox]
+        return [list [expr {([$box xMin] + [$box xMax]) / 2}] [expr {([$box yMin] + [$box yMax]) / 2}]]
+    }
+    return [[$iterm getInst] getLocation]
+}
+proc load_places {loads} {
+    return [lmap iterm $loads { list {*}[sink_place $iterm] $iterm }]
+}
+proc group_by_place {places reach} {
+    set groups {}
+    set free [lsort -integer -index 0 $places]
+    while {[llength $free]} {
+        lassign [lindex $free 0] seed_x seed_y
+        set near {}
+        foreach place $free {
+            set distance [expr {abs([lindex $place 0] - $seed_x) + abs([lindex $place 1] - $seed_y)}]
+            if {$distance <= $reach} { lappend near [list $distance $place] }
+        }
+        set members [lmap entry [lrange [lsort -integer -index 0 $near] 0 7] { lindex $entry 1 }]
+        set free [lmap place $free { expr {$place in $members ? [continue] : $place} }]
+        lappend groups $members
+    }
+    return $groups
+}
 proc split_clock_net {net far_limit reach} {
     set driver ""
     set loads {}
@@ -39,7 +64,7 @@ proc split_clock_net {net far_limit reach} {
     set far_loads {}
     foreach load $loads {
         if {[string match sg13g2_buf_* [[[$load getInst] getMaster] getName]] || [string match sg13g2_slgcp_* [[[$load getInst] getMaster] getName]]} continue
-        lassign [place_of $load] x y
+        lassign [sink_place $load] x y
         if {abs($x - $driver_x) + abs($y - $driver_y) > $far_limit} { lappend far_loads $load }
     }
     if {[llength $loads] <= 8} {
@@ -52,7 +77,7 @@ proc split_clock_net {net far_limit reach} {
     while {[llength $loads] > 8 || $far > $far_limit} {
         set far 0
         set inputs {}
-        foreach group [group_by_place [lmap iterm $loads { place_of $iterm }] $reach] {
+        foreach group [group_by_place [load_places $loads] $reach] {
             set sum_x 0
             set sum_y 0
             foreach member $group {
@@ -121,8 +146,6 @@ while {$gap > 0.05 && $::reg_clk_delays < 60} {
 }
 puts [format "clock: %d buffers ahead of the reg_clk tree, now %.3f ns from clk at slow" $::reg_clk_delays $gap]
 detailed_placement
-
-source $::env(PROJECT_ROOT)/flow/lib/restitch.tcl
 
 # the gates now stand in a bank at the root, far from the logic that enables them
 repair_design_helper

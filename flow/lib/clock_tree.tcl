@@ -11,8 +11,7 @@ set_wire_rc -clock -layer Metal4
 set block [ord::get_db_block]
 set dbu [$block getDbUnitsPerMicron]
 set ::clock_buffers 0
-set ::leaf_span [expr {round($::env(CLOCK_LEAF_SPAN) * $dbu)}]
-set ::leaf_reach [expr {round($::env(CLOCK_LEAF_REACH) * $dbu)}]
+set ::leaf_span [expr {round(120.0 * $dbu)}]
 
 proc clock_buffer {master_name input_net x y} {
     set block [ord::get_db_block]
@@ -27,16 +26,49 @@ proc clock_buffer {master_name input_net x y} {
     return $buffer
 }
 
-source $::env(PROJECT_ROOT)/flow/lib/places.tcl
+# a macro's clock pin lies far from its origin
+proc place_of {iterm} {
+    if {[[[$iterm getInst] getMaster] isBlock]} {
+        set box [$iterm getBBox]
+        return [list [expr {([$box xMin] + [$box xMax]) / 2}] [expr {([$box yMin] + [$box yMax]) / 2}] $iterm]
+    }
+    lassign [[$iterm getInst] getLocation] x y
+    return [list $x $y $iterm]
+}
+
+proc span {places} {
+    set xs [lmap place $places { lindex $place 0 }]
+    set ys [lmap place $places { lindex $place 1 }]
+    return [list [expr {[tcl::mathfunc::max {*}$xs] - [tcl::mathfunc::min {*}$xs]}] \
+        [expr {[tcl::mathfunc::max {*}$ys] - [tcl::mathfunc::min {*}$ys]}]]
+}
+
+# groups of at most size places, halved across the wider side; limit bounds a group's half-perimeter
+proc bisect {places size limit} {
+    lassign [span $places] width height
+    if {[llength $places] <= $size && $width + $height <= $limit} { return [list $places] }
+    if {[llength $places] == 1} { return [list $places] }
+    set sorted [lsort -integer -index [expr {$width >= $height ? 0 : 1}] $places]
+    set groups [expr {max(2, ([llength $sorted] + $size - 1) / $size)}]
+    set cut [expr {max(1, min([llength $sorted] - 1, round(double([llength $sorted]) * ($groups / 2) / $groups)))}]
+    return [concat [bisect [lrange $sorted 0 [expr {$cut - 1}]] $size $limit] [bisect [lrange $sorted $cut end] $size $limit]]
+}
+
+proc centre {places} {
+    set sum_x 0
+    set sum_y 0
+    foreach place $places {
+        incr sum_x [lindex $place 0]
+        incr sum_y [lindex $place 1]
+    }
+    return [list [expr {$sum_x / [llength $places]}] [expr {$sum_y / [llength $places]}]]
+}
 
 # one level of buffers under net, one for each group of its places; returns the buffers' inputs as places
-# level 0 is the leaves, which gather sinks round seeds, since bisection cut between neighbours a few microns apart
-# and left over half the leaves with one or two sinks; the bank's own levels take sg13g2_buf_16 throughout
-proc buffer_groups {net places level limit} {
+proc buffer_groups {net places master limit} {
     set inputs {}
-    set groups [expr {$level == 0 ? [group_by_place $places $::leaf_reach] : [bisect $places 8 $limit]}]
-    foreach group $groups {
-        set buffer [clock_buffer [branch_master $level $group] $net {*}[centre $group]]
+    foreach group [bisect $places 8 $limit] {
+        set buffer [clock_buffer $master $net {*}[centre $group]]
         foreach place $group {
             [lindex $place 2] disconnect
             [lindex $place 2] connect [[$buffer findITerm X] getNet]
@@ -46,44 +78,14 @@ proc buffer_groups {net places level limit} {
     return $inputs
 }
 
-# a branch's buffer is sized by its load, since a strong buffer costs its input and its switching on every edge
-# the estimate counts each load pin's capacitance in fF and 0.2 fF for each micron of half-perimeter
-proc pin_capacitance {iterm} {
-    set inst [$iterm getInst]
-    set pin [lindex [get_lib_pins [[$inst getMaster] getName]/[[$iterm getMTerm] getName]] 0]
-    return [expr {$pin eq "" ? 3.0 : 1000.0 * [get_property $pin capacitance]}]
-}
-proc branch_master {level group} {
-    if {$level eq "bank"} { return sg13g2_buf_16 }
-    set dbu [[ord::get_db_block] getDbUnitsPerMicron]
-    set pins [tcl::mathop::+ {*}[lmap place $group { pin_capacitance [lindex $place 2] }]]
-    set load [expr {$pins + 0.2 * [tcl::mathop::+ {*}[span $group]] / $dbu}]
-    foreach {master limit} [expr {$level == 0 ? $::env(CLOCK_LEAF_SIZES) : $::env(CLOCK_UPPER_SIZES)}] {
-        if {$load <= $limit} { return $master }
-    }
-    return sg13g2_buf_16
-}
-
-# the strong buffer beside a gate also drives the wire from the bank to its branch
-proc strong_master {net x y} {
-    set places [lmap iterm [loads_of $net] { place_of $iterm }]
-    lassign [centre $places] centre_x centre_y
-    set dbu [[ord::get_db_block] getDbUnitsPerMicron]
-    set pins [tcl::mathop::+ {*}[lmap place $places { pin_capacitance [lindex $place 2] }]]
-    set wire [expr {[tcl::mathop::+ {*}[span $places]] + abs($centre_x - $x) + abs($centre_y - $y)}]
-    set load [expr {$pins + 0.2 * $wire / $dbu}]
-    foreach {master limit} $::env(CLOCK_UPPER_SIZES) {
-        if {$load <= $limit} { return $master }
-    }
-    return sg13g2_buf_16
-}
-
 # levels under net until at most 8 loads remain on it; returns the number of levels
 proc build_levels {net places} {
     set levels 0
+    set master sg13g2_buf_8
     set limit $::leaf_span
     while {[llength $places] > 8 || ($levels == 0 && [tcl::mathop::+ {*}[span $places]] > $::leaf_span)} {
-        set places [buffer_groups $net $places $levels $limit]
+        set places [buffer_groups $net $places $master $limit]
+        set master sg13g2_buf_16
         set limit [expr {1 << 40}]
         incr levels
     }
@@ -151,7 +153,7 @@ proc build_clock {port_name} {
         lassign [centre $places] x y
         $gate setLocation $x $y
         $gate setPlacementStatus PLACED
-        insert_chain $gated_net 1 [expr {$x + round(4.0 * $dbu)}] $y [strong_master $gated_net $x $y]
+        insert_chain $gated_net 1 [expr {$x + round(4.0 * $dbu)}] $y
         lappend others [place_of [$gate findITerm CLK]]
     }
     set sinks $others
@@ -178,56 +180,29 @@ proc build_clock {port_name} {
         build_levels $gated_net $places
         $gate setLocation $x $y
         $gate setPlacementStatus PLACED
-        insert_chain $gated_net 1 [expr {$x + round(4.0 * $dbu)}] $y [strong_master $gated_net $x $y]
+        insert_chain $gated_net 1 [expr {$x + round(4.0 * $dbu)}] $y
         lappend ::branches($port_name) [list $gate [leaf_sinks $gated_net]]
     }
 
     # free-running registers under one strong buffer in the bank
-    # the registers get a root of their own below the split to the input FIFO's entry gates, so that a delay there
-    # brings them towards the gated branches without moving the entry gates, which hold the latest pin
     set free_sinks [lmap place $others { lindex $place 2 }]
-    set ::free_root($port_name) ""
     if {[llength $others]} {
         set free [clock_buffer sg13g2_buf_16 $port_net [expr {$origin_x - $pitch_x}] $origin_y]
         set free_net [[$free findITerm X] getNet]
-        set registers {}
         foreach place $others {
             [lindex $place 2] disconnect
-            if {[[[[lindex $place 2] getInst] getMaster] getName] eq "sg13g2_slgcp_1"} {
-                [lindex $place 2] connect $free_net
-            } else {
-                lappend registers $place
-            }
+            [lindex $place 2] connect $free_net
         }
-        # the delay goes between the root and a strong buffer, so that each step drives one input, as on a gate
-        set root [clock_buffer sg13g2_buf_16 $free_net [expr {$origin_x - $pitch_x}] [expr {$origin_y - $pitch_y}]]
-        set strong [clock_buffer sg13g2_buf_16 [[$root findITerm X] getNet] [expr {$origin_x - $pitch_x}] [expr {$origin_y - 2 * $pitch_y}]]
-        set registers_net [[$strong findITerm X] getNet]
-        foreach place $registers { [lindex $place 2] connect $registers_net }
-        build_levels $registers_net $registers
-        set ::free_root($port_name) $root
+        build_levels $free_net $others
     }
     set ::free_sinks($port_name) $free_sinks
 
     # the bank's own distribution, groups of 8 gate inputs and the free branch
-    # the SRAM gates skip its levels on a strong buffer of their own, so that each macro is clocked well ahead of
-    # the rows that launch into it
-    set macro_gates {}
-    foreach gate $gates {
-        foreach iterm [leaf_sinks [[$gate findITerm GCLK] getNet]] {
-            if {[[[$iterm getInst] getMaster] isBlock]} { lappend macro_gates [$gate findITerm CLK] }
-        }
-    }
-    foreach pin $macro_gates { $pin disconnect }
     set inputs [lmap iterm [loads_of $port_net] { place_of $iterm }]
     set levels 0
-    while {[llength $inputs] > 8 - ([llength $macro_gates] > 0)} {
-        set inputs [buffer_groups $port_net $inputs bank [expr {1 << 40}]]
+    while {[llength $inputs] > 8} {
+        set inputs [buffer_groups $port_net $inputs sg13g2_buf_16 [expr {1 << 40}]]
         incr levels
-    }
-    if {[llength $macro_gates]} {
-        set feed [clock_buffer sg13g2_buf_16 $port_net $bank_x [expr {$origin_y - 3 * $pitch_y}]]
-        foreach pin $macro_gates { $pin connect [[$feed findITerm X] getNet] }
     }
     puts [format "clock tree: %s has %d gates in a bank at (%.1f, %.1f) um, %d levels in the bank, %d free-running sinks" \
         $port_name [llength $gates] [expr {double($bank_x) / $dbu}] [expr {double($bank_y) / $dbu}] $levels [llength $others]]
@@ -268,50 +243,21 @@ proc branch_means {port_name} {
     }
     return $means
 }
-proc delay_branch {root count} {
-    set net [[$root findITerm [expr {[[$root getMaster] getName] eq "sg13g2_slgcp_1" ? "GCLK" : "X"}]] getNet]
-    lassign [$root getLocation] x y
+proc delay_branch {gate count} {
+    set net [[$gate findITerm GCLK] getNet]
+    lassign [$gate getLocation] x y
     insert_chain $net $count [expr {$x - round(4.0 * [[ord::get_db_block] getDbUnitsPerMicron])}] $y sg13g2_buf_4
-}
-
-# an SRAM needs about 0.9 ns of hold on its inputs at slow, so its branch is left that much ahead of the
-# registers that launch into it, and its read data leaves as much earlier
-proc sram_branch {branch} {
-    foreach sink [lindex $branch 1] {
-        if {[[[$sink getInst] getMaster] isBlock]} { return 1 }
-    }
-    return 0
-}
-
-set sram_lead $::env(CLOCK_SRAM_LEAD)
-set free_lag $::env(CLOCK_FREE_LAG)
-
-# the free-running registers' root counts as a branch of its own, held back by free_lag from the others' target
-foreach port_name {clk reg_clk} {
-    if {$::free_root($port_name) ne ""} {
-        lappend ::branches($port_name) [list $::free_root($port_name) [leaf_sinks [[$::free_root($port_name) findITerm X] getNet]] free]
-    }
 }
 set delays 0
 foreach port_name {clk reg_clk} {
     set step 0.12
-    # the target is the latest gated branch before any delay, so that a branch that overshoots does not raise it
-    for {set round 0} {$round < 4} {incr round} {
+    for {set round 0} {$round < 3} {incr round} {
         estimate_parasitics -placement
         set means [branch_means $port_name]
-        if {$round == 0} {
-            set gated {}
-            foreach branch $::branches($port_name) mean $means {
-                if {[lindex $branch 2] ne "free" && ![sram_branch $branch]} { lappend gated $mean }
-            }
-            set target [tcl::mathfunc::max {*}$gated]
-        }
+        set target [tcl::mathfunc::max {*}$means]
         set added 0
         foreach branch $::branches($port_name) mean $means {
-            set goal $target
-            if {[lindex $branch 2] eq "free"} { set goal [expr {$target - $free_lag}] }
-            if {[sram_branch $branch]} { set goal [expr {$target - $sram_lead}] }
-            set count [expr {int(floor(($goal - $mean) / $step + 0.3))}]
+            set count [expr {int(floor(($target - $mean) / $step + 0.3))}]
             if {$count <= 0} continue
             delay_branch [lindex $branch 0] $count
             incr added $count
@@ -325,17 +271,14 @@ foreach port_name {clk reg_clk} {
 }
 estimate_parasitics -placement
 foreach port_name {clk reg_clk} {
-    set parts [dict create gated {} sram {} free {}]
-    foreach branch $::branches($port_name) mean [branch_means $port_name] {
-        set part [expr {[lindex $branch 2] eq "free" ? "free" : ([sram_branch $branch] ? "sram" : "gated")}]
-        dict lappend parts $part $mean
+    set means [branch_means $port_name]
+    set free {}
+    foreach pin [all_registers -clock $port_name -clock_pins] {
+        if {[sta::sta_to_db_pin $pin] in $::free_sinks($port_name)} { lappend free [get_property $pin arrival_max_rise] }
     }
-    foreach part {gated sram free} {
-        set means [dict get $parts $part]
-        if {![llength $means]} continue
-        puts [format "clock tree: %s %s branches %.3f to %.3f ns at slow" $port_name $part \
-            [tcl::mathfunc::min {*}$means] [tcl::mathfunc::max {*}$means]]
-    }
+    puts [format "clock tree: %s gated branches %.3f to %.3f ns, free-running sinks %.3f to %.3f ns at slow" $port_name \
+        [tcl::mathfunc::min {*}$means] [tcl::mathfunc::max {*}$means] \
+        [expr {[llength $free] ? [tcl::mathfunc::min {*}$free] : 0}] [expr {[llength $free] ? [tcl::mathfunc::max {*}$free] : 0}]]
 }
 unset_propagated_clock [all_clocks]
 puts "clock tree: $delays buffers equalize the gated branches"

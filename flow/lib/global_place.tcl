@@ -1,4 +1,3 @@
 source $::env(PROJECT_ROOT)/flow/lib/pin_rows.tcl
 source $::env(PROJECT_ROOT)/flow/lib/chains.tcl
 source $::env(PROJECT_ROOT)/flow/lib/ties.tcl
-source $::env(PROJECT_ROOT)/flow/lib/fanout_trees.tcl

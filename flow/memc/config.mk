@@ -14,7 +14,6 @@ export SYNTH_HDL_FRONTEND = slang
 # state machines keep the RTL's encoding, so that the final netlist compares with the RTL register by register
 export SYNTH_ARGS = -nofsm
 export SYNTH_CANONICALIZE_TCL = $(FLOW_LIB)/registers.tcl
-export SYNTH_SCRIPT = $(FLOW_LIB)/synth.tcl
 export ABC_AREA = 1
 export REMOVE_ABC_BUFFERS = 1
 
@@ -48,15 +47,6 @@ export PLACE_DENSITY = 0.62
 export GPL_TIMING_DRIVEN = 1
 export GPL_ROUTABILITY_DRIVEN = 1
 export POST_GLOBAL_PLACE_TCL = $(FLOW_LIB)/global_place.tcl
-# the scan walk looks this many flops ahead, and a hop to another clock branch counts as this many um longer
-export SCAN_BRANCH_WINDOW = 16
-export SCAN_BRANCH_PENALTY = 40
-# after the tree, a hop to a clock more than the tolerance in ns later counts as this many um longer
-export SCAN_LATE_PENALTY = 200
-export SCAN_LATE_TOLERANCE = 0.02
-# nets of more than this many loads get a balanced buffer tree ahead of repair, leaves gathered within a reach in um
-export FANOUT_TREE_LOADS = 24
-export FANOUT_TREE_REACH = 150
 export POST_DETAIL_PLACE_TCL = $(FLOW_LIB)/supply.tcl
 export SKIP_REPORT_METRICS = 1
 
@@ -64,15 +54,6 @@ export SKIP_REPORT_METRICS = 1
 # the core clock's tree comes from the project's hook, so the tree builder is given only the register port
 # CTS_ARGS replaces the flow's own arguments, so the library's fanout limit of 8 is repeated as the cluster size
 export PRE_CTS_TCL = $(FLOW_LIB)/clock_tree.tcl
-# leaves within a half-perimeter in um, gathered within a reach of their seed in um; each buffer of a branch is the
-# first of its list whose load limit in fF its estimated load meets; the SRAM branches lead the gated registers and
-# the free-running registers lag them by the times in ns
-export CLOCK_LEAF_SPAN = 120
-export CLOCK_LEAF_REACH = 120
-export CLOCK_LEAF_SIZES = sg13g2_buf_2 45 sg13g2_buf_4 100 sg13g2_buf_8 220
-export CLOCK_UPPER_SIZES = sg13g2_buf_4 60 sg13g2_buf_8 250
-export CLOCK_SRAM_LEAD = 0.9
-export CLOCK_FREE_LAG = 0.1
 export CTS_ARGS = -clk_nets reg_clk -sink_clustering_enable -repair_clock_nets -sink_clustering_size 8 -distance_between_buffers 400
 export SKIP_CTS_REPAIR_TIMING = 1
 export POST_CTS_TCL = $(FLOW_LIB)/clock.tcl
