@@ -381,6 +381,7 @@ module memc
     .clk(clk),
     .rst_n(core_rst_n),
     .need_beat(need_beat),
+    .flight_full(flight_full),
     .input_level(input_level),
     .input_pop(input_pop),
     .output_level(output_level),

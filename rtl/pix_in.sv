@@ -156,17 +156,19 @@ module pix_in
                   || s_axis_tlast != last_beat;
   assign framing_event = accept & (in_picture ? mismatch : (~s_axis_tuser[0] | mismatch));
 
-  // two-cycle pulse so that one reg_clk edge samples it
   always_ff @(posedge clk or negedge rst_n) begin
     if (!rst_n) begin
-      framing_event_q <= 1'b0;
-      framing_pulse <= 1'b0;
       picture_start <= 1'b0;
     end else begin
-      framing_event_q <= framing_event;
-      framing_pulse <= framing_event | framing_event_q;
       picture_start <= starting;
     end
+  end
+
+  // two-cycle pulse so that one reg_clk edge samples it. It has no reset, so that a beat accepted at any edge is
+  // reported even when this domain enters reset before the pulse reaches reg_clk; no beat is accepted in reset.
+  always_ff @(posedge clk) begin
+    framing_event_q <= framing_event;
+    framing_pulse <= framing_event | framing_event_q;
   end
 
   // settings of the picture, clamped

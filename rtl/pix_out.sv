@@ -149,15 +149,11 @@ module pix_out (
   always_ff @(posedge clk or negedge rst_n) begin
     if (!rst_n) begin
       done_event_q <= 1'b0;
-      done_event_second <= 1'b0;
-      done_pulse <= 1'b0;
       in_flight <= '0;
       start_slot <= 1'b0;
       done_slot <= 1'b0;
     end else begin
       done_event_q <= done_event;
-      done_event_second <= done_event_q;
-      done_pulse <= done_event_q | done_event_second;
       in_flight <= in_flight + {1'b0, picture_start} - {1'b0, done_event_q};
       if (picture_start) begin
         start_slot <= ~start_slot;
@@ -166,6 +162,14 @@ module pix_out (
         done_slot <= ~done_slot;
       end
     end
+  end
+
+  // A picture counts once done_event_q is set, that is, once its last output beat is accepted at an edge before the
+  // one at which this domain enters reset. From there the report and its figures have no reset, so that a reset of
+  // clk that acts while they cross to reg_clk does not lose them; the register domain's reset acts on regs alone.
+  always_ff @(posedge clk) begin
+    done_event_second <= done_event_q;
+    done_pulse <= done_event_q | done_event_second;
   end
 
   // time counters, stopped while no picture is in flight
@@ -249,18 +253,16 @@ module pix_out (
     end
   end
 
+  // the figures wait here for done_pulse, with no reset, as the report does
   clock_gate u_done_gate (
     .clk(clk),
-    .enable(done_event_q | ~rst_n),
+    .enable(done_event_q),
     .test_enable(test_enable),
     .gated_clk(done_clk)
   );
 
-  always_ff @(posedge done_clk or negedge rst_n) begin
-    if (!rst_n) begin
-      done_cycles <= '0;
-      done_stalls <= '0;
-    end else if (done_event_q) begin
+  always_ff @(posedge done_clk) begin
+    if (done_event_q) begin
       done_cycles <= now_cycles - start_cycles[done_slot];
       done_stalls <= now_stalls - start_stalls[done_slot];
     end

@@ -3,6 +3,7 @@ module stall (
   input  logic       rst_n,
 
   input  logic       need_beat,
+  input  logic       flight_full,
   input  logic [3:0] input_level,
   input  logic       input_pop,
   input  logic [3:0] output_level,
@@ -33,8 +34,9 @@ module stall (
   logic output_flag_south;
   logic output_flag_east;
 
-  // a beat arriving at this edge is not counted, to keep the port off this path
-  assign input_flag_next = need_beat & (input_level == {3'd0, input_pop});
+  // a beat arriving at this edge is not counted, to keep the port off this path. With two pictures in flight the
+  // writer's demand is the newer picture's, and the writer waits for its beat without holding the older one's work.
+  assign input_flag_next = need_beat & (input_level == {3'd0, input_pop}) & ~flight_full;
   assign output_flag_next = (output_level == 4'd8) | (output_level == 4'd7 & output_push);
 
   // copies stay apart so that each region gets its own driver

@@ -102,8 +102,9 @@ module win_write
                                   || (comp_progress.rows_done + 8'd1 == comp_cfg.rows && comp_progress.block > threshold)));
   assign release_ok = (tile_row >= 8'd2) ? release_same : release_previous;
 
-  // beat request, at most one pop every third cycle
-  assign pop = want_q & ~stall;
+  // beat request, at most one pop every third cycle. A request waits while the FIFO is empty; the input flag stalls
+  // the engine for it only while a single picture is in flight, and then the FIFO holds a beat once the stall drops.
+  assign pop = want_q & ~stall & fifo_level != 4'd0;
   assign written = write_request & write_grant & ~stall;
   assign want_next = active & release_ok_q & position_settled & ~pop & ~write_request;
   assign need_beat = stall ? want_q : want_next;
@@ -116,7 +117,7 @@ module win_write
       release_ok_q <= 1'b0;
       position_settled <= 1'b0;
     end else if (~stall) begin
-      want_q <= want_next;
+      want_q <= want_next | want_q & ~pop;
       release_ok_q <= release_ok;
       position_settled <= ~pop & ~starting;
     end
