@@ -44,7 +44,7 @@ The search keeps a running winner ``(v, m)``, which starts as the zero vector wi
 
 1. Predictors, in this order: left, top, top-right, zero.
 
-   * left: this direction's final vector of block ``(b - 1, n)``, or the zero vector when ``b - 1`` is not searched.
+   * left: this direction's raw vector of block ``(b - 1, n)``, or the zero vector when ``b - 1`` is not searched.
    * top: this direction's raw vector of block ``(b, n - 1)``, or the zero vector when ``n = 0``.
    * top-right: this direction's raw vector of block ``(b + 1, n - 1)``, or the zero vector when ``n = 0`` or ``b + 1`` is not searched.
    * zero: ``(0, 0)``.

@@ -78,14 +78,14 @@ mark                   meaning
 
 The engine follows the stream by counting. Between pictures it discards beats until one with ``tuser[0]`` set, and sets ``STATUS.framing`` for each beat discarded. Within a picture a beat whose marks differ from the count sets ``STATUS.framing`` and is used where the count places it.
 
-At most two pictures are in flight. Between pictures, ``s_axis_tready`` stays low while two are in flight, and the next picture's first beat is accepted once the older one has sent its last output beat.
+At most two pictures are in flight. Between pictures, ``s_axis_tready`` stays low while two are in flight, and the next picture's first beat is accepted from the second ``clk`` edge after the one that accepts the older one's last output beat.
 
 The settings of a picture are taken from the registers when its first beat is accepted. Each unit keeps its own copy from the first block that it processes of that picture, so a register write takes effect at the next picture, and a picture that follows directly is not affected by the one ahead of it.
 
 Pixel output
 ------------
 
-The output leaves in block order. For block row 0 to ``R - 1`` and stripe block 2 to 31, each output block has 12 beats: eight luma beats (line 0 to line 7 of the block), two Cb beats (lines 0 and 1, then lines 2 and 3, four pixels each) and two Cr beats likewise. In 2D interpolation each stripe block gives three output blocks in turn, at phases 1/4, 1/2 and 3/4.
+The output leaves in block order. For block row 0 to ``R - 1`` and stripe block 2 to 31, each output block has 12 beats: eight luma beats (line 0 to line 7 of the block), two Cb beats (line 0 in pixels 0 to 3 and line 1 in pixels 4 to 7, then lines 2 and 3 likewise) and two Cr beats in the same layout. In 2D interpolation each stripe block gives three output blocks in turn, at phases 1/4, 1/2 and 3/4.
 
 =====================  =======================================================
 mark                   meaning
@@ -101,7 +101,7 @@ A picture gives ``30 R`` output blocks in 3D and pass-through, and ``90 R`` in 2
 Registers
 ---------
 
-Registers sit in the ``reg_clk`` domain at 32-bit aligned addresses. Byte strobes apply. An address that is not listed reads as 0 and ignores writes. Both responses are always OKAY.
+Registers sit in the ``reg_clk`` domain at 32-bit aligned addresses. Byte strobes apply. Address bits 1 and 0 are ignored. An address whose bits 11 to 2 match no listed register reads as 0 and ignores writes. Bits that no field names read as 0 and ignore writes. Both responses are always OKAY.
 
 =======  ============  ======  ==================================================================
 address  name          access  contents
@@ -127,16 +127,21 @@ irq_enable     0
 ``R``          135    values below 2 are used as 2, above 135 as 135
 ``CONS``       4
 ``OCC``        8
+done           0
+framing        0
+``PICTURES``   0
+``CYCLES``     0
+``STALLS``     0
 =============  =====  ================================================================
 
-``STATUS.busy`` is high while a picture is in flight, from the acceptance of its first beat until its last output beat, and is low after a reset of ``clk``. ``STATUS.done`` is set when the last output beat of a picture is accepted, and ``PICTURES``, ``CYCLES`` and ``STALLS`` are updated then. ``CYCLES`` is the number of ``clk`` edges from the acceptance of the picture's first input beat to that of its last output beat, and ``STALLS`` the number of cycles with the stall raised between them. ``ROWS`` reads back as written; the clamp applies when a picture starts. Writing 1 to ``done`` or ``framing`` clears it.
+``STATUS.busy`` is high while a picture is in flight, from the acceptance of its first beat until its last output beat, and is low after a reset of ``clk``. ``STATUS.done`` is set when the last output beat of a picture is accepted, and ``PICTURES``, ``CYCLES`` and ``STALLS`` are updated then. ``CYCLES`` is the number of ``clk`` edges after the one that accepts the picture's first input beat, up to and including the one that accepts its last output beat, and ``STALLS`` the number of cycles with the stall raised between them. ``ROWS`` reads back as written; the clamp applies when a picture starts. Writing 1 to ``done`` or ``framing`` clears it.
 
 Register timing
 ~~~~~~~~~~~~~~~
 
 A write is performed at the ``reg_clk`` edge after the one that accepts the later of its two halves, and ``bvalid`` rises at that same edge. A read returns the register as it stood just before the edge that accepts the read.
 
-``STATUS.done``, ``PICTURES``, ``CYCLES`` and ``STALLS`` change together at one ``reg_clk`` edge. It is the second ``clk`` edge after the one that accepts the picture's last output beat if that edge is a ``reg_clk`` edge, and the third otherwise. ``STATUS.framing`` is set at the first ``reg_clk`` edge after the ``clk`` edge that accepts the beat that sets it. ``STATUS.busy`` rises at the ``clk`` edge after the one that accepts a picture's first beat and, with no other picture in flight, falls at the ``clk`` edge after the one that accepts its last output beat, so a read can see ``busy`` already low while ``done`` is still clear. ``irq`` is registered and follows ``STATUS.done`` and ``CTRL.irq_enable`` one ``reg_clk`` edge later.
+``STATUS.done``, ``PICTURES``, ``CYCLES`` and ``STALLS`` change together at one ``reg_clk`` edge, the picture's status update edge. It is the second ``clk`` edge after the one that accepts the picture's last output beat if that edge is a ``reg_clk`` edge, and the third otherwise. ``STATUS.framing`` is set at the first ``reg_clk`` edge after the ``clk`` edge that accepts the beat that sets it. ``STATUS.busy`` rises at the ``clk`` edge after the one that accepts a picture's first beat and, with no other picture in flight, falls at the ``clk`` edge after the one that accepts its last output beat, so a read can see ``busy`` already low while ``done`` is still clear. ``irq`` is registered and follows ``STATUS.done`` and ``CTRL.irq_enable`` one ``reg_clk`` edge later.
 
 Where requests meet
 ~~~~~~~~~~~~~~~~~~~
@@ -164,6 +169,6 @@ A transfer that is offered from the first cycle after a reset port rises is acce
 =====================  ======================================================================================
 reset alone            effect
 =====================  ======================================================================================
-``reg_rst_n``          Registers and status return to their reset values. The picture in flight, input and output, finishes on its own copy of the settings. A picture that completes while the register domain is in reset is not counted in ``PICTURES`` and does not set ``done``, and ``CYCLES`` and ``STALLS`` keep their reset values.
-``rst_n``              The picture in flight stops and its output ends where it is, without a last block, and ``done`` is not set for it. The FIFOs and pipelines are emptied, and ``STATUS.busy`` reads 0. After release the input discards beats until a first beat of a picture, which starts a new picture with the registers' current settings. The register port keeps working through the reset. Registers and status keep their values, reads return them, and writes take effect.
+``reg_rst_n``          Registers and status return to their reset values. The picture in flight, input and output, finishes on its own copy of the settings. A picture whose status update edge (Register timing) falls from the edge at which the register domain enters reset up to and including the one at which it leaves it is not counted in ``PICTURES`` and does not set ``done``, and ``CYCLES`` and ``STALLS`` keep their reset values.
+``rst_n``              The picture in flight stops and its output ends where it is, without a last block, and ``done`` is not set for it. A picture whose last output beat is accepted at the edge at which the domain enters reset is not counted. The FIFOs and pipelines are emptied, and ``STATUS.busy`` reads 0. After release the input discards beats until a first beat of a picture, which starts a new picture with the registers' current settings. The register port keeps working through the reset. Registers and status keep their values, reads return them, and writes take effect.
 =====================  ======================================================================================
