@@ -191,6 +191,11 @@ scan-shift: $(FINAL_RESULTS)/6_final.gds
 idle-power: $(VIEWS)/memc_typ.spef
 	scripts/power/run.sh $(FINAL_RESULTS)/6_final.odb $(VIEWS)/memc_typ.spef
 
+# arrival of scan_en at every scan and test enable, against one shift period, at slow
+.PHONY: scan-enable
+scan-enable: $(VIEWS)/memc_slow.spef
+	scripts/scan_enable/run.sh $(FINAL_RESULTS)/6_final.odb $(VIEWS)/memc_slow.spef
+
 # full-load and idle power by part and by unit, from the activity that the idle-power check leaves
 .PHONY: power-parts hold-buffers buffer-series register-activity
 power-parts: $(VIEWS)/memc_typ.spef
@@ -210,7 +215,7 @@ register-activity: $(VIEWS)/memc_typ.spef $(VIEWS)/memc_slow.spef
 
 # the whole sign-off from a clean build, then the project's own checks
 # each further project check is a make target named in PROJECT_CHECKS
-PROJECT_CHECKS = check-floorplan check-views clock-tree scan-shift idle-power power-parts four-state mutant-proofs
+PROJECT_CHECKS = check-floorplan check-views clock-tree scan-shift scan-enable idle-power power-parts four-state mutant-proofs
 
 signoff: final views
 	status=0; \
@@ -231,6 +236,11 @@ model-test:
 
 four-state:
 	tests/four_state/run.sh
+
+# the cases beside the locked bench: status at a core reset, and a pause in the next picture's input
+.PHONY: repairs
+repairs:
+	tests/repairs/run.sh
 
 # the control mutants that survive the bench, each against its unit by induction
 .PHONY: mutant-proofs

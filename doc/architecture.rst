@@ -161,14 +161,14 @@ In pass-through the vector is zero and the class is covered, so the output is P 
 Stall
 -----
 
-The pipelines run in lockstep with no skid buffers. The stall raised at edge ``k`` holds every clock-gate enable, SRAM enable and ungated flip-flop at edge ``k + 1``. The input flag is raised only when the window writer needs a beat in the next cycle and the FIFO will have none, so a pause between pictures stops nothing and the last block rows of a picture drain without the next one. The output flag is raised when the output FIFO could not take the beats already in flight. The input flag is computed as the writer's registered request for a beat with the FIFO's level, less a pop in the same cycle, at zero; a beat arriving at that edge is not counted, which keeps ``s_axis_tvalid`` off the flag. The output flag is raised when the output FIFO's level plus a push in the same cycle reaches 8; a pop at that edge is not counted, which keeps ``m_axis_tready`` off the flag. Each rule can cost one extra stall cycle and never loses a beat, and assertions in ``stall`` check that the output FIFO never overflows and the input FIFO is never read empty. The port sides of the two FIFOs, the input position counter and the picture accounting are not held by the stall, so that the flags can clear.
+The pipelines run in lockstep with no skid buffers. The stall raised at edge ``k`` holds every clock-gate enable, SRAM enable and ungated flip-flop at edge ``k + 1``. The input flag is raised only when the window writer needs a beat in the next cycle and the FIFO will have none, and only while one picture is in flight. With two pictures in flight the writer's demand is the newer one's, and the writer waits for its beat without raising the flag. A pause between pictures therefore stops nothing, and the last block rows of a picture drain without the next one, also when the next picture's input has begun. The output flag is raised when the output FIFO could not take the beats already in flight. The input flag is computed as the writer's registered request for a beat with the FIFO's level, less a pop in the same cycle, at zero; a beat arriving at that edge is not counted, which keeps ``s_axis_tvalid`` off the flag. The output flag is raised when the output FIFO's level plus a push in the same cycle reaches 8; a pop at that edge is not counted, which keeps ``m_axis_tready`` off the flag. Each rule can cost one extra stall cycle and never loses a beat, and assertions in ``stall`` check that the output FIFO never overflows and the input FIFO is never read empty. The port sides of the two FIFOs, the input position counter and the picture accounting are not held by the stall, so that the flags can clear.
 
 The flag registers are copied for each placement region (west, lanes, centre, north and south compensator, east), and each region ORs its own copies.
 
 Clocks and resets
 -----------------
 
-``clk`` is 8.333 ns and ``reg_clk`` 16.666 ns from the same source with rising edges aligned, so paths between them are timed as synchronous. Configuration crosses from ``reg_clk`` to ``clk`` only into the settings copy taken at a picture's first beat, and status crosses back as levels and as two-cycle pulses, which one ``reg_clk`` edge samples exactly once.
+``clk`` is 8.333 ns and ``reg_clk`` 16.666 ns from the same source with rising edges aligned, so paths between them are timed as synchronous. Configuration crosses from ``reg_clk`` to ``clk`` only into the settings copy taken at a picture's first beat, and status crosses back as levels and as two-cycle pulses, which one ``reg_clk`` edge samples exactly once. A pulse's stages after the event register, and the picture figures that wait for it, have no reset, so a reset of ``clk`` that acts while a report crosses does not lose it.
 
 Each reset port passes through two flip-flops of its domain for both assertion and release, so every internal reset changes on its own clock's edge and is timed there. In test mode every flip-flop's reset pin is driven from the reset port directly.
 

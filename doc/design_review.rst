@@ -1,7 +1,7 @@
 Design review
 =============
 
-The plan was reviewed against the customer's requirements before any design work, and again after the first specification. The power-recovery plan of release 1.1 was reviewed once more against release 1.0.1's records (DR-26 to DR-30). Each finding below gives the failing case, its severity, the change made or the reason for none, and the test or run that covers it. Bench runs are named as in ``design.json``, and cases as in ``tests/cases``.
+The plan was reviewed against the customer's requirements before any design work, and again after the first specification. The power-recovery plan of release 1.1 was reviewed once more against release 1.0.1's records (DR-26 to DR-30). Release 1.1 is deferred, so the changes given for DR-26 to DR-30 are not in the current RTL or flow. Each finding below gives the failing case, its severity, the change made or the reason for none, and the test or run that covers it. Bench runs are named as in ``design.json``, and cases as in ``tests/cases``.
 
 .. list-table::
    :header-rows: 1
@@ -40,8 +40,8 @@ The plan was reviewed against the customer's requirements before any design work
    * - DR-6
      - An almost-empty input flag in the global stall held a picture's last block rows until the next picture arrived, and deadlocked a source that waits for the picture to finish.
      - blocks picture completion
-     - The input flag is raised only when the writer needs a beat in the next cycle and the FIFO will have none.
-     - every bench run: the input ends after the last picture and every output block must arrive
+     - The input flag is raised only when the writer needs a beat in the next cycle and the FIFO will have none, and only while one picture is in flight. With two in flight the writer's demand is the newer picture's, and the writer waits for its beat without stalling the older picture's search, compensation and output.
+     - every bench run: the input ends after the last picture and every output block must arrive; ``tests/repairs`` runs ``pause_3d``, ``pause_passthrough`` and ``pause_2d``: the next picture's input pauses for 60,000 cycles after 1 to 700 beats, and the older picture must finish during the pause
    * - DR-7
      - A mode or height write mid-picture changed the output sequence, and an asynchronous reset of ``reg_clk`` alone cleared registers that ``clk`` flip-flops sample as data.
      - blocks reset requirement

@@ -8,7 +8,7 @@ Outline
 
 The outline was fixed at RTL freeze and is given to the flow as ``DIE_AREA`` and ``CORE_AREA``. It is sized so that the scan-replaced netlist and the seven macros fill 54% of a core of width to height 1.4:1. The frozen RTL's standard cells without synthesis buffers take 902,815 um2, its 11,047 flip-flops grow by 14.515 um2 each from ``sg13g2_dfrbpq_1`` to ``sg13g2_sdfrbpq_1`` (160,349 um2), and the macros take 971,464 um2, which gives 3,767,830 um2 of core. Rounded up to whole sites (0.48 um) and rows (3.78 um) the core is 2,296.80 x 1,644.30 um (53.87%), and with 21 sites and 3 rows of margin for the pins the die is 2,316.96 x 1,666.98 um (3,862,326 um2, under the locked goal of 3,863,000 um2).
 
-Synthesis keeps each top-level unit whole until its cells are mapped, names every cell after its unit and then flattens the netlist (``flow/lib/synth.tcl``), so that area, power and the placement picture add up by unit from the names. Only the top level's own glue keeps bare names. Mapping the units apart cost 0.16 points of utilization against flattening first. Synthesis gives every tied pin a tie cell of its own, mostly the reset pins of flip-flops without a reset, and placement gathers them onto shared tie cells (``flow/lib/ties.tcl``). ``make check-floorplan`` therefore measures utilization on the database after scan replacement with the tie cells counted apart, and fails outside 54% +/- 0.5. The first outline was sized before scan replacement and started placement at 58.43% by the same measure.
+Synthesis gives every tied pin a tie cell of its own, mostly the reset pins of flip-flops without a reset, and placement gathers them onto shared tie cells (``flow/lib/ties.tcl``). ``make check-floorplan`` therefore measures utilization on the database after scan replacement with the tie cells counted apart, and fails outside 54% +/- 0.5. The first outline was sized before scan replacement and started placement at 58.43% by the same measure.
 
 Floorplan
 ---------
@@ -64,27 +64,20 @@ Clock tree
 
 Every clock gate takes the free clock, and each SRAM clock pin hangs on a gate opened by that macro's own access. ``flow/lib/clock_tree.tcl`` builds both trees before the flow's tree builder runs, which then builds only the small ``reg_clk`` top above the bank that the script builds for that clock. The script works as follows:
 
-#. The gates stand in a bank of rows of ten at the centroid of their clock's sinks, each with a strong buffer beside it, because ``sg13g2_slgcp_1`` has a single weak output stage. The input FIFO's entry gates are the exception. They stand beside their storage and take their clock from the free-running branch, because their enables come from ``s_axis_tvalid`` with 3.3 ns of the period spent outside the block, and a gate in the bank sees its edge about 1.1 ns before the registers that the input budget counts from.
-#. Below each strong buffer, the gate's registers are gathered into leaves of at most 8 (the library's fanout limit), each round a seed taken from the west with the nearest registers within 120 um of it. Recursive bisection had cut between registers a few microns apart and left 1,438 of 2,779 leaves with one or two registers (``runs/release11_baseline.rst``). The leaves are grouped again by bisection, at most 8 to a buffer, until 8 or fewer remain on the strong buffer.
-#. Every buffer of a branch, the strong one included, is the smallest that its estimated load allows: the load pins' capacitance and 0.2 fF for each micron of half-perimeter, and for the strong buffer the wire from the bank to its branch. A leaf takes ``sg13g2_buf_2`` up to 45 fF, ``sg13g2_buf_4`` up to 100 fF and ``sg13g2_buf_8`` up to 220 fF, and a buffer above the leaves ``sg13g2_buf_4`` up to 60 fF and ``sg13g2_buf_8`` up to 250 fF, above which ``sg13g2_buf_16`` is used. A strong buffer costs its input and its switching on every edge that its gate passes.
-#. The free-running registers hang below a root of their own, below the split that feeds the input FIFO's entry gates, so that a delay at that root moves them and not the entry gates, which hold the latest ``clk`` pin (DR-26).
-#. The SRAM gates skip the bank's own levels on a ``sg13g2_buf_16`` of their own, so that each macro's clock pin leads the rows that launch into it. An SRAM input needs 0.96 ns of hold at slow and 0.37 ns at fast, and its read data gains the same time (DR-30).
+#. The gates stand in a bank of rows of ten at the centroid of their clock's sinks, each with a ``sg13g2_buf_16`` beside it, because ``sg13g2_slgcp_1`` has a single weak output stage. The input FIFO's entry gates are the exception. They stand beside their storage and take their clock from the free-running branch, because their enables come from ``s_axis_tvalid`` with 3.3 ns of the period spent outside the block, and a gate in the bank sees its edge about 1.1 ns before the registers that the input budget counts from.
+#. Below each strong buffer, the gate's registers are grouped by recursive bisection across the wider side of their spread, at most 8 to a group (the library's fanout limit) and within 120 um of half-perimeter, and each group gets a ``sg13g2_buf_8`` at its centre. The buffers are grouped again, at most 8 to a ``sg13g2_buf_16``, until 8 or fewer remain on the strong buffer.
+#. The free-running registers hang in the same way below one ``sg13g2_buf_16`` in the bank, without any chain, so that the part of the tree that never stops stays small.
 #. The gates' clock pins and the free branch are grouped upward in the bank, and one ``sg13g2_buf_16`` at the ``clk`` port drives the bank over the trunk.
-#. With the placement's parasitics at the slow corner, ``sg13g2_buf_4`` buffers go between each early gate and its strong buffer until the branch's mean arrival is within one buffer delay (0.12 ns) of the latest gated branch's. The free-running registers' root is brought to 0.1 ns before that, and the SRAM branches are left ahead of it. Those buffers stop with their gate.
+#. With the placement's parasitics at the slow corner, ``sg13g2_buf_4`` buffers go between each early gate and its strong buffer until the branch's mean arrival is within one buffer delay (0.12 ns) of the latest branch's. Those buffers stop with their gate.
 
-In an idle state only the trunk, the bank and the free branch toggle. The earlier tree placed each gate at its registers and balanced every branch, free ones included, with chains of ``sg13g2_buf_16``, whose always-running part took about 2.8 mW in pass-through (``runs/release_fourth.rst``).
+In an idle state only the trunk, the bank and the free branch toggle. The free-running registers are clocked about 0.4 ns ahead of the gated ones, which the flow's hold repair covers. The earlier tree placed each gate at its registers and balanced every branch, free ones included, with chains of ``sg13g2_buf_16``, whose always-running part took about 2.8 mW in pass-through (``runs/release_fourth.rst``).
 
-After the tree, ``flow/lib/clock.tcl`` reads the constraints again with the tree built, gives any clock net with more than 8 loads or with a register or macro more than 150 um from its driver buffers of its own, places buffers ahead of the ``reg_clk`` tree until its mean insertion delay equals that of ``clk`` at the slow corner, walks the scan chains again by the clock arrivals (below), and buffers the enable nets that now run to the bank (``repair_design``). Clock nets are routed on Metal4 and Metal5, and each buffer that a project script adds and its output net have different names, since a Verilog netlist cannot give both one name.
-
-Nets of large fanout
---------------------
-
-After global placement, ``flow/lib/fanout_trees.tcl`` gives every net of more than 24 loads that is not a clock a balanced tree of buffers: leaves of at most 8 loads gathered within 150 um, levels of at most 8 above them, ``sg13g2_buf_1`` at the leaves and ``sg13g2_buf_2`` above, or ``sg13g2_buf_4`` where a level spans more than 1 mm. The repair buffers that global placement had strung on the net are removed first. Timing repair buffers such nets as chains, which put the core reset through 12 buffers in series, ``scan_en`` through 94 and the search's broadcast control through up to 11 (``runs/release11_baseline.rst``). The trees of the two resets and of ``scan_en`` keep their nets through the clock tree, so that repair resizes their buffers but adds none, and open them before global routing, whose antenna repair needs them. Repair upsizes the other trees' buffers where timing needs it.
+After the tree, ``flow/lib/clock.tcl`` reads the constraints again with the tree built, gives any clock net with more than 8 loads or with a register or macro more than 150 um from its driver buffers of its own, buffers the enable nets that now run to the bank (``repair_design``), and places buffers ahead of the ``reg_clk`` tree until its mean insertion delay equals that of ``clk`` at the slow corner. Clock nets are routed on Metal4 and Metal5, and each buffer that a project script adds and its output net have different names, since a Verilog netlist cannot give both one name.
 
 Scan
 ----
 
-Every flip-flop is replaced by ``sg13g2_sdfrbpq_1`` at the floorplan, before the grid is built. After global placement ``flow/lib/chains.tcl`` stitches eight chains by location, seven in the ``clk`` domain and one in the ``reg_clk`` domain, from ``scan_in[i]`` to ``scan_out[i]``. Each chain walks its strip in 20 um bands, and the next flip-flop is the nearest of the next 16 along the walk, a hop to another clock branch counting as 40 um longer. After the tree, ``flow/lib/restitch.tcl`` walks each chain twice more with the same flip-flops and ends, and a hop to a clock more than 0.02 ns later at slow also counts as 200 um longer. Global routing starts with a first route on which the chains are walked in the same way by the routed clock arrivals, the scan hops' hold buffers of the old walk are removed, and the stage then routes again from the start before its repair. A hop whose capture clock arrives later than its launch needs a hold buffer, and in release 1.0.1 such hops carried 1,458 of the 2,138 hold buffers. ``scan_en`` selects the scan input; ``test_mode`` opens every clock gate, forces the SRAM enables low and takes every flip-flop's reset from its reset port.
+Every flip-flop is replaced by ``sg13g2_sdfrbpq_1`` at the floorplan, before the grid is built. After global placement ``flow/lib/chains.tcl`` stitches eight chains by location, seven in the ``clk`` domain and one in the ``reg_clk`` domain, from ``scan_in[i]`` to ``scan_out[i]``. ``scan_en`` selects the scan input; ``test_mode`` opens every clock gate, forces the SRAM enables low and takes every flip-flop's reset from its reset port.
 
 Routing
 -------

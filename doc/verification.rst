@@ -33,9 +33,9 @@ Besides the comparison with the model, the bench checks the block row interval o
 
 A short four-state simulation in Icarus (``tests/four_state/run.sh``) starts every flip-flop at X, applies both resets and runs one picture. It fails if any control output is unknown at any edge from the first one after the synchronized resets assert.
 
-Control mutants that the bench leaves alive are taken to their unit by ``make mutant-proofs`` (``tests/mutant_proofs/run.sh``). Each mutant is applied to a copy of its unit, and both copies are compared output for output by k-induction from any common state, with each clock gate modelled as its latch and AND gate and its test enable held low. The script also runs a mutant that does change an output, and fails unless that proof fails.
+A second bench of the same top, ``tests/repairs/memc_repairs_tb.sv`` (``make repairs``, and an ``[[extra_bench]]`` of sign-off), holds the cases that the locked bench leaves out. ``done_reset`` accepts a pass-through picture's last output beat at a ``clk``-only edge and at a ``reg_clk`` edge, and lets ``rst_n`` act at that edge, at each edge up to the status update edge and after it. The picture must be counted in every case but the first, with ``CYCLES`` equal to the edges between the first input beat and the last output beat, ``irq`` one ``reg_clk`` edge after ``done``, and nothing counted for a picture cut by the reset. ``framing_reset`` does the same for a stray beat and for a first beat with a wrong row mark. ``pause_3d``, ``pause_passthrough`` and ``pause_2d`` send the next picture's first 1 to 700 beats directly after a picture and then pause its input for 60,000 cycles. The older picture must send all of its output during the pause, and every beat of both pictures must equal the model's. On release 1.0.1's RTL (commit 65925ca) all five runs fail.
 
-Every unit whose RTL changed after release 1.0.1 is proved equal to that release's RTL (commit 65925ca) by ``make equivalence`` (``tests/equivalence/run.sh``), in the same way: a miter of the old and new unit, compared output for output on every cycle from reset by k-induction, with the registers paired by name, each register copy paired with the bit it copies, and each clock gate modelled as its latch and AND gate. The gated units are proved with the test enable low, because in test mode a register that lost its hold multiplexer to a gate loads at every capture edge. The SRAM macros are replaced by models that only observe their inputs. ``tests/equivalence/units.txt`` lists the units, and an undecided proof fails the script.
+Control mutants that the bench leaves alive are taken to their unit by ``make mutant-proofs`` (``tests/mutant_proofs/run.sh``). Each mutant is applied to a copy of its unit, and both copies are compared output for output by k-induction from any common state, with each clock gate modelled as its latch and AND gate and its test enable held low. The script also runs a mutant that does change an output, and fails unless that proof fails.
 
 Figures
 -------

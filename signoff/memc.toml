@@ -66,6 +66,12 @@ ports = ["scan_out*"]
 stage = "layout"
 reason = "scan chains are stitched after placement; scan_out is tied low in the RTL"
 
+# cases at a core reset and at a pause in the next picture's input, beside the locked bench
+[[extra_bench]]
+top = "memc_repairs_tb"
+files = ["tests/repairs/memc_repairs_tb.sv"]
+plusargs = ["+test=done_reset", "+test=framing_reset", "+test=pause_3d", "+test=pause_passthrough", "+test=pause_2d"]
+
 # release 1.1 draws at most 90% of release 1.0.1's full load (56.34 mW)
 [[goal]]
 figure = "power_mw"
