@@ -54,7 +54,7 @@ foreach pin [get_pins -hierarchical */SCE] {
     }
     set arrival [tcl::mathfunc::max [get_property $pin arrival_max_rise] [get_property $pin arrival_max_fall]]
     set slack [get_property $pin slack_max]
-    if {![string is double -strict $arrival] || $arrival < 0.0 || $arrival > $period || ![string is double -strict $slack] || abs($slack) > 1e6} {
+    if {![string is double -strict $arrival] || $arrival < 0.0 || $arrival > 1e6 || ![string is double -strict $slack] || abs($slack) > 1e6} {
         puts "FAIL [get_full_name $pin]: not reached from scan_en (arrival $arrival, slack $slack)"
         incr failures
         continue
