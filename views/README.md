@@ -1,6 +1,6 @@
 # memc hand-off views
 
-These files are generated. `make release-views` copied them from the build of commit 7cfe198a3b2b6f8ec50b6830e1efce396452354b, after `make views` had written them in `build/views`. Every whole sign-off run compares them with the views that it has just built (`[[rebuilt]]` in `signoff/memc.toml`).
+These files are generated. `make release-views` copied them from the build of commit ace941b864d73ea935a2216953bcd76ebe905f60, after `make views` had written them in `build/views`. Every whole sign-off run compares them with the views that it has just built (`[[rebuilt]]` in `signoff/memc.toml`).
 
 | file | view |
 |---|---|
@@ -15,8 +15,8 @@ The GDS, the scan-inserted netlist and the parasitics are not kept in the reposi
 
 | file | SHA-256 |
 |---|---|
-| `memc.gds` | `26a0994936633bb31f16930acc03eb1b07be330ab010c9cd8860be3b8a65e8c1` |
-| `memc.v` | `7dddd04bf76ce66b5dc96c2b2ef786747ff6328f145ae67beb34263ffec01685` |
-| `memc_slow.spef` | `886d7b646fb13ddb7ae4aeb8e9036fc5be5bfe91df689bca1252a8f0b25c536e` |
-| `memc_typ.spef` | `74c49bac673752c108b9d79b987089da308c072c97b52df28655b5db2abd69c8` |
-| `memc_fast.spef` | `31efd1d175b9e3ef70cbd67d4d58ce4e80231ed9c9534eea7a4ca10ce35a5a90` |
+| `memc.gds` | `3b6e81f06c7cf647ddf68e78fb5f24ff56261e4cdd0627b1dbe4795a9ff2a83b` |
+| `memc.v` | `4749693e143ac682f3feae1d8e7aa39fcdc1d00416deffbaba35c8ad9d912769` |
+| `memc_slow.spef` | `06d6d887774b1b25a2fba27eab9f1a38863f8f14bde61810d432a354347d82d4` |
+| `memc_typ.spef` | `f653e2cd5ef6298dd3741342d8faedaba064b6c053addd5d74c3188199a21d6e` |
+| `memc_fast.spef` | `31ec496dab3f286d516ed8d4276ccafd544975678e25033d5ff598c906a7c1ed` |
