@@ -161,6 +161,62 @@ global_connect
 # slew and capacitance against the extracted wires
 # global routing underestimated the reset tree's wires; the slew margin covers the SRAM inputs, whose limit at the typical corner, which the flow does not load, is tighter than the fast corner's slew there
 repair_design -slew_margin 25 -cap_margin 10
+
+# repair_design rebuffers without wires here, so a gate with no stronger size keeps its slew on a long extracted
+# route; each net still over the limit gets a buffer beside its driver, which then takes the wire
+sta::redirect_string_begin
+report_check_types -max_slew -violators -digits 3
+set slew_report [sta::redirect_string_end]
+set slew_nets {}
+foreach line [split $slew_report "\n"] {
+    if {![string match *VIOLATED* $line]} continue
+    if {![regexp {^(\S+)\s+[0-9.]+\s+[0-9.]+\s+-[0-9.]+ \(VIOLATED\)$} $line -> pin_name]} {
+        error "eco: unread slew report line: $line"
+    }
+    set pin [get_pins -quiet $pin_name]
+    if {$pin eq ""} {
+        set pin [get_pins -quiet [string map {[ \\[ ] \\]} $pin_name]]
+    }
+    if {$pin eq ""} {
+        set pin [get_ports -quiet $pin_name]
+        if {$pin ne ""} continue
+        error "eco: slew report names $pin_name, which is neither a pin nor a port"
+    }
+    lappend slew_nets [get_full_name [get_nets -of_objects $pin]]
+}
+set slew_master [[ord::get_db] findMaster sg13g2_buf_4]
+set slew_index 0
+set mended 0
+foreach net_name [lsort -unique $slew_nets] {
+    set net [$block findNet $net_name]
+    if {$net eq "NULL" || [llength [$net getBTerms]] || [$net getSigType] eq "CLOCK"} continue
+    set driver ""
+    set loads {}
+    foreach iterm [$net getITerms] {
+        if {[$iterm isOutputSignal]} {
+            set driver $iterm
+        } else {
+            lappend loads $iterm
+        }
+    }
+    if {$driver eq "" || ![llength $loads]} continue
+    while {[$block findInst "slew_buffer_$slew_index"] ne "NULL" || [$block findNet "slew_net_$slew_index"] ne "NULL"} {
+        incr slew_index
+    }
+    set buffer [odb::dbInst_create $block $slew_master "slew_buffer_$slew_index"]
+    set load_net [odb::dbNet_create $block "slew_net_$slew_index"]
+    foreach iterm $loads {
+        $iterm disconnect
+        $iterm connect $load_net
+    }
+    [$buffer findITerm A] connect $net
+    [$buffer findITerm X] connect $load_net
+    $buffer setLocation {*}[[$driver getInst] getLocation]
+    $buffer setPlacementStatus PLACED
+    incr mended
+}
+puts "eco: $mended nets over the slew limit on extracted wires, each given a buffer beside its driver"
+
 repair_timing -setup -setup_margin $::env(SETUP_SLACK_MARGIN) -skip_last_gasp
 repair_timing -hold -hold_margin $::env(HOLD_SLACK_MARGIN)
 set kept {}
