@@ -1,6 +1,6 @@
 # memc hand-off views
 
-These files are generated. `make release-views` copied them from the build of commit ace941b864d73ea935a2216953bcd76ebe905f60, after `make views` had written them in `build/views`. Every whole sign-off run compares them with the views that it has just built (`[[rebuilt]]` in `signoff/memc.toml`).
+These files are generated. `make release-views` copied them from the build of commit 4ade4e18e8891e5e1e7bea67fe8f8a8d9145396b, after `make views` had written them in `build/views`. Every whole sign-off run compares them with the views that it has just built (`[[rebuilt]]` in `signoff/memc.toml`).
 
 | file | view |
 |---|---|
@@ -15,8 +15,8 @@ The GDS, the scan-inserted netlist and the parasitics are not kept in the reposi
 
 | file | SHA-256 |
 |---|---|
-| `memc.gds` | `3b6e81f06c7cf647ddf68e78fb5f24ff56261e4cdd0627b1dbe4795a9ff2a83b` |
-| `memc.v` | `4749693e143ac682f3feae1d8e7aa39fcdc1d00416deffbaba35c8ad9d912769` |
-| `memc_slow.spef` | `06d6d887774b1b25a2fba27eab9f1a38863f8f14bde61810d432a354347d82d4` |
-| `memc_typ.spef` | `f653e2cd5ef6298dd3741342d8faedaba064b6c053addd5d74c3188199a21d6e` |
-| `memc_fast.spef` | `31ec496dab3f286d516ed8d4276ccafd544975678e25033d5ff598c906a7c1ed` |
+| `memc.gds` | `8457fc819fe08dacd264946e0e47da60d402f3f13ed9987b256926f042956e20` |
+| `memc.v` | `325646b241a4ba2f12ef5587e0c76b5202b864b6ce9669e358325c5bbb9054c8` |
+| `memc_slow.spef` | `b5abeb0d05666d2583ab74ef61401353b15c0fd60cef19abdd09877c20699a46` |
+| `memc_typ.spef` | `c29e57504e2a18dcbdabea5e7534a726b99e8d2237052cb0c5c6c3f481dad4b2` |
+| `memc_fast.spef` | `c882c6f022d171f683b4e19dc9cadcfde591436d7f37fa0864f0381610560bef` |
