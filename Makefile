@@ -251,4 +251,4 @@ function:
 	signoff run signoff/memc.toml -j $(NUM_CORES) --only lock,design,bench,coverage,mutants --out build/signoff/function
 
 # the checks of every landing
-ci: model-test function four-state mutant-proofs place early check-floorplan
+ci: model-test function repairs four-state mutant-proofs place early check-floorplan
