@@ -170,5 +170,5 @@ A transfer that is offered from the first cycle after a reset port rises is acce
 reset alone            effect
 =====================  ======================================================================================
 ``reg_rst_n``          Registers and status return to their reset values. The picture in flight, input and output, finishes on its own copy of the settings. A picture whose status update edge (Register timing) falls from the edge at which the register domain enters reset up to and including the one at which it leaves it is not counted in ``PICTURES`` and does not set ``done``, and ``CYCLES`` and ``STALLS`` keep their reset values.
-``rst_n``              The picture in flight stops and its output ends where it is, without a last block, and ``done`` is not set for it. A picture whose last output beat is accepted at the edge at which the domain enters reset is not counted. The FIFOs and pipelines are emptied, and ``STATUS.busy`` reads 0. After release the input discards beats until a first beat of a picture, which starts a new picture with the registers' current settings. The register port keeps working through the reset. Registers and status keep their values, reads return them, and writes take effect.
+``rst_n``              The picture in flight stops and its output ends where it is, without a last block, and ``done`` is not set for it. A picture whose last output beat is accepted at the edge at which the domain enters reset is not counted. One whose last output beat is accepted earlier sets ``done`` and updates ``PICTURES``, ``CYCLES`` and ``STALLS`` at its status update edge, also when that edge falls in the reset, and a beat that sets ``framing`` sets it at its usual edge even when the reset acts at or after the edge that accepts it. The FIFOs and pipelines are emptied, and ``STATUS.busy`` reads 0. After release the input discards beats until a first beat of a picture, which starts a new picture with the registers' current settings. The register port keeps working through the reset. Registers and status keep their values, reads return them, and writes take effect.
 =====================  ======================================================================================

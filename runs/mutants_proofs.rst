@@ -82,6 +82,15 @@ Proved. No output of ``regs`` differs in any step, and all 27 registers (214 bit
     27 registers of 214 bits shared, 0 held apart
     summary: successful proof by k-induction.
 
+Chroma fetch: ``span_high`` loaded at every load edge
+-----------------------------------------------------
+
+Survivor 111 is in the draw on the RTL of the repair build (``runs/repair_build.rst``), which release 8's draw did not contain, though the line is unchanged since release 1.0.1: in ``comp_chroma_fetch``, ``flight[2] & flight_second[2]`` stuck at 1 as the load condition of ``span_high``. The entries ``comp_chroma_span_high`` and ``comp_chroma_span_high_rows`` were added on commit ace941b.
+
+Not equivalent at the unit. The mutant loads ``span_high`` at every edge of ``u_load_gate``, so it also takes the read data at the SETUP edge and the first word of each two-word row. A blend shift can push those bytes into the chroma row chains, and ``comp_chroma_span_high_rows`` finds ``blue_second`` differing at step 13, after a two-word SETUP edge and four ``shift_blue`` edges with no span valid.
+
+The weaker property is proved at the level of ``comp``, with only ``u_chroma_prev`` patched (``comp_chroma_span_high_prev.patch``, which carries a patched copy of the fetch engine): every output equal in every step, and ``pixel`` equal whenever ``pixel_valid`` is high, at depth 4 in 9 s, with 269 registers (2,923 bits) shared and 20 held apart. The view ``comp_chroma_view.sv`` states 17 invariants of the original, all proved in the run, among them that in a one-word job every column index is below 8, so only ``span_low`` is read, and that each second word follows its first. Removing any one of them leaves the induction undecided at depth 4. The rows that the mutant changes are never read while the blend uses them. Inside ``comp`` the differing chain rows can reach ``select_prev`` while ``select_valid`` is low, so ``pixel`` is expected to differ while ``pixel_valid`` is low; that step is argued, not traced. The patched copy of the fetch engine inside the patch must be written again if ``rtl/comp_chroma_fetch.sv`` changes.
+
 A mutant that changes an output
 -------------------------------
 
@@ -98,4 +107,4 @@ The bench catches it. ``tb/run_bench.sh "+test=workload_3d" "+test=reset_reg"``,
 What is not covered
 -------------------
 
-Test mode was not run, since the test enable is held at 0 and the reset synchronizer then always acts. Apart from the stall copies, the inputs of each unit are unconstrained, which is more than ``memc`` can drive. The mutants were written into the source as the sign-off check describes them, while the check applies them to the RTL as Yosys reads it. The compensator's mutant changes unit outputs only while ``pixel_valid`` is low, and that it stays unseen at the ports of ``memc`` rests on the argument above. The sign-off check still reports all three survivors, because these proofs are a project script and do not feed it.
+Test mode was not run, since the test enable is held at 0 and the reset synchronizer then always acts. Apart from the stall copies, the inputs of each unit are unconstrained, which is more than ``memc`` can drive. The mutants were written into the source as the sign-off check describes them, while the check applies them to the RTL as Yosys reads it. The compensator's mutant changes unit outputs only while ``pixel_valid`` is low, and that it stays unseen at the ports of ``memc`` rests on the argument above. The sign-off check still reports the survivors, because these proofs are a project script and do not feed it. Survivor 111, like 109, is proved only with ``pixel`` compared while ``pixel_valid`` is high.
