@@ -15,7 +15,7 @@ clock tree        3.0 min     1,528 hold buffers after the tree
 global route      4.4 min     0 overflow, 144 hold buffers
 detailed route    21.4 min    0 markers, 0 antenna violations after repair (routing 13.9 min)
 ECO to views      34 min      at 4ade4e1: 446 and 22 cells new or changed, 879 and 30 nets routed again, 0 markers; GDS, LEF, Liberty, SPEF, netlist and SDC views
-sign-off          20 min      ``SIGNOFF OPEN``, 29 passed, goals open
+sign-off          20 min      ``SIGNOFF OPEN``, 29 passed, goals open; again from ab2749e, 30 passed with ``record``
 ================  ==========  ==========================================================================
 
 The RTL repairs
@@ -93,6 +93,11 @@ coverage     97.14%, 94.52%             97.13% lines, 94.51% branches
 size         51,305 logic cells         51,160 logic cells, 11,340 registers, 66,605 placed cells
 goals        4 of 4                     4 of 5: ``power_mw`` 56.08 against release 1.1's 50.7, pending
 ===========  =========================  ============================================================================
+
+A second whole run, ``signoff run signoff/memc.toml -j 6 --out build/signoff/final`` from commit ab2749e on the same database (01:46 to 02:09), compared the figures with ``runs/signoff.csv`` and ended::
+
+    PASS  record       26 of 26 items passed, 0 s
+    SIGNOFF OPEN memc (not signed off): 30 passed; open: goals; not applicable: frozen, levels, faults
 
 The worst setup path runs from ``u_comp.job_valid`` to the enable of ``u_comp.u_chroma_next.u_blue_gate``, a path that release 8 met by more. The margin is thinner than release 8's (+0.522 ns), though no path changed by the repairs is near it.
 

@@ -4,7 +4,7 @@ Conebill-MEMC is one stripe engine of a 3D TV frame-rate converter. It takes the
 
 Release 1.0.1 is commit 65925ca, tagged `v1.0.1`. It adds to commit c1f0ada only the records of that commit's build: `runs/signoff.csv`, the activity files, the pictures and the documents. `make signoff NUM_CORES=8 SIGNOFF_ARGS=--record` on a clean checkout of c1f0ada built the block to GDS, repaired it in two ECO rounds, wrote the hand-off views, compared the views kept in `views/` with them and ended with `SIGNOFF PASS memc: 30 passed`, and the project's own checks passed on the same database. `signoff run signoff/memc.toml --release` on that database then ended `SIGNOFF PASS memc: 31 passed`. The design is signed off at its targets. Release 1.0.1 changes no target and no RTL. Against release 1.0 (commit bd55910, tag `v1.0`) it keeps the hand-off views in the repository, obstructs the LEF over the whole outline, writes the GDS and SPEF so that a rebuild repeats them byte for byte, and places the split buffers of the SRAM clock nets by their clock pins, so that the ECO no longer splits them again. The releases are listed in `doc/releases.rst`.
 
-Main holds release 1.0.1's design with three repairs. A picture's done report and figures, and a framing report, now reach the registers when the core reset acts while they cross to `reg_clk`. The last block rows of a picture now drain while the next picture's input pauses after its first beats. The arrival of `scan_en` at every scan and test enable is measured on the routed block (`make scan-enable`), and the integration notes give the tester's rule from that figure. The repair build laid these out with release 1.0.1's flow: commit 9424421 built to GDS on a clean clone with `make final views NUM_CORES=8`, its ECO run again at 4ade4e1 with a slew mend, and `signoff run signoff/memc.toml -j 8 --record` on the views of 3928d6e, which ended `SIGNOFF OPEN memc (not signed off): 29 passed; open: goals`. Every check passes but the goal of release 1.1, full-load power at most 50.7 mW, which is pending in `signoff/pending` because that release is deferred (`runs/repair_build.rst`). No release is cut from the repair build, and release 1.0.1 stays the signed-off release.
+Main holds release 1.0.1's design with three repairs. A picture's done report and figures, and a framing report, now reach the registers when the core reset acts while they cross to `reg_clk`. The last block rows of a picture now drain while the next picture's input pauses after its first beats. The arrival of `scan_en` at every scan and test enable is measured on the routed block (`make scan-enable`), and the integration notes give the tester's rule from that figure. The repair build laid these out with release 1.0.1's flow: commit 9424421 built to GDS on a clean clone with `make final views NUM_CORES=8`, its ECO run again at 4ade4e1 with a slew mend, and `signoff run signoff/memc.toml -j 8 --record` on the views of 3928d6e, which ended `SIGNOFF OPEN memc (not signed off): 29 passed; open: goals`. A second whole run on the same database from commit ab2749e, with the recorded figures, ended `SIGNOFF OPEN memc (not signed off): 30 passed; open: goals`, its `record` check passing. Every check passes but the goal of release 1.1, full-load power at most 50.7 mW, which is pending in `signoff/pending` because that release is deferred (`runs/repair_build.rst`). No release is cut from the repair build, and release 1.0.1 stays the signed-off release.
 
 Release 1.1, the power recovery, is deferred. Its RTL and flow were taken out of main at b85eea3 and stay in the history up to 04094a5, with their records (`runs/release11_baseline.rst`, `runs/release11_experiments.rst`).
 
@@ -55,7 +55,7 @@ Unless a row says otherwise, the figures come from the repair build: sign-off an
 
 The outline follows from the frozen RTL with its scan flip-flops: 902,815 um2 of standard cells without synthesis buffers, 11,047 flip-flops grown by 14.515 um2 each to `sg13g2_sdfrbpq_1`, and 971,464 um2 of macros, over 0.54 at 1.4:1, rounded up to whole sites and rows (`doc/physical.rst`). The SRAM input rows added 229 flip-flops after that count, which the check's 54.16% includes.
 
-CI (`.ci/run`) passed on clean clones with an empty HOME and `NUM_CORES=4`: of c1f0ada in 1,059 s beside release 8, of 1a6eb19 in 1,160 s with the mutant proofs added, and of 8ad7c39 in 1,059 s. It runs the model tests, `signoff --only lock,design,bench,coverage,mutants`, the repair cases, the four-state simulation, the mutant proofs, synthesis through placement, `signoff --early` and the floorplan check.
+CI (`.ci/run`) passed on clean clones with an empty HOME and `NUM_CORES=4`: of c1f0ada in 1,059 s beside release 8, of 1a6eb19 in 1,160 s with the mutant proofs added, and of 8ad7c39 in 1,059 s. On 836eede, the repaired RTL with the repair cases in CI, it passed in 1,058 s. It runs the model tests, `signoff --only lock,design,bench,coverage,mutants`, the repair cases, the four-state simulation, the mutant proofs, synthesis through placement, `signoff --early` and the floorplan check.
 
 ## Hand-off views
 
