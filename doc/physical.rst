@@ -84,4 +84,4 @@ Routing
 
 Signals are routed on Metal2 to Metal5, and Metal1 carries only the cells' own pins and rails. The global router keeps 35% of Metal2's tracks, 50% of Metal3's and 85% of Metal4's and Metal5's, because Metal2 carries the cells' pin access. Fill cells (``sg13g2_fill_1`` and ``sg13g2_fill_2``, no decap) are placed before detailed routing, so the router sees them. Antenna violations are repaired with ``sg13g2_antennanp`` diodes after global routing, and again after detailed routing, where the fill is taken out while the diodes are placed and their nets routed again.
 
-The hand-off is the routed database finished as the ``final`` variant, after ``flow/lib/names.tcl`` gives every net a name apart from the instances, which a Verilog netlist requires. ``make eco`` (``flow/lib/eco.tcl``) repairs setup, hold, slew, capacitance and clock fanout on the routed database as the ``eco`` variant, with parasitics extracted by the flow's rules and scaled to the slow and fast corners as sign-off scales them. New and resized cells are legalized around the others, which stay in place, and only the nets whose pins changed are routed again.
+The hand-off is the routed database finished as the ``final`` variant, after ``flow/lib/names.tcl`` gives every net a name apart from the instances, which a Verilog netlist requires. ``make eco`` (``flow/lib/eco.tcl``) repairs setup, hold, slew, capacitance and clock fanout on the routed database as the ``eco`` variant, with parasitics extracted by the flow's rules and scaled to the slow and fast corners as sign-off scales them. New and resized cells are legalized around the others, which stay in place, and only the nets whose pins changed are routed again. ``repair_design`` has no wire estimates in that session, so a net that it leaves over the slew limit on its extracted wires, typically a gate with no stronger size driving a long route, gets a ``sg13g2_buf_4`` beside its driver.
