@@ -61,6 +61,7 @@ CI on a clean clone, 14:51     1a6eb19  placement         n/a      n/a       n/a
 repair build, 12-21 23:31      9424421  detailed route    +0.098   0.000     -0.022          0         0       3.777
 same run, ECO 12-22 00:46      4ade4e1  ECO, 2 rounds     +0.110   0.000     +0.053          0         0       3.777
 same run, sign-off 01:43       3928d6e  sign-off          +0.110   0.000     +0.095          0         0       3.777
+rebuild, 12-22 02:09           742392a  sign-off          +0.110   0.000     +0.095          0         0       3.777
 =============================  =======  ================  =======  ========  ==============  ========  ======  ==========
 
 Release 1's placement and route rows are its own stage figures; its detailed route reached 0 markers and stopped in the flow's antenna repair, so it wrote no routed database. Release 2's global-route row is after the stage's repair, and its sign-off row is the whole sign-off run with extracted parasitics (hold at the fast corner). The ECO row is the script's own estimate after repair, with margins of 0.05 ns for setup and 0.1 ns for hold, before detailed routing stopped with DRT-1010. The first route's global-route row is the stage's estimate before repair, with 2,070 failing endpoints; its repair was cut short to reach routing in this session. The detailed-route row gives the router's markers after its third pass; the router stopped early in its fourth pass when its session ended, and wrote no routed database. The CI and power placements ran on 4 or 6 threads, the flow's own runs on 8. The CI run of eaf4603 took 21 minutes and passed every step, with the floorplan check's new macro and supply items.
@@ -73,7 +74,7 @@ The views build is 7cfe198 built from release 7's placement, which that commit l
 
 Release 1.1's runs 5 to 8 are worktree builds of the commits named, on 4 to 6 threads beside other work, judged at the stage reached (``runs/release11_experiments.rst``): setup is the stage's own figure after its repair with the flow's constraints and 0.05 ns margin, and run 7's hold is the worst at fast in ``func`` on its global-route estimate.
 
-The repair build is release 1.0.1's flow with the repaired RTL, on 8 threads from a clean clone (``runs/repair_build.rst``). Its routed row is the ECO's first reading of the routed database, its ECO row the second round's reading after the first, and its sign-off row the whole run on the views of 3928d6e, which ended ``SIGNOFF OPEN`` with release 1.1's power goal pending.
+The repair build is release 1.0.1's flow with the repaired RTL, on 8 threads from a clean clone (``runs/repair_build.rst``). Its routed row is the ECO's first reading of the routed database, its ECO row the second round's reading after the first, and its sign-off row the whole run on the views of 3928d6e, which ended ``SIGNOFF OPEN`` with release 1.1's power goal pending. The rebuild is ``make signoff NUM_CORES=8`` of 742392a from a clean clone, with the same digests.
 
 Records:
 

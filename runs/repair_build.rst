@@ -87,7 +87,7 @@ electrical   pass                       19 of 19, worst slew 0.548 of 0.595 ns, 
 power        56.34 mW                   56.08 mW at typical, 13.46 mW of it clock and 4.26 mW macros
 ir           0.25%                      0.32% (3.84 mV) on ``VSS``, 0.12% on ``VDD``
 lvs          pass                       443,253 instances, 66,948 nets and 273 ports compared
-drc          pass                       590 rules, 0 markers; the extra rule sets not run by sign-off
+drc          pass                       590 rules, 0 markers; the extra rule sets 0 markers (``make drc-extra``)
 mutants      100% and 85%               100% of 30 and 80% of 20 (control), survivors 95, 109, 110 and 111
 coverage     97.14%, 94.52%             97.13% lines, 94.51% branches
 size         51,305 logic cells         51,160 logic cells, 11,340 registers, 66,605 placed cells
@@ -103,7 +103,19 @@ The worst setup path runs from ``u_comp.job_valid`` to the enable of ``u_comp.u_
 
 The project's checks on the same database all pass: ``check-floorplan`` (54.16%), ``check-views``, ``clock-tree`` (latest ``clk`` pin 2.153 ns at slow, means 0.004 ns apart at slow and 0.056 ns at fast), ``scan-shift`` (11,272 of 11,272 flip-flops in 8 chains), ``scan-enable`` (above), ``idle-power`` (pass-through 11.6%, blanking 5.0% of 52.31 mW), ``power-parts``, ``four-state``, ``mutant-proofs`` (8 entries, survivor 111 among them) and ``repairs``. ``make hold-buffers`` and ``make buffer-series``, which judge release 1.1's goals, fail as they did on release 1.0.1: 2,108 hold buffers (559 at SRAM inputs, 1,378 on short paths, 1,348 of those on scan hops), and ``scan_en`` through 89 buffers in series and the core reset through 13.
 
+Rebuild and extra DRC rule sets
+-------------------------------
+
+``make signoff NUM_CORES=8`` on a fresh clone of commit 742392a with an empty ``build/`` (02:09 to 04:03) ran the flow from synthesis with the ECO of 4ade4e1 in one pass. Its ECO gave the same counts (two nets mended, 446 and 22 cells, 879 and 30 nets), ``make views`` printed the same five digests as the repair build, and the run ended ``SIGNOFF OPEN memc (not signed off): 30 passed; open: goals`` with ``rebuilt`` and ``record`` passing. Every project check passed, and ``make signoff`` exited 0.
+
+``make drc-extra`` on the repair build's GDS (01:44 to 04:00, beside the other runs)::
+
+    PASS  drc          3 of 3 items passed, 8168 s
+            note: density was not checked
+
+Every extra rule set ended with ``Number of DRC errors for maximum rule set: 0``.
+
 Not run
 -------
 
-``make drc-extra`` was started on this GDS after the sign-off run and is recorded in the README when it ends. The density rules were not run. The design was built once, so the views' digests are not yet shown to repeat. The four control mutants still survive in sign-off's own check, which does not read ``make mutant-proofs``. 95 and 110 are proved there to change no output of their unit. 109 and 111 are proved equal at the outputs of ``comp`` with ``pixel`` compared only while ``pixel_valid`` is high, and that they stay unseen at the ports of ``memc`` is argued (``runs/mutants_proofs.rst``).
+The density rules were not run. No rebuild on another machine was made, so the digests are shown to repeat only on this one. The four control mutants still survive in sign-off's own check, which does not read ``make mutant-proofs``. 95 and 110 are proved there to change no output of their unit. 109 and 111 are proved equal at the outputs of ``comp`` with ``pixel`` compared only while ``pixel_valid`` is high, and that they stay unseen at the ports of ``memc`` is argued (``runs/mutants_proofs.rst``).

@@ -36,7 +36,7 @@ Unless a row says otherwise, the figures come from the repair build: sign-off an
 | buffers in series, release 1.1 goal | no reset or control net through more than 6 | `scan_en` 89, the core reset 13 | `make buffer-series`, 3928d6e | open, deferred |
 | static IR drop | <= 2.5% per rail | 0.32% (3.84 mV) on `VSS`, 0.12% on `VDD`, fed only where the chip's TopMetal2 straps cross the block's, 150 um apart | sign-off, 3928d6e | closed |
 | LVS | clean | 11 of 11 items; the kit's SRAMs are black boxes | sign-off, 3928d6e | closed |
-| DRC | clean, no waiver | 0 markers from the kit's main rules; the extra rule sets, which a release of over 10,000 cells leaves out, are run by `make drc-extra` | sign-off, 3928d6e | closed for the main rules |
+| DRC | clean, no waiver | 0 markers from the kit's main rules; the extra rule sets, which a release of over 10,000 cells leaves out, 0 markers in 8,168 s | sign-off and `make drc-extra`, 3928d6e | closed |
 | routing, antennas, grid, placement, macros | clean | all pass; 0 router markers, 0 antenna violations, 4.10 m of wire | sign-off, 3928d6e | closed |
 | parasitics | every loaded net annotated | passes at the three corners | sign-off, 3928d6e | closed |
 | equivalence | final netlist equals synthesis and the RTL | equiv 6 of 6 items, rtl 6 of 6 items | sign-off, 3928d6e | closed |
@@ -69,15 +69,15 @@ The views that chip planning and timing read are kept in `views/`: the LEF, the 
 | `memc_typ.spef` | `c29e57504e2a18dcbdabea5e7534a726b99e8d2237052cb0c5c6c3f481dad4b2` |
 | `memc_fast.spef` | `c882c6f022d171f683b4e19dc9cadcfde591436d7f37fa0864f0381610560bef` |
 
-The repair build ran once, at 8 threads, so these digests are not yet shown to repeat. Release 1.0.1's build and its rebuild had given equal digests at 8 threads on one machine.
+`make signoff NUM_CORES=8` on a clean clone of commit 742392a (02:09 to 04:03) gave the same digests, ended `SIGNOFF OPEN memc (not signed off): 30 passed; open: goals` with `rebuilt` and `record` passing, and passed the project's checks, at 8 threads on the same machine.
 
 ## Closed and open
 
 RTL freeze was declared at commit 02dbc82. Changes after it, each for a reason from a report or a filed fault, with the bench, four-state simulation, mutants and coverage passing again: the SRAM clock pins on gates opened by each macro's own access (release 4's idle power), the SRAM input rows (release 4's setup report), and the two repairs of the repair build in `pix_out`, `pix_in`, `win_write` and `stall`. After release 1.0, commit 57d5121 added to the `settings_change` run clears of `done` and `framing` at the edge where the event sets the bit, and one edge before and after it.
 
-Closed: the specification and its review (DR-1 to DR-25, DR-6 again with the repair), the bit-exact reference model, the RTL at full size, the testbench with mutants and coverage and the repair cases beside it, the four-state simulation, the constraints of both modes, the east-column floorplan with the fixed outline, the power grid and IR drop at the chip's feed points, scan chains with a buffer at every scan port, their shift and the arrival of `scan_en`, setup and hold at every corner in both modes, slew, capacitance and fanout, the clock tree's insertion delay and balance, idle power, routing with 0 markers and 0 antenna violations, DRC with the kit's main rules, LVS, parasitics, the final netlist's equivalence with synthesis and with the RTL, the hand-off views kept and compared, and the throughput goals.
+Closed: the specification and its review (DR-1 to DR-25, DR-6 again with the repair), the bit-exact reference model, the RTL at full size, the testbench with mutants and coverage and the repair cases beside it, the four-state simulation, the constraints of both modes, the east-column floorplan with the fixed outline, the power grid and IR drop at the chip's feed points, scan chains with a buffer at every scan port, their shift and the arrival of `scan_en`, setup and hold at every corner in both modes, slew, capacitance and fanout, the clock tree's insertion delay and balance, idle power, routing with 0 markers and 0 antenna violations, DRC with the kit's main and extra rules, LVS, parasitics, the final netlist's equivalence with synthesis and with the RTL, the hand-off views kept and compared, and the throughput goals.
 
-Open: release 1.1's goals, which stay with that release and are deferred: full-load power at most 50.7 mW (the `[[goal]]` in `signoff/memc.toml`, the only row of `signoff/pending`), at most 500 hold buffers (`make hold-buffers`), no reset or control net through more than six buffers in series (`make buffer-series`), and both idle figures at most 15% of the new full load. The repair build fails the first three, as release 1.0.1 did. The kit's extra DRC rule sets have not yet run on the repair build's GDS; release 8's GDS passed them with 0 markers. Known weaknesses:
+Open: release 1.1's goals, which stay with that release and are deferred: full-load power at most 50.7 mW (the `[[goal]]` in `signoff/memc.toml`, the only row of `signoff/pending`), at most 500 hold buffers (`make hold-buffers`), no reset or control net through more than six buffers in series (`make buffer-series`), and both idle figures at most 15% of the new full load. The repair build fails the first three, as release 1.0.1 did. Known weaknesses:
 
 - Setup at slow is met by 0.110 ns, on the path from `u_comp.job_valid` to the enable of a chroma fetch's buffer-row gate, where release 1.0.1 had 0.522 ns. No path changed by the repairs is near it.
 - `scan_en` reaches its last pin 35.67 ns after the port at slow, through 89 `sg13g2_buf_1` in series, which leaves 5.20 ns of the 40 ns that the tester's rule gives. The flow does not time `scan_en`.
