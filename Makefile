@@ -46,7 +46,7 @@ $(FLOW_RESULTS)/4_cts.odb: $(FLOW_RESULTS)/3_place.odb flow/lib/clock_tree.tcl f
 	$(ORFS) clean_cts
 	$(ORFS) cts
 
-$(FLOW_RESULTS)/5_route.odb: $(FLOW_RESULTS)/4_cts.odb flow/lib/constraints.tcl flow/lib/fill.tcl flow/lib/antennas.tcl
+$(FLOW_RESULTS)/5_route.odb: $(FLOW_RESULTS)/4_cts.odb flow/lib/constraints.tcl flow/lib/pre_global_route.tcl flow/lib/post_global_route.tcl flow/lib/macro_diodes.tcl flow/lib/fill.tcl flow/lib/antennas.tcl
 	$(ORFS) clean_route
 	$(ORFS) route
 
@@ -75,7 +75,7 @@ $(ECO_BEFORE)/memc_%.spef: $(FLOW_RESULTS)/5_route.odb flow/lib/views.tcl
 	mkdir -p $(ECO_BEFORE)
 	VIEW_CORNER=$* FINAL_ODB=$< VIEWS_DIR=$(ECO_BEFORE) $(ECO_SPEF)
 
-$(ECO_ROUND)/5_route.odb: $(FLOW_RESULTS)/5_route.odb $(foreach corner,$(ECO_CORNERS),$(ECO_BEFORE)/memc_$(corner).spef) flow/lib/eco.tcl
+$(ECO_ROUND)/5_route.odb: $(FLOW_RESULTS)/5_route.odb $(foreach corner,$(ECO_CORNERS),$(ECO_BEFORE)/memc_$(corner).spef) flow/lib/eco.tcl flow/lib/macro_diodes.tcl
 	mkdir -p $(ECO_ROUND)
 	$(ECO_RUN) RUN_LOG_NAME_STEM=5_4_eco_round1 ECO_INPUT=$(PROJECT_ROOT)/$< ECO_SPEF_DIR=$(PROJECT_ROOT)/$(ECO_BEFORE) \
 		ECO_OUTPUT=$(PROJECT_ROOT)/$@
@@ -196,6 +196,14 @@ idle-power: $(VIEWS)/memc_typ.spef
 scan-enable: $(VIEWS)/memc_slow.spef
 	scripts/scan_enable/run.sh $(FINAL_RESULTS)/6_final.odb $(VIEWS)/memc_slow.spef
 
+# antenna rules on the GDS with a diode or driver counted only from the metal that joins it, and the run's own cases
+.PHONY: antenna-strict antenna-strict-cases
+antenna-strict: $(VIEWS)/memc.gds
+	ANTENNA_THREADS=$(NUM_CORES) scripts/antenna_strict/run.sh
+
+antenna-strict-cases:
+	tests/antenna_strict/run.sh
+
 # full-load and idle power by part and by unit, from the activity that the idle-power check leaves
 .PHONY: power-parts hold-buffers buffer-series register-activity
 power-parts: $(VIEWS)/memc_typ.spef
@@ -215,7 +223,7 @@ register-activity: $(VIEWS)/memc_typ.spef $(VIEWS)/memc_slow.spef
 
 # the whole sign-off from a clean build, then the project's own checks
 # each further project check is a make target named in PROJECT_CHECKS
-PROJECT_CHECKS = check-floorplan check-views clock-tree scan-shift scan-enable idle-power power-parts four-state mutant-proofs
+PROJECT_CHECKS = check-floorplan check-views clock-tree scan-shift scan-enable antenna-strict idle-power power-parts four-state mutant-proofs
 
 signoff: final views
 	status=0; \
@@ -251,4 +259,4 @@ function:
 	signoff run signoff/memc.toml -j $(NUM_CORES) --only lock,design,bench,coverage,mutants --out build/signoff/function
 
 # the checks of every landing
-ci: model-test function repairs four-state mutant-proofs place early check-floorplan
+ci: model-test function repairs four-state mutant-proofs antenna-strict-cases place early check-floorplan

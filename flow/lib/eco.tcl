@@ -219,6 +219,10 @@ puts "eco: $mended nets over the slew limit on extracted wires, each given a buf
 
 repair_timing -setup -setup_margin $::env(SETUP_SLACK_MARGIN) -skip_last_gasp
 repair_timing -hold -hold_margin $::env(HOLD_SLACK_MARGIN)
+
+# a diode beside each SRAM pin and each gate on an SRAM output that the repairs moved onto a net without one
+source $::env(PROJECT_ROOT)/flow/lib/macro_diodes.tcl
+puts "eco: [add_macro_diodes] diodes added at SRAM pins"
 set kept {}
 foreach inst [$block getInsts] {
     set name [$inst getName]
@@ -272,6 +276,7 @@ if {![file exists $drc_report]} {
 set markers [regexp -all -line {^violation type:} [exec cat $drc_report]]
 set antennas [check_antennas -report_file $::env(REPORTS_DIR)/5_4_eco_antennas.log]
 puts "eco: $markers router markers, $antennas nets with antenna violations"
+check_macro_diodes eco
 
 if {$markers || $antennas} {
     write_db [file rootname $::env(ECO_OUTPUT)]_failed.odb

@@ -67,7 +67,8 @@ export HOLD_SLACK_MARGIN = 0.1
 # routing
 # repair at global route takes the worst 5% of failing endpoints, because a pass over all of them (2,070 after the tree) is too slow here
 export TNS_END_PERCENT = 5
-export PRE_GLOBAL_ROUTE_TCL = $(FLOW_LIB)/constraints.tcl
+export PRE_GLOBAL_ROUTE_TCL = $(FLOW_LIB)/pre_global_route.tcl
+export POST_GLOBAL_ROUTE_TCL = $(FLOW_LIB)/post_global_route.tcl
 export MAX_REPAIR_ANTENNAS_ITER_GRT = 5
 export PRE_DETAIL_ROUTE_TCL = $(FLOW_LIB)/fill.tcl
 # the flow's own repair after routing cannot place a diode among the fill, so the project's hook does it
