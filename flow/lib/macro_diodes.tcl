@@ -6,9 +6,10 @@
 # and the last check fails the stage when a pin is left without its diode
 
 set ::macro_diode_master sg13g2_antennanp
-# the rows stop at the macros' 20 um halo, so a diode stands at most one halo and two rows from its SRAM pin;
+# the rows stop at the macros' 20 um halo, and the address and control pins crowd about 30 SRAM inputs into a short stretch
+# of the edge, so a diode there may stand one halo, four rows and some sites from its pin;
 # legalisation moves a gate up to about as far from its diode where the diodes crowd the rows along an SRAM
-set ::macro_diode_reach_macro 30.0
+set ::macro_diode_reach_macro 40.0
 set ::macro_diode_reach_gate 30.0
 
 proc macro_diode_centre {box} {
