@@ -30,18 +30,18 @@ layout = db.Layout()
 layout.read(gds)
 top = layout.cell("memc")
 diode = layout.cell("sg13g2_antennanp")
-# diode centres in um, from the database; a GDS instance matches where its placement box has the same centre to 0.1 um
+# diode centres in um, from the database; a GDS instance matches where its placement box has the same centre, to the nanometre
 wanted = {}
 for line in open(places):
     x, y = (float(v) for v in line.split())
-    wanted[(round(x, 1), round(y, 1))] = False
+    wanted[(round(x * 1000), round(y * 1000))] = False
 removed = 0
 for inst in list(top.each_inst()):
     if inst.cell_index != diode.cell_index():
         continue
     # the cell's placement box (1.44 x 3.78 um in its LEF) through the instance's transformation
     centre = (inst.dcplx_trans * db.DBox(0, 0, 1.44, 3.78)).center()
-    key = (round(centre.x, 1), round(centre.y, 1))
+    key = (round(centre.x * 1000), round(centre.y * 1000))
     if key in wanted and not wanted[key]:
         wanted[key] = True
         inst.delete()
