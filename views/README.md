@@ -1,6 +1,6 @@
 # memc hand-off views
 
-These files are generated. `make release-views` copied them from the build of commit 4ade4e18e8891e5e1e7bea67fe8f8a8d9145396b, after `make views` had written them in `build/views`. Every whole sign-off run compares them with the views that it has just built (`[[rebuilt]]` in `signoff/memc.toml`).
+These files are generated. `make release-views` copied them from the build of commit 4038dbdf3ddb42a60a57f1651a3097b1e504c077, after `make views` had written them in `build/views`. Every whole sign-off run compares them with the views that it has just built (`[[rebuilt]]` in `signoff/memc.toml`).
 
 | file | view |
 |---|---|
@@ -15,8 +15,8 @@ The GDS, the scan-inserted netlist and the parasitics are not kept in the reposi
 
 | file | SHA-256 |
 |---|---|
-| `memc.gds` | `8457fc819fe08dacd264946e0e47da60d402f3f13ed9987b256926f042956e20` |
-| `memc.v` | `325646b241a4ba2f12ef5587e0c76b5202b864b6ce9669e358325c5bbb9054c8` |
-| `memc_slow.spef` | `b5abeb0d05666d2583ab74ef61401353b15c0fd60cef19abdd09877c20699a46` |
-| `memc_typ.spef` | `c29e57504e2a18dcbdabea5e7534a726b99e8d2237052cb0c5c6c3f481dad4b2` |
-| `memc_fast.spef` | `c882c6f022d171f683b4e19dc9cadcfde591436d7f37fa0864f0381610560bef` |
+| `memc.gds` | `0b410cf498188cae0cf2b9f444e3c8e4cc43194feb5ee58d6f17248e93043111` |
+| `memc.v` | `18473db1add9c8d283f953c0651ba8f7a8dcfba840cad1b165f687d88035b69a` |
+| `memc_slow.spef` | `a6a42712a84e90589702d2b2b878c9c29af7e878496103b5457b380cf81fdb02` |
+| `memc_typ.spef` | `98b5b32ef0ff1fb30d8b5e6faace9351e792599895e738fad7002b57d63e295d` |
+| `memc_fast.spef` | `ea7c25bfd2f06b364ad1e6fc0f085d13695100059eb195ade7aaf4c2a612fac0` |
