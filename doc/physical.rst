@@ -84,4 +84,6 @@ Routing
 
 Signals are routed on Metal2 to Metal5, and Metal1 carries only the cells' own pins and rails. The global router keeps 35% of Metal2's tracks, 50% of Metal3's and 85% of Metal4's and Metal5's, because Metal2 carries the cells' pin access. Fill cells (``sg13g2_fill_1`` and ``sg13g2_fill_2``, no decap) are placed before detailed routing, so the router sees them. Antenna violations are repaired with ``sg13g2_antennanp`` diodes after global routing, and again after detailed routing, where the fill is taken out while the diodes are placed and their nets routed again.
 
+The SRAM pins get diodes of their own. ``check_antennas`` judges an SRAM pin by the figures of the macro's LEF, and the kit's antenna deck counts a net's diode or driver on every layer once any metal joins it, so neither sees a net whose Metal2 over an SRAM's gates outgrows the ratio of 200 before its diode or driver is joined; an SRAM's own wire already takes up to 41% of that ratio. ``flow/lib/macro_diodes.tcl`` therefore puts an ``sg13g2_antennanp`` beside each connected SRAM input and beside each gate that an SRAM output drives. Before global routing, a macro pin's diode is fixed in the free site nearest to the pin on one of the four rows beyond the macro's 20 um halo, and the logic there is legalized around it; a gate's diode is legalized with the gate. After the repairs at global route and after the ECO's hold repair, pins that were moved onto nets without a diode get one, and the stage fails if any SRAM pin is left without a diode within 40 um, or any gate without one within 30 um. ``make antenna-strict`` runs the kit's antenna deck on the hand-off GDS with a diode or driver counted only from the metal that joins it (a copy of the deck made at run time under ``build/``), and fails on any marker. On the build of 2e7793a's flow it finds one net over the ratio: the tie-low net of ``u_luma_next_odd``'s ``A_BIST_ADDR[0]`` to ``[7]``, whose eight pins share one diode within 40 um, at 243.7 on Metal2 at two gates inside the SRAM. The same GDS with the 1,777 SRAM-pin diodes taken out (``tests/antenna_strict/strip_macro_diodes.sh``) fails on 45 nets (90 gates), up to 757.3. Giving each SRAM pin a diode of its own, rather than sharing one within reach, is the next change; it is not built.
+
 The hand-off is the routed database finished as the ``final`` variant, after ``flow/lib/names.tcl`` gives every net a name apart from the instances, which a Verilog netlist requires. ``make eco`` (``flow/lib/eco.tcl``) repairs setup, hold, slew, capacitance and clock fanout on the routed database as the ``eco`` variant, with parasitics extracted by the flow's rules and scaled to the slow and fast corners as sign-off scales them. New and resized cells are legalized around the others, which stay in place, and only the nets whose pins changed are routed again. ``repair_design`` has no wire estimates in that session, so a net that it leaves over the slew limit on its extracted wires, typically a gate with no stronger size driving a long route, gets a ``sg13g2_buf_4`` beside its driver.

@@ -20,6 +20,9 @@ command -v klayout >/dev/null || fail "klayout is not on PATH"
 
 rm -rf "$out"
 mkdir -p "$out"
+# klayout reads a relative report path from the GDS's folder
+out=$(cd "$out" && pwd)
+gds=$(cd "$(dirname "$gds")" && pwd)/$(basename "$gds")
 # three edits: the net's diode flag is never set, each layer's ratio is 0 where a diode is joined at that layer,
 # and the deck finds its rule tables in the kit
 sed -e 's/area(d) > 0.16 ? 1 : 0/0/; s/{ var =>/{ "d" => diode, var =>/; s/area(#{var})/area(d) > 0.16 ? 0 : &/' \

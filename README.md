@@ -6,6 +6,8 @@ Release 1.0.1 is commit 65925ca, tagged `v1.0.1`. It adds to commit c1f0ada only
 
 Main holds release 1.0.1's design with three repairs. A picture's done report and figures, and a framing report, now reach the registers when the core reset acts while they cross to `reg_clk`. The last block rows of a picture now drain while the next picture's input pauses after its first beats. The arrival of `scan_en` at every scan and test enable is measured on the routed block (`make scan-enable`), and the integration notes give the tester's rule from that figure. The repair build laid these out with release 1.0.1's flow: commit 9424421 built to GDS on a clean clone with `make final views NUM_CORES=8`, its ECO run again at 4ade4e1 with a slew mend, and `signoff run signoff/memc.toml -j 8 --record` on the views of 3928d6e, which ended `SIGNOFF OPEN memc (not signed off): 29 passed; open: goals`. A second whole run on the same database from commit ab2749e, with the recorded figures, ended `SIGNOFF OPEN memc (not signed off): 30 passed; open: goals`, its `record` check passing. Every check passes but the goal of release 1.1, full-load power at most 50.7 mW, which is pending in `signoff/pending` because that release is deferred (`runs/repair_build.rst`). No release is cut from the repair build, and release 1.0.1 stays the signed-off release.
 
+Main now also puts an antenna diode beside each SRAM input and beside each gate that an SRAM output drives (`flow/lib/macro_diodes.tcl`), because `check_antennas` and the kit's antenna deck do not see metal over an SRAM's gates that outgrows the ratio before its diode or driver joins. `make antenna-strict`, a project check, runs the kit's antenna deck with a diode or driver counted only from the metal that joins it. The build of 2e7793a's flow (`make final views NUM_CORES=8`, 2026-12-22 13:02 to 14:27, views in a0b29f4) ends `signoff run signoff/memc.toml -j 6 --record` with `SIGNOFF OPEN memc (not signed off): 29 passed; open: goals`: setup +0.176 ns at slow, hold +0.093 ns at fast, power 56.13 mW, IR 0.11%, LVS and main DRC clean. `make antenna-strict` still fails on one net, the tie-low net of `u_luma_next_odd`'s `A_BIST_ADDR[0]` to `[7]`, whose eight pins share one diode, at ratio 243.7 on Metal2 against 200; without the SRAM-pin diodes the same GDS fails on 45 nets. This is open and listed in `signoff/pending`. The other project checks passed on that build; the extra DRC rule sets were not finished on its GDS. The table below is still the repair build's unless a row names 2e7793a.
+
 Release 1.1, the power recovery, is deferred. Its RTL and flow were taken out of main at b85eea3 and stay in the history up to 04094a5, with their records (`runs/release11_baseline.rst`, `runs/release11_experiments.rst`).
 
 ![Routed wires of the repair build: the clock from the south-edge port to the bank of gates at the centre in red, each gate's branch in magenta, and the VDD and VSS straps in orange and blue](doc/pictures/routed.png)
@@ -38,6 +40,7 @@ Unless a row says otherwise, the figures come from the repair build: sign-off an
 | LVS | clean | 11 of 11 items; the kit's SRAMs are black boxes | sign-off, 3928d6e | closed |
 | DRC | clean, no waiver | 0 markers from the kit's main rules; the extra rule sets, which a release of over 10,000 cells leaves out, 0 markers in 8,168 s | sign-off and `make drc-extra`, 3928d6e | closed |
 | routing, antennas, grid, placement, macros | clean | all pass; 0 router markers, 0 antenna violations, 4.10 m of wire | sign-off, 3928d6e | closed |
+| antennas on the GDS, diode or driver counted from the metal that joins it | ratio <= 200 | 1 net over: 243.7 on Metal2 (tie-low net of `u_luma_next_odd`'s `A_BIST_ADDR`, one diode for eight pins); 45 nets without the SRAM-pin diodes | `make antenna-strict`, build of 2e7793a | open |
 | parasitics | every loaded net annotated | passes at the three corners | sign-off, 3928d6e | closed |
 | equivalence | final netlist equals synthesis and the RTL | equiv 6 of 6 items, rtl 6 of 6 items | sign-off, 3928d6e | closed |
 | constraints | the specification's SDC limits | sdc 21 of 21, constrained 19 of 19, exceptions 3 of 3 | sign-off, 3928d6e | closed |
@@ -75,9 +78,9 @@ The views that chip planning and timing read are kept in `views/`: the LEF, the 
 
 RTL freeze was declared at commit 02dbc82. Changes after it, each for a reason from a report or a filed fault, with the bench, four-state simulation, mutants and coverage passing again: the SRAM clock pins on gates opened by each macro's own access (release 4's idle power), the SRAM input rows (release 4's setup report), and the two repairs of the repair build in `pix_out`, `pix_in`, `win_write` and `stall`. After release 1.0, commit 57d5121 added to the `settings_change` run clears of `done` and `framing` at the edge where the event sets the bit, and one edge before and after it.
 
-Closed: the specification and its review (DR-1 to DR-25, DR-6 again with the repair), the bit-exact reference model, the RTL at full size, the testbench with mutants and coverage and the repair cases beside it, the four-state simulation, the constraints of both modes, the east-column floorplan with the fixed outline, the power grid and IR drop at the chip's feed points, scan chains with a buffer at every scan port, their shift and the arrival of `scan_en`, setup and hold at every corner in both modes, slew, capacitance and fanout, the clock tree's insertion delay and balance, idle power, routing with 0 markers and 0 antenna violations, DRC with the kit's main and extra rules, LVS, parasitics, the final netlist's equivalence with synthesis and with the RTL, the hand-off views kept and compared, and the throughput goals.
+Closed: the specification and its review (DR-1 to DR-25, DR-6 again with the repair), the bit-exact reference model, the RTL at full size, the testbench with mutants and coverage and the repair cases beside it, the four-state simulation, the constraints of both modes, the east-column floorplan with the fixed outline, the power grid and IR drop at the chip's feed points, scan chains with a buffer at every scan port, their shift and the arrival of `scan_en`, setup and hold at every corner in both modes, slew, capacitance and fanout, the clock tree's insertion delay and balance, idle power, routing with 0 markers and 0 antenna violations by `check_antennas`, DRC with the kit's main and extra rules, LVS, parasitics, the final netlist's equivalence with synthesis and with the RTL, the hand-off views kept and compared, and the throughput goals.
 
-Open: release 1.1's goals, which stay with that release and are deferred: full-load power at most 50.7 mW (the `[[goal]]` in `signoff/memc.toml`, the only row of `signoff/pending`), at most 500 hold buffers (`make hold-buffers`), no reset or control net through more than six buffers in series (`make buffer-series`), and both idle figures at most 15% of the new full load. The repair build fails the first three, as release 1.0.1 did. Known weaknesses:
+Open: `make antenna-strict` on the build of 2e7793a, one net at ratio 243.7 against 200 (above). Open: release 1.1's goals, which stay with that release and are deferred: full-load power at most 50.7 mW (the `[[goal]]` in `signoff/memc.toml`, the only row of `signoff/pending`), at most 500 hold buffers (`make hold-buffers`), no reset or control net through more than six buffers in series (`make buffer-series`), and both idle figures at most 15% of the new full load. The repair build fails the first three, as release 1.0.1 did. Known weaknesses:
 
 - Setup at slow is met by 0.110 ns, on the path from `u_comp.job_valid` to the enable of a chroma fetch's buffer-row gate, where release 1.0.1 had 0.522 ns. No path changed by the repairs is near it.
 - `scan_en` reaches its last pin 35.67 ns after the port at slow, through 89 `sg13g2_buf_1` in series, which leaves 5.20 ns of the 40 ns that the tester's rule gives. The flow does not time `scan_en`.
