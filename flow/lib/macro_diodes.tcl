@@ -1,8 +1,8 @@
 # antenna diodes at the SRAMs' edges
 # check_antennas judges an SRAM pin by the macro's LEF, but in the GDS a net that crosses the macro's edge also
 # carries the macro's own wire over its gates, and the macro's drivers join their nets only through its upper metal
-# so every connected SRAM input gets an sg13g2_antennanp beside its pin, and every gate that an SRAM output drives
-# gets one beside it; repair and the ECO move loads between nets, so each stage that may do so adds the missing ones
+# so every connected SRAM input gets an sg13g2_antennanp of its own beside its pin, and every gate that an SRAM output
+# drives gets one beside it; repair and the ECO move loads between nets, so each stage that may do so adds the missing ones
 # and the last check fails the stage when a pin is left without its diode
 
 set ::macro_diode_master sg13g2_antennanp
@@ -42,18 +42,40 @@ proc macro_diode_targets {} {
     return $targets
 }
 
-# the nearest diode on the pin's net, in um, or -1 when the net has none
-proc macro_diode_distance {iterm} {
+# each pin's own diode: on every net, the pins and the diodes are paired nearest first, one diode to a pin, so that
+# pins that share a net (the eight address pins on one tie cell, say) do not count one diode between them;
+# returns a dict from each target pin to the distance of its diode in um, -1 for a pin left without one
+proc macro_diode_assign {targets} {
     set dbu [[ord::get_db_block] getDbUnitsPerMicron]
-    lassign [macro_diode_centre [$iterm getBBox]] x y
-    set nearest -1
-    foreach other [[$iterm getNet] getITerms] {
-        if {[[[$other getInst] getMaster] getName] ne $::macro_diode_master} continue
-        lassign [macro_diode_centre [$other getBBox]] dx dy
-        set distance [expr {double(abs($dx - $x) + abs($dy - $y)) / $dbu}]
-        if {$nearest < 0 || $distance < $nearest} { set nearest $distance }
+    set by_net [dict create]
+    foreach target $targets {
+        set iterm [lindex $target 0]
+        dict lappend by_net [$iterm getNet] $iterm
     }
-    return $nearest
+    set assigned [dict create]
+    dict for {net pins} $by_net {
+        set diodes {}
+        foreach other [$net getITerms] {
+            if {[[[$other getInst] getMaster] getName] eq $::macro_diode_master} { lappend diodes $other }
+        }
+        set pairs {}
+        foreach iterm $pins {
+            dict set assigned $iterm -1
+            lassign [macro_diode_centre [$iterm getBBox]] x y
+            foreach diode $diodes {
+                lassign [macro_diode_centre [$diode getBBox]] dx dy
+                lappend pairs [list [expr {double(abs($dx - $x) + abs($dy - $y)) / $dbu}] $iterm $diode]
+            }
+        }
+        set used [dict create]
+        foreach pair [lsort -real -index 0 $pairs] {
+            lassign $pair distance iterm diode
+            if {[dict get $assigned $iterm] >= 0 || [dict exists $used $diode]} continue
+            dict set assigned $iterm $distance
+            dict set used $diode 1
+        }
+    }
+    return $assigned
 }
 
 proc macro_diode_reach {kind} {
@@ -116,7 +138,7 @@ proc macro_diode_slot {row taken x width} {
     return [lindex $best 1]
 }
 
-# adds a diode for each pin with none within reach; returns the number added
+# adds a diode for each pin without one of its own within reach; returns the number added
 # each diode goes to the free slot nearest to its pin, on one of the four rows nearest to the pin (for a macro pin,
 # beyond the macro's edge); a macro pin's diode is fixed there, so that the caller's detailed_placement moves logic
 # out of its way, and a gate's diode is legalised with the gate
@@ -128,9 +150,11 @@ proc add_macro_diodes {} {
     set taken [dict create]
     set index 0
     set added 0
-    foreach target [macro_diode_targets] {
+    set targets [macro_diode_targets]
+    set assigned [macro_diode_assign $targets]
+    foreach target $targets {
         lassign $target iterm kind
-        set distance [macro_diode_distance $iterm]
+        set distance [dict get $assigned $iterm]
         if {$distance >= 0 && $distance <= [macro_diode_reach $kind]} continue
         lassign [macro_diode_centre [$iterm getBBox]] x y
         set box [[$iterm getInst] getBBox]
@@ -189,15 +213,17 @@ proc place_macro_diodes {} {
     return $total
 }
 
-# every pin has its diode within reach, or the stage fails; prints the counts and the farthest diodes
+# every pin has a diode of its own within reach, or the stage fails; prints the counts and the farthest diodes
 proc check_macro_diodes {stage} {
     set counts [dict create macro 0 gate 0]
     set farthest [dict create macro 0.0 gate 0.0]
     set missing {}
-    foreach target [macro_diode_targets] {
+    set targets [macro_diode_targets]
+    set assigned [macro_diode_assign $targets]
+    foreach target $targets {
         lassign $target iterm kind
         dict incr counts $kind
-        set distance [macro_diode_distance $iterm]
+        set distance [dict get $assigned $iterm]
         if {$distance < 0 || $distance > [macro_diode_reach $kind]} {
             lappend missing "[[$iterm getInst] getName]/[[$iterm getMTerm] getName] ([expr {$distance < 0 ? "none" : [format %.1f $distance]}])"
             continue

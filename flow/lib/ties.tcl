@@ -1,6 +1,8 @@
 # shared tie cells
 # the floorplan gives every tied pin a tie cell of its own, mostly the reset pins of flops without a reset,
-# so after global placement neighbouring loads are gathered onto one tie cell, up to the library's fanout limit of 8
+# so after global placement neighbouring loads are gathered onto one tie cell, up to the library's fanout limit of 8;
+# loads are grouped by their pins' places, so that the tie of an SRAM's tied pins stands at those pins, not at the
+# macro's corner, and its net is short
 set block [ord::get_db_block]
 set dbu [$block getDbUnitsPerMicron]
 set tie_fanout 8
@@ -18,7 +20,9 @@ foreach {cell port} {sg13g2_tiehi L_HI sg13g2_tielo L_LO} {
         foreach iterm [$net getITerms] {
             set load [$iterm getInst]
             if {$load eq $inst} continue
-            lassign [$load getLocation] x y
+            # the pin's own place: an SRAM's pins lie up to its width away from its origin
+            lassign [$iterm getAvgXY] found x y
+            if {!$found} { lassign [$load getLocation] x y }
             set band [expr {$y / $tie_band}]
             lappend loads [list $iterm $band [expr {$band % 2 ? -$x : $x}] $x $y]
         }
