@@ -204,6 +204,11 @@ antenna-strict: $(VIEWS)/memc.gds
 antenna-strict-cases:
 	tests/antenna_strict/run.sh
 
+# check_macro_diodes on the final block, and on it with one diode taken off a net of several SRAM inputs
+.PHONY: macro-diodes
+macro-diodes: $(FINAL_RESULTS)/6_final.gds
+	tests/macro_diodes/run.sh $(FINAL_RESULTS)/6_final.odb
+
 # full-load and idle power by part and by unit, from the activity that the idle-power check leaves
 .PHONY: power-parts hold-buffers buffer-series register-activity
 power-parts: $(VIEWS)/memc_typ.spef
@@ -223,7 +228,7 @@ register-activity: $(VIEWS)/memc_typ.spef $(VIEWS)/memc_slow.spef
 
 # the whole sign-off from a clean build, then the project's own checks
 # each further project check is a make target named in PROJECT_CHECKS
-PROJECT_CHECKS = check-floorplan check-views clock-tree scan-shift scan-enable antenna-strict idle-power power-parts four-state mutant-proofs
+PROJECT_CHECKS = check-floorplan check-views clock-tree scan-shift scan-enable antenna-strict macro-diodes idle-power power-parts four-state mutant-proofs
 
 signoff: final views
 	status=0; \
