@@ -1,6 +1,6 @@
 # memc hand-off views
 
-These files are generated. `make release-views` copied them from the build of commit 4038dbdf3ddb42a60a57f1651a3097b1e504c077, after `make views` had written them in `build/views`. Every whole sign-off run compares them with the views that it has just built (`[[rebuilt]]` in `signoff/memc.toml`).
+These files are generated. `make release-views` copied them from the build of commit 91a79108800a8ac5211f73bf27a7a7542e97bea0, after `make views` had written them in `build/views`. Every whole sign-off run compares them with the views that it has just built (`[[rebuilt]]` in `signoff/memc.toml`).
 
 | file | view |
 |---|---|
@@ -15,8 +15,8 @@ The GDS, the scan-inserted netlist and the parasitics are not kept in the reposi
 
 | file | SHA-256 |
 |---|---|
-| `memc.gds` | `0b410cf498188cae0cf2b9f444e3c8e4cc43194feb5ee58d6f17248e93043111` |
-| `memc.v` | `18473db1add9c8d283f953c0651ba8f7a8dcfba840cad1b165f687d88035b69a` |
-| `memc_slow.spef` | `a6a42712a84e90589702d2b2b878c9c29af7e878496103b5457b380cf81fdb02` |
-| `memc_typ.spef` | `98b5b32ef0ff1fb30d8b5e6faace9351e792599895e738fad7002b57d63e295d` |
-| `memc_fast.spef` | `ea7c25bfd2f06b364ad1e6fc0f085d13695100059eb195ade7aaf4c2a612fac0` |
+| `memc.gds` | `d91e77d39c64d0711af9c261b1513f964b78ae62efac45fe364af907e010c85c` |
+| `memc.v` | `1fa249f18062b1a76e915d27cf305609a05428be340d548f10365568369ef31e` |
+| `memc_slow.spef` | `1d5ef0f77bfc66071ea2ec80d398c702420b3ee9d7b19e1dc0f83596e3ec35bd` |
+| `memc_typ.spef` | `98f9343ffee5768176167d2809b3bdaaa8e68d700adbba61ca7c1193984950be` |
+| `memc_fast.spef` | `7632998224adbd82d6a0f64473bee1167db4db591b7fd6bfc1c8de6fb951cabf` |
