@@ -156,6 +156,73 @@ while {$gap > 0.07 && $trims < 8} {
     set gap [expr {[mean_clock_arrival clk slow] - [mean_clock_arrival reg_clk slow]}]
 }
 puts [format "eco: %d buffers ahead of the reg_clk tree, now %.3f ns from clk at slow" $trims $gap]
+
+# free-running registers of clk against the clock's mean insertion
+# the flow equalizes the gated branches only, and the free-running registers, which include most of the registers
+# beside the signal ports, come out about 0.4 ns earlier; a port register must stand within 500 ps of the mean, so
+# each free-running register more than 0.38 ns early at slow gets small buffers of its own ahead of its clock pin,
+# one at a time until it is within that; the input FIFO's gates on that branch already stand later and are left alone
+proc free_running_registers {port_name} {
+    # registers whose clock comes from the port through buffers only
+    set block [ord::get_db_block]
+    set found {}
+    set queue [list [[$block findBTerm $port_name] getNet]]
+    while {[llength $queue]} {
+        set net [lindex $queue end]
+        set queue [lrange $queue 0 end-1]
+        foreach iterm [$net getITerms] {
+            if {![$iterm isInputSignal]} continue
+            set inst [$iterm getInst]
+            set master [[$inst getMaster] getName]
+            if {[string match sg13g2_buf_* $master]} {
+                lappend queue [[$inst findITerm X] getNet]
+            } elseif {![[$inst getMaster] isBlock] && [[$iterm getMTerm] getName] eq "CLK" && [$inst findITerm GATE] eq "NULL"} {
+                lappend found $inst
+            }
+        }
+    }
+    return $found
+}
+set mean [mean_clock_arrival clk slow]
+set port_early 0.38
+set early_master [[ord::get_db] findMaster sg13g2_buf_1]
+set early_index 0
+set early_buffers 0
+set early_registers 0
+set free_insts [free_running_registers clk]
+foreach inst $free_insts {
+    set clock_pin [$inst findITerm CLK]
+    set pin [get_pins "[$inst getName]/CLK"]
+    set count 0
+    while {[get_property $pin arrival_max_rise] < $mean - $port_early && $count < 4} {
+        while {[$block findInst "port_clock_delay_$early_index"] ne "NULL" || [$block findNet "port_clock_delay_net_$early_index"] ne "NULL"} {
+            incr early_index
+        }
+        set buffer [odb::dbInst_create $block $early_master "port_clock_delay_$early_index"]
+        set net [odb::dbNet_create $block "port_clock_delay_net_$early_index"]
+        $net setSigType CLOCK
+        set upstream [$clock_pin getNet]
+        $clock_pin disconnect
+        $clock_pin connect $net
+        [$buffer findITerm A] connect $upstream
+        [$buffer findITerm X] connect $net
+        $buffer setLocation {*}[$inst getLocation]
+        $buffer setPlacementStatus PLACED
+        incr count
+    }
+    if {$count} {
+        incr early_registers
+        incr early_buffers $count
+    }
+}
+set earliest ""
+foreach inst $free_insts {
+    set pin [get_pins "[$inst getName]/CLK"]
+    set arrival [get_property $pin arrival_max_rise]
+    if {$earliest eq "" || $arrival < $earliest} { set earliest $arrival }
+}
+puts [format "eco: %d free-running registers of clk, %d more than %.2f ns before the mean of %.3f ns at slow given %d buffers; earliest now %.3f ns" \
+    [llength $free_insts] $early_registers $port_early $mean $early_buffers $earliest]
 global_connect
 
 # slew and capacitance against the extracted wires
