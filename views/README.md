@@ -1,6 +1,6 @@
 # memc hand-off views
 
-These files are generated. `make release-views` copied them from the build of commit 91a79108800a8ac5211f73bf27a7a7542e97bea0, after `make views` had written them in `build/views`. Every whole sign-off run compares them with the views that it has just built (`[[rebuilt]]` in `signoff/memc.toml`).
+These files are generated. `make release-views` copied them from the build of commit 57a2532d58a0e270fc8e0f4a535b75e322215019, after `make views` had written them in `build/views`. Every whole sign-off run compares them with the views that it has just built (`[[rebuilt]]` in `signoff/memc.toml`).
 
 | file | view |
 |---|---|
@@ -15,8 +15,8 @@ The GDS, the scan-inserted netlist and the parasitics are not kept in the reposi
 
 | file | SHA-256 |
 |---|---|
-| `memc.gds` | `d91e77d39c64d0711af9c261b1513f964b78ae62efac45fe364af907e010c85c` |
-| `memc.v` | `1fa249f18062b1a76e915d27cf305609a05428be340d548f10365568369ef31e` |
-| `memc_slow.spef` | `1d5ef0f77bfc66071ea2ec80d398c702420b3ee9d7b19e1dc0f83596e3ec35bd` |
-| `memc_typ.spef` | `98f9343ffee5768176167d2809b3bdaaa8e68d700adbba61ca7c1193984950be` |
-| `memc_fast.spef` | `7632998224adbd82d6a0f64473bee1167db4db591b7fd6bfc1c8de6fb951cabf` |
+| `memc.gds` | `5e945692345dac6b898eb5685084102c8a7251906c44fe77e1988261ab727da4` |
+| `memc.v` | `932d95a300d81c9d270bd024f7ed69a17abd36fcbddbb24368d041be51cf3320` |
+| `memc_slow.spef` | `c664b2c28221deb66c5a0848e4c9ece1b8f55305a749cb1cebf1fe11ce17467f` |
+| `memc_typ.spef` | `164b5d4bf188805c9849ba20ded125caded9708c0192ebd2b9c33d482f238641` |
+| `memc_fast.spef` | `9095f3d21d5de5087c6637b54ea1434c23b67d818b0480e58ed1c53f331f2b9d` |
