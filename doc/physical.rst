@@ -70,7 +70,7 @@ Every clock gate takes the free clock, and each SRAM clock pin hangs on a gate o
 #. The gates' clock pins and the free branch are grouped upward in the bank, and one ``sg13g2_buf_16`` at the ``clk`` port drives the bank over the trunk.
 #. With the placement's parasitics at the slow corner, ``sg13g2_buf_4`` buffers go between each early gate and its strong buffer until the branch's mean arrival is within one buffer delay (0.12 ns) of the latest branch's. Those buffers stop with their gate.
 
-In an idle state only the trunk, the bank and the free branch toggle. The free-running registers are clocked about 0.4 ns ahead of the gated ones, which the flow's hold repair covers. The earlier tree placed each gate at its registers and balanced every branch, free ones included, with chains of ``sg13g2_buf_16``, whose always-running part took about 2.8 mW in pass-through (``runs/release_fourth.rst``).
+In an idle state only the trunk, the bank and the free branch toggle. The free-running registers come out of the tree about 0.4 ns ahead of the gated ones. Since several of them sit on port paths, where the limit is 500 ps from the clock's mean, the ECO gives each free-running register more than 0.38 ns before the mean at slow ``sg13g2_buf_1`` of its own ahead of its clock pin (on the build of 57a2532, 130 buffers for 112 registers in the first round and one more in the second, ``runs/antenna_build.rst``); the input FIFO's entry gates on that branch, whose registers already stand later, are left alone. The earlier tree placed each gate at its registers and balanced every branch, free ones included, with chains of ``sg13g2_buf_16``, whose always-running part took about 2.8 mW in pass-through (``runs/release_fourth.rst``).
 
 After the tree, ``flow/lib/clock.tcl`` reads the constraints again with the tree built, gives any clock net with more than 8 loads or with a register or macro more than 150 um from its driver buffers of its own, buffers the enable nets that now run to the bank (``repair_design``), and places buffers ahead of the ``reg_clk`` tree until its mean insertion delay equals that of ``clk`` at the slow corner. Clock nets are routed on Metal4 and Metal5, and each buffer that a project script adds and its output net have different names, since a Verilog netlist cannot give both one name.
 
@@ -84,6 +84,6 @@ Routing
 
 Signals are routed on Metal2 to Metal5, and Metal1 carries only the cells' own pins and rails. The global router keeps 35% of Metal2's tracks, 50% of Metal3's and 85% of Metal4's and Metal5's, because Metal2 carries the cells' pin access. Fill cells (``sg13g2_fill_1`` and ``sg13g2_fill_2``, no decap) are placed before detailed routing, so the router sees them. Antenna violations are repaired with ``sg13g2_antennanp`` diodes after global routing, and again after detailed routing, where the fill is taken out while the diodes are placed and their nets routed again.
 
-The SRAM pins get diodes of their own. ``check_antennas`` judges an SRAM pin by the figures of the macro's LEF, and the kit's antenna deck counts a net's diode or driver on every layer once any metal joins it, so neither sees a net whose Metal2 over an SRAM's gates outgrows the ratio of 200 before its diode or driver is joined; an SRAM's own wire already takes up to 41% of that ratio. ``flow/lib/macro_diodes.tcl`` therefore puts an ``sg13g2_antennanp`` beside each connected SRAM input and beside each gate that an SRAM output drives. Before global routing, a macro pin's diode is fixed in the free site nearest to the pin on one of the four rows beyond the macro's 20 um halo, and the logic there is legalized around it; a gate's diode is legalized with the gate. After the repairs at global route and after the ECO's hold repair, pins that were moved onto nets without a diode get one, and the stage fails if any SRAM pin is left without a diode within 40 um, or any gate without one within 30 um. ``make antenna-strict`` runs the kit's antenna deck on the hand-off GDS with a diode or driver counted only from the metal that joins it (a copy of the deck made at run time under ``build/``), and fails on any marker. On the build of 2e7793a's flow it finds one net over the ratio: the tie-low net of ``u_luma_next_odd``'s ``A_BIST_ADDR[0]`` to ``[7]``, whose eight pins share one diode within 40 um, at 243.7 on Metal2 at two gates inside the SRAM. The same GDS with the 1,777 SRAM-pin diodes taken out (``tests/antenna_strict/strip_macro_diodes.sh``) fails on 45 nets (90 gates), up to 757.3. Giving each SRAM pin a diode of its own, rather than sharing one within reach, is the next change; it is not built.
+The SRAM pins get diodes of their own. ``check_antennas`` judges an SRAM pin by the figures of the macro's LEF, and the kit's antenna deck counts a net's diode or driver on every layer once any metal joins it, so neither sees a net whose Metal2 over an SRAM's gates outgrows the ratio of 200 before its diode or driver is joined; an SRAM's own wire already takes up to 41% of that ratio. ``flow/lib/macro_diodes.tcl`` therefore puts an ``sg13g2_antennanp`` beside each connected SRAM input and beside each gate that an SRAM output drives, one diode to a pin: on each net, pins and diodes are paired nearest first, so that pins sharing a net, such as eight address pins on one tie cell, do not share a diode. Before global routing, a macro pin's diode is fixed in the free site nearest to the pin on one of the four rows beyond the macro's 20 um halo, and the logic there is legalized around it; a gate's diode is legalized with the gate. After the repairs at global route and after the ECO's hold repair, pins that were moved onto nets without a diode of their own get one, and the stage fails if any SRAM pin is left without its diode within 40 um, or any gate without one within 30 um; ``make macro-diodes`` repeats that check on the final database and shows it failing once a diode is taken off a net of seven SRAM pins. The tie cells of tied SRAM pins stand at those pins, since ``flow/lib/ties.tcl`` groups tied loads by their pins' places rather than by the instance's origin, which for an SRAM is its corner. ``make antenna-strict`` runs the kit's antenna deck on the hand-off GDS with a diode or driver counted only from the metal that joins it (a copy of the deck made at run time under ``build/``), and fails on any marker. On the build of 57a2532's flow (``runs/antenna_build.rst``), with 2,354 such diodes serving 1,922 SRAM inputs and 432 gates, the farthest 31.3 um from its SRAM pin, it finds no marker. The GDS of the same build before its last ECO, with those diodes taken out (``tests/antenna_strict/strip_macro_diodes.sh``), fails on 108 gates, up to 572.5 on Metal3. The earlier flow of 2e7793a, which let pins on one net share a diode within reach, left one net at 243.7 on Metal2: the tie-low net of ``u_luma_next_odd``'s ``A_BIST_ADDR[0]`` to ``[7]``, whose tie cell stood more than 400 um away at the macro's corner.
 
 The hand-off is the routed database finished as the ``final`` variant, after ``flow/lib/names.tcl`` gives every net a name apart from the instances, which a Verilog netlist requires. ``make eco`` (``flow/lib/eco.tcl``) repairs setup, hold, slew, capacitance and clock fanout on the routed database as the ``eco`` variant, with parasitics extracted by the flow's rules and scaled to the slow and fast corners as sign-off scales them. New and resized cells are legalized around the others, which stay in place, and only the nets whose pins changed are routed again. ``repair_design`` has no wire estimates in that session, so a net that it leaves over the slew limit on its extracted wires, typically a gate with no stronger size driving a long route, gets a ``sg13g2_buf_4`` beside its driver.
