@@ -41,7 +41,7 @@ The first sign-off of this build (views of 2e7a4d1) failed one item::
     FAIL  clocks       15 of 16 items passed, 328 s
             fail port_skew/func/slow_1p08V_125C/clk: 0.54254 ns (at most 0.5), u_pix_in.framing_pulse$_DFF_P_/CLK at 1.199, mean 1.742; 8 of 1148 port registers over
 
-The clock tree equalizes the gated branches only. Its log gave ``clk gated branches 1.744 to 1.913 ns, free-running sinks 1.313 to 1.443 ns at slow`` with placement parasitics; on the extracted database, 126 of the 11,079 ``clk`` sinks were more than 0.38 ns before the mean, all of them free-running registers, among them the handshake registers of ``u_pix_in`` and ``u_pix_out`` beside the ports. The build of 2e7793a had passed at 0.422 ns with the same tree. Delaying the whole free-running branch would also delay the input FIFO's 512 registers, whose gates hang on that branch and which already stand at 1.95 to 2.01 ns.
+The clock tree equalizes the gated branches only. Its log gave ``clk gated branches 1.744 to 1.913 ns, free-running sinks 1.313 to 1.443 ns at slow`` with placement parasitics; in sign-off's timing table of the extracted database, 126 of the 11,079 ``clk`` sinks were more than 0.38 ns before the mean, among them the handshake registers of ``u_pix_in`` and ``u_pix_out`` beside the ports, and the ECO's own timing of the same database found 113 of the 126 free-running registers that early. The build of 2e7793a had passed at 0.422 ns with the same tree. Delaying the whole free-running branch would also delay the input FIFO's 512 registers, whose gates hang on that branch and which already stand at 1.95 to 2.01 ns.
 
 Commit 57a2532 adds a step to the ECO after the ``reg_clk`` trim: each free-running register of ``clk`` more than 0.38 ns before the mean at slow gets ``sg13g2_buf_1`` of its own ahead of its clock pin, one at a time and at most four. Tried on the failed build's final database with its slow SPEF, it gave 113 registers 133 buffers. In the ECO, round 1 gave 112 registers 130 buffers (earliest 1.355 ns) and round 2 one more buffer (earliest 1.370 ns); setup and hold were then repaired as before.
 
