@@ -48,17 +48,17 @@ Both clocks must come from one source with their rising edges aligned. Every pat
 
 The insertion delay from either clock port to any register or SRAM clock pin must be at most 2.7 ns at every corner on the routed and extracted block, and the two trees' mean insertion delays must lie within 0.2 ns of each other. Every port budget counts from the mean clock arrival at the block's registers, not from the clock port. The stripe merger relies on this. The chip's tree balances the merger's registers against the block's mean arrival, so a clock edge reaches the block's ``clk`` port one mean insertion delay ahead of the merger's registers.
 
-The repair build (views of commit 3928d6e, ``runs/repair_build.rst``), measured by ``scripts/clock_tree.tcl`` with the parasitics of its views, in ns:
+The antenna build (views of commit e9448e6, ``runs/antenna_build.rst``), measured by ``scripts/clock_tree.tcl`` with the parasitics of its views, in ns:
 
 =======  ========  ==========  ===========  ============  ===========
 corner   clk mean  clk latest  SRAM latest  reg_clk mean  trees apart
 =======  ========  ==========  ===========  ============  ===========
-slow     1.781     2.153       1.887        1.776         0.004
-typical  1.163     1.377       1.220        1.114         0.048
-fast     0.811     0.937       0.846        0.755         0.056
+slow     1.831     2.114       2.054        1.775         0.056
+typical  1.195     1.379       1.302        1.113         0.083
+fast     0.834     0.969       0.882        0.754         0.081
 =======  ========  ==========  ===========  ============  ===========
 
-The clock gates stand in a bank at the tree's root, so the free-running registers are clocked up to 0.7 ns before the mean at the slow corner (earliest ``clk`` pin 1.151 ns). The timing models carry the insertion delay of both clocks as ``min_clock_tree_path`` and ``max_clock_tree_path`` arcs, written without the port's driver.
+The clock gates stand in a bank at the tree's root, so the free-running registers come out of the tree early; the ECO puts buffers ahead of those more than 0.38 ns before the mean, and the earliest ``clk`` pin is 0.59 ns before the mean at the slow corner (1.240 ns). The timing models carry the insertion delay of both clocks as ``min_clock_tree_path`` and ``max_clock_tree_path`` arcs, written without the port's driver.
 
 Resets
 ------
@@ -100,7 +100,7 @@ Supply and IR drop
 
 ``VDD`` and ``VSS`` are vertical TopMetal1 straps, 5 um wide at a pitch of 75.6 um, the two nets 35 um apart: 30 for ``VDD`` from x = 63.98 um and 31 for ``VSS`` from x = 28.98 um (strap centres), from about y = 11 um to y = 1,656 um. The chip feeds them from horizontal TopMetal2 straps, taken at a pitch of 150 um for each net, ``VDD`` at y = 86.34 um and every 150 um above it and ``VSS`` at y = 161.34 um and every 150 um above it, so the block receives current only where those straps cross its own. ``scripts/power/feed_points.tcl`` writes these crossings into the ``[power]`` table of ``signoff/memc.toml``. The static IR-drop limit of 2.5% per rail is the block's share alone. The chip's drop down to its TopMetal2 straps adds to it and must be budgeted at the chip level.
 
-The repair build's sign-off run, fed only at those crossings, gave a worst static drop of 0.12% on ``VDD`` (1.4 mV) and 0.32% on ``VSS`` (3.8 mV).
+The antenna build's sign-off run (views of e9448e6), fed only at those crossings, gave a worst static drop of 0.066% on ``VDD`` (0.80 mV) and 0.076% on ``VSS`` (0.92 mV). The repair build's gave 0.12% and 0.32%.
 
 Keep-outs
 ---------
@@ -127,7 +127,7 @@ The 11,272 flip-flops are shifted as follows:
 #. Set ``scan_en`` to 1 and run both clocks at 40 ns with their rising edges aligned. Each ``scan_in`` is taken on a rising edge, and ``scan_out`` changes after it. The longest chain needs 1,583 shift cycles.
 #. Set ``scan_en`` to 0 for the capture cycle, and then back to 1 to shift out.
 
-Neither mode times the transition of ``scan_en``, because ``func`` holds it at 0 and ``shift`` at 1. The tester must therefore change it only while both clocks are stopped low, at least one shift period (40 ns) before the next rising edge. ``make scan-enable`` measures this on the routed block at slow, with the setup time of each pin and the clock's insertion delay. In the repair build ``scan_en`` reaches the last of its 11,272 scan enables and 100 clock-gate test enables 35.67 ns after the port, through 89 ``sg13g2_buf_1`` in series, which leaves 5.20 ns of the 40 ns. A rising edge less than 34.8 ns after the change would find flip-flops still in shift. The flow does not time ``scan_en``. No mode times a capture cycle either (``test_mode`` at 1 and ``scan_en`` at 0), so capture must run at the shift rate.
+Neither mode times the transition of ``scan_en``, because ``func`` holds it at 0 and ``shift`` at 1. The tester must therefore change it only while both clocks are stopped low, at least one shift period (40 ns) before the next rising edge. ``make scan-enable`` measures this on the routed block at slow, with the setup time of each pin and the clock's insertion delay. In the antenna build (views of e9448e6) ``scan_en`` reaches the last of its 11,272 scan enables and 100 clock-gate test enables 35.64 ns after the port, through 89 ``sg13g2_buf_1`` in series, which leaves 5.32 ns of the 40 ns. A rising edge less than 34.7 ns after the change would find flip-flops still in shift. The flow does not time ``scan_en``. No mode times a capture cycle either (``test_mode`` at 1 and ``scan_en`` at 0), so capture must run at the shift rate.
 
 The SRAMs are not covered by the block's scan. Their BIST ports are tied off in the wrappers, and in ``test_mode`` the macros are neither read nor written, so the register row behind each ``A_DOUT`` captures whatever the macro last held. A test tool must treat those captures as unknown.
 
@@ -151,14 +151,14 @@ Power
 
 Power is computed on the routed block with its typical parasitics and the activity of three testbench runs on the netlist, by ``make idle-power``. The standard cells of each idle run must draw at most 15% of their full-load figure.
 
-The repair build, by ``scripts/power/run.sh`` on its routed database with the typical parasitics of its views:
+The antenna build (views of e9448e6), by ``scripts/power/run.sh`` on its routed database with the typical parasitics of its views:
 
 ===========  ==================  ===============  ==========  =========  ============  ===========================
 run          window (ns)         standard cells   macros      total      of full load  activity
 ===========  ==================  ===============  ==========  =========  ============  ===========================
-workload_3d  111,646 to 762,382  52.31 mW         4.22 mW     56.53 mW   100%          ``workload_3d.saif.gz``
-passthrough  358,758 to 766,982  6.05 mW          0.09 mW     6.14 mW    11.6%         ``passthrough.saif.gz``
-blanking     193,570 to 226,906  2.62 mW          0.01 mW     2.62 mW    5.0%          ``blanking.saif.gz``
+workload_3d  111,646 to 762,382  52.67 mW         4.22 mW     56.89 mW   100%          ``workload_3d.saif.gz``
+passthrough  358,758 to 766,982  6.33 mW          0.09 mW     6.43 mW    12.0%         ``passthrough.saif.gz``
+blanking     193,570 to 226,906  2.88 mW          0.01 mW     2.89 mW    5.5%          ``blanking.saif.gz``
 ===========  ==================  ===============  ==========  =========  ============  ===========================
 
 The windows are those that the testbench prints as ``FIGURE`` lines, and the activity files are kept in ``runs/activity``. Release 4, with its gates at their registers and chains of large buffers ahead of the free-running registers and SRAM clock pins, drew 11.60 mW (19.4%) in pass-through.

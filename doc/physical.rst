@@ -50,7 +50,7 @@ The pixel input, the register port, the resets, ``reg_clk`` and the scan ports a
 .. figure:: pictures/placement.png
    :width: 100%
 
-   Placement of the repair build (built at commit 4ade4e1, ``runs/repair_build.rst``), drawn from its final DEF by ``scripts/layout_picture.py placement``. Standard cells are coloured by top-level unit, from their instance names or, where synthesis left none, from the unit of the cells they connect to. Clock buffers and gates are dark grey, hold and repair buffers light grey, and fill cells are left out. The pixel input and the register port sit at the west pins, the search fills the middle of the core, the vector post-processor stands beside ``u_vectors``, and the compensator lines the luma macros on the north and south edges, with the pixel output in the north-east corner at its east pins.
+   Placement of the antenna build (the flow of 57a2532, ``runs/antenna_build.rst``), drawn from its final DEF by ``scripts/layout_picture.py placement``. Standard cells are coloured by top-level unit, from their instance names or, where synthesis left none, from the unit of the cells they connect to. Clock buffers and gates are dark grey, hold and repair buffers light grey, and fill cells are left out. The pixel input and the register port sit at the west pins, the search fills the middle of the core, the vector post-processor stands beside ``u_vectors``, and the compensator lines the luma macros on the north and south edges, with the pixel output in the north-east corner at its east pins.
 
 Power grid
 ----------

@@ -4,88 +4,90 @@ Conebill-MEMC is one stripe engine of a 3D TV frame-rate converter. It takes the
 
 Release 1.0.1 is commit 65925ca, tagged `v1.0.1`. It adds to commit c1f0ada only the records of that commit's build: `runs/signoff.csv`, the activity files, the pictures and the documents. `make signoff NUM_CORES=8 SIGNOFF_ARGS=--record` on a clean checkout of c1f0ada built the block to GDS, repaired it in two ECO rounds, wrote the hand-off views, compared the views kept in `views/` with them and ended with `SIGNOFF PASS memc: 30 passed`, and the project's own checks passed on the same database. `signoff run signoff/memc.toml --release` on that database then ended `SIGNOFF PASS memc: 31 passed`. The design is signed off at its targets. Release 1.0.1 changes no target and no RTL. Against release 1.0 (commit bd55910, tag `v1.0`) it keeps the hand-off views in the repository, obstructs the LEF over the whole outline, writes the GDS and SPEF so that a rebuild repeats them byte for byte, and places the split buffers of the SRAM clock nets by their clock pins, so that the ECO no longer splits them again. The releases are listed in `doc/releases.rst`.
 
-Main holds release 1.0.1's design with three repairs. A picture's done report and figures, and a framing report, now reach the registers when the core reset acts while they cross to `reg_clk`. The last block rows of a picture now drain while the next picture's input pauses after its first beats. The arrival of `scan_en` at every scan and test enable is measured on the routed block (`make scan-enable`), and the integration notes give the tester's rule from that figure. The repair build laid these out with release 1.0.1's flow: commit 9424421 built to GDS on a clean clone with `make final views NUM_CORES=8`, its ECO run again at 4ade4e1 with a slew mend, and `signoff run signoff/memc.toml -j 8 --record` on the views of 3928d6e, which ended `SIGNOFF OPEN memc (not signed off): 29 passed; open: goals`. A second whole run on the same database from commit ab2749e, with the recorded figures, ended `SIGNOFF OPEN memc (not signed off): 30 passed; open: goals`, its `record` check passing. Every check passes but the goal of release 1.1, full-load power at most 50.7 mW, which is pending in `signoff/pending` because that release is deferred (`runs/repair_build.rst`). No release is cut from the repair build, and release 1.0.1 stays the signed-off release.
+Main holds release 1.0.1's design with three repairs. A picture's done report and figures, and a framing report, now reach the registers when the core reset acts while they cross to `reg_clk`. The last block rows of a picture now drain while the next picture's input pauses after its first beats. The arrival of `scan_en` at every scan and test enable is measured on the routed block (`make scan-enable`), and the integration notes give the tester's rule from that figure. The repair build laid these out with release 1.0.1's flow and ended `SIGNOFF OPEN` with only release 1.1's power goal open (`runs/repair_build.rst`).
 
-Main now also puts an antenna diode beside each SRAM input and beside each gate that an SRAM output drives (`flow/lib/macro_diodes.tcl`), because `check_antennas` and the kit's antenna deck do not see metal over an SRAM's gates that outgrows the ratio before its diode or driver joins. `make antenna-strict`, a project check, runs the kit's antenna deck with a diode or driver counted only from the metal that joins it. The build of 2e7793a's flow (`make final views NUM_CORES=8`, 2026-12-22 13:02 to 14:27, views in a0b29f4) ends `signoff run signoff/memc.toml -j 6 --record` with `SIGNOFF OPEN memc (not signed off): 29 passed; open: goals`: setup +0.176 ns at slow, hold +0.093 ns at fast, power 56.13 mW, IR 0.11%, LVS and main DRC clean. `make antenna-strict` still fails on one net, the tie-low net of `u_luma_next_odd`'s `A_BIST_ADDR[0]` to `[7]`, whose eight pins share one diode, at ratio 243.7 on Metal2 against 200; without the SRAM-pin diodes the same GDS fails on 45 nets. This is open and listed in `signoff/pending`. The other project checks passed on that build; the extra DRC rule sets were not finished on its GDS. The table below is still the repair build's unless a row names 2e7793a.
+Main's flow now also puts an antenna diode of its own beside each SRAM input and beside each gate that an SRAM output drives (`flow/lib/macro_diodes.tcl`), because `check_antennas` and the kit's antenna deck do not see metal over an SRAM's gates that outgrows the ratio before its diode or driver joins. The tie cells of tied SRAM pins stand at those pins (`flow/lib/ties.tcl`), and the ECO brings free-running registers of `clk` that stand more than 0.38 ns before the clock's mean to within that (`flow/lib/eco.tcl`). `make antenna-strict`, a project check, runs the kit's antenna deck with a diode or driver counted only from the metal that joins it. The antenna build, the flow of 57a2532 (`make cts` and `make final views NUM_CORES=8` from an empty `build/`, 2026-12-22 17:14 to 19:31, the ECO run again from the routed database of 13f6a60), ends `signoff run signoff/memc.toml -j 6 --record` on the views of e9448e6 with `SIGNOFF OPEN memc (not signed off): 29 passed; open: goals`. `make antenna-strict` finds 0 markers on its GDS, and every other project check passes. The one open item of sign-off is release 1.1's power goal, 56.45 mW against 50.7, pending in `signoff/pending` because that release is deferred (`runs/antenna_build.rst`). No release is cut from this build, and release 1.0.1 stays the signed-off release.
 
 Release 1.1, the power recovery, is deferred. Its RTL and flow were taken out of main at b85eea3 and stay in the history up to 04094a5, with their records (`runs/release11_baseline.rst`, `runs/release11_experiments.rst`).
 
-![Routed wires of the repair build: the clock from the south-edge port to the bank of gates at the centre in red, each gate's branch in magenta, and the VDD and VSS straps in orange and blue](doc/pictures/routed.png)
+![Routed wires of the antenna build: the clock from the south-edge port to the bank of gates at the centre in red, each gate's branch in magenta, and the VDD and VSS straps in orange and blue](doc/pictures/routed.png)
 
-The repair build (built at commit 4ade4e1), drawn from its final DEF by `scripts/layout_picture.py routed` without cells and fill: signal wires in light colours by layer, the VDD and VSS straps in orange and blue on TopMetal1 across the core and on Metal5 over the seven SRAM macros, the clock from the `clk` port on the south edge and the `reg_clk` port on the west edge to the clock gates in red, with the bank at the centre, and each gate's branch down to its first fan-out in magenta. The placement by unit is in the physical design chapter of the reference manual.
+The antenna build (the flow of 57a2532), drawn from its final DEF by `scripts/layout_picture.py routed` without cells and fill: signal wires in light colours by layer, the VDD and VSS straps in orange and blue on TopMetal1 across the core and on Metal5 over the seven SRAM macros, the clock from the `clk` port on the south edge and the `reg_clk` port on the west edge to the clock gates in red, with the bank at the centre, and each gate's branch down to its first fan-out in magenta. The placement by unit is in the physical design chapter of the reference manual.
 
 ## Targets and results
 
-Unless a row says otherwise, the figures come from the repair build: sign-off and the project's checks on the database built from 9424421 with the ECO of 4ade4e1, with the views of 3928d6e (2026-12-21 23:31 to 2026-12-22 01:43, `runs/repair_build.rst`). Its figures are in `runs/signoff.csv`.
+Unless a row says otherwise, the figures come from the antenna build: sign-off and the project's checks on the database of the flow of 57a2532, with the views of e9448e6 (2026-12-22 17:14 to 20:05, `runs/antenna_build.rst`). Its figures are in `runs/signoff.csv`.
 
 | target | limit | measured | run, commit | state |
 | --- | --- | --- | --- | --- |
-| core clock, func | 8.333 ns, slack >= 0 at every corner | setup +0.110 ns at slow, +1.895 typical, +2.815 fast | sign-off, 3928d6e | closed |
-| register clock | 16.666 ns, synchronous | met at every corner (setup as above is the worst of both clocks) | sign-off, 3928d6e | closed |
-| hold, every corner, both modes | slack >= 0 | +0.095 ns at fast in `func` (+0.095 in `shift`), +0.165 typical, +0.240 slow | sign-off, 3928d6e | closed |
-| scan shift | 40 ns, full scan, 8 chains | setup +2.862 ns and hold +0.095 ns in `shift`; 11,272 of 11,272 scan flip-flops in 8 chains, each shifted on the final netlist | sign-off and `make scan-shift`, 3928d6e | closed |
-| arrival of `scan_en` | every scan and test enable settled within one 40 ns shift period of the change, at slow | 35.67 ns after the port at the last of 11,272 scan enables and 100 clock-gate test enables, 5.20 ns of slack with setup and insertion delay | `make scan-enable`, 3928d6e | closed |
-| slew, capacitance, fanout | Liberty's, fanout 8 on clocks too | no violation at any corner; worst slew 0.548 of 0.595 ns at an SRAM address pin | sign-off, 3928d6e | closed |
-| port buffers | a buffer between every port and logic | passes, every scan port buffered | sign-off, 3928d6e | closed |
-| clock insertion | <= 2.7 ns at every corner, trees within 0.2 ns | `clk` latest 2.153 ns at slow (1.377 typical, 0.937 fast), SRAM clock pins latest 1.887 ns; means 1.781 and 1.776 ns at slow, 0.004 ns apart (0.056 at fast) | `make clock-tree`, 3928d6e | closed |
-| clock-pin slew, port-register skew | <= 150 ps at typical; 300 ps or 500 ps with macros | clocks passes 16 of 16 items; clock slew 44 ps, port skew 0.422 ns | sign-off, 3928d6e | closed |
-| standard-cell idle power | <= 15% of full load | pass-through 11.6% (6.05 of 52.31 mW), blanking 5.0% (2.62 mW), typical corner with extracted parasitics; activity in `runs/activity` | `make idle-power`, 3928d6e | closed |
-| full-load power | reported | 56.08 mW at typical, of which 13.46 mW clock and 4.26 mW macros | sign-off, 3928d6e | reported |
-| status across a core reset | the interface chapter's Register timing and Resets | done, `PICTURES`, `CYCLES`, `STALLS` and framing kept with `rst_n` acting at any edge before the status update edge; not counted at the accepting edge itself. Release 1.0.1's RTL fails both runs | `make repairs` (`done_reset`, `framing_reset`), 836eede | closed |
-| last block rows without the next picture | the interface chapter's Pixel output, DR-6 | the older picture finishes during a 60,000-cycle pause of the next picture's input after 1 to 700 beats, in 3D, pass-through and 2D, bit-exact. Release 1.0.1's RTL stops at 360 of 720 beats | `make repairs` (`pause_*`), 836eede | closed |
-| full-load power, release 1.1 goal | <= 50.7 mW (`[[goal]]` in `signoff/memc.toml`) | 56.08 mW; release 1.1's changes, which gave 49.64 mW in a trial build that missed setup, are deferred (`runs/release11_experiments.rst`) | sign-off, 3928d6e | open, pending |
-| hold buffers, release 1.1 goal | <= 500 in the final layout | 2,108 (559 at SRAM inputs, 1,378 on short paths) | `make hold-buffers`, 3928d6e | open, deferred |
-| buffers in series, release 1.1 goal | no reset or control net through more than 6 | `scan_en` 89, the core reset 13 | `make buffer-series`, 3928d6e | open, deferred |
-| static IR drop | <= 2.5% per rail | 0.32% (3.84 mV) on `VSS`, 0.12% on `VDD`, fed only where the chip's TopMetal2 straps cross the block's, 150 um apart | sign-off, 3928d6e | closed |
-| LVS | clean | 11 of 11 items; the kit's SRAMs are black boxes | sign-off, 3928d6e | closed |
-| DRC | clean, no waiver | 0 markers from the kit's main rules; the extra rule sets, which a release of over 10,000 cells leaves out, 0 markers in 8,168 s | sign-off and `make drc-extra`, 3928d6e | closed |
-| routing, antennas, grid, placement, macros | clean | all pass; 0 router markers, 0 antenna violations, 4.10 m of wire | sign-off, 3928d6e | closed |
-| antennas on the GDS, diode or driver counted from the metal that joins it | ratio <= 200 | 1 net over: 243.7 on Metal2 (tie-low net of `u_luma_next_odd`'s `A_BIST_ADDR`, one diode for eight pins); 45 nets without the SRAM-pin diodes | `make antenna-strict`, build of 2e7793a | open |
-| parasitics | every loaded net annotated | passes at the three corners | sign-off, 3928d6e | closed |
-| equivalence | final netlist equals synthesis and the RTL | equiv 6 of 6 items, rtl 6 of 6 items | sign-off, 3928d6e | closed |
-| constraints | the specification's SDC limits | sdc 21 of 21, constrained 19 of 19, exceptions 3 of 3 | sign-off, 3928d6e | closed |
-| search cycles per block x lanes | <= 1,792 | 186 x 8 = 1,488 | bench `test=workload_3d`, 3928d6e | closed |
-| 3D block row | <= 7,111 cycles | 5,911 | bench `test=workload_3d`, 3928d6e | closed |
-| blend | <= 1,000 cycles per 1,000 pixels | 1,000 | bench `test=workload_3d`, 3928d6e | closed |
-| cells | about 30,000 planned, 60,000 ceiling (the plan's corrected size about 55,000) | sign-off's `logic_cells` 51,160 (buffers and ties aside) of 105,377 synthesized; 66,605 placed cells in the final layout, fill aside; 11,340 registers | sign-off, 3928d6e | within the ceiling |
-| die area | <= 3,863,000 um2 (locked goal) | 3,862,326 um2, die 2,316.96 x 1,666.98 um | sign-off, 3928d6e | closed |
-| outline | 1.4:1, 54% utilization after scan replacement | core 2,296.80 x 1,644.30 um, 54.16% after scan replacement (ties apart), 59.56% placed at the end | `make check-floorplan`, 3928d6e | closed |
-| pins, layers, macros, supplies | west, east, south; signals Metal1 to Metal5; legal macros on the edges; every supply pin connected | `make check-floorplan` passes | repair build and CI, 3928d6e | closed |
-| hand-off views | LEF, GDS, Liberty, netlist and SDC agree; the kept views equal the built ones | `make check-views` passes (die, 273 pins, obstructions over the whole outline on Metal1 to Metal5 and TopMetal1, SDC without variables); rebuilt 6 of 6 items | repair build, 3928d6e | closed |
-| testbench | every run passes | bench 16 of 16 and gatesim 24 of 24, on RTL and netlists; `make repairs` 5 of 5 | sign-off, 3928d6e | closed |
-| mutants | 85% of 30, 70% of 20 | 100% and 80% (control); of the four control survivors, two proved to change no output of their unit and two proved equal at `comp`'s outputs with `pixel` compared while valid (`make mutant-proofs`) | sign-off, 3928d6e | closed |
-| coverage | 90% lines and branches | 97.13% lines, 94.51% branches | sign-off, 3928d6e | closed |
+| core clock, func | 8.333 ns, slack >= 0 at every corner | setup +0.412 ns at slow (+0.525 between registers), +1.953 typical, +2.848 fast | sign-off, e9448e6 | closed |
+| register clock | 16.666 ns, synchronous | met at every corner (setup as above is the worst of both clocks) | sign-off, e9448e6 | closed |
+| hold, every corner, both modes | slack >= 0 | +0.097 ns at fast in `func` (+0.097 in `shift`), +0.168 typical, +0.266 slow | sign-off, e9448e6 | closed |
+| scan shift | 40 ns, full scan, 8 chains | setup +3.292 ns and hold +0.097 ns in `shift`; 11,272 of 11,272 scan flip-flops in 8 chains, each shifted on the final netlist | sign-off and `make scan-shift`, e9448e6 | closed |
+| arrival of `scan_en` | every scan and test enable settled within one 40 ns shift period of the change, at slow | 35.64 ns after the port at the last of 11,272 scan enables and 100 clock-gate test enables, 5.32 ns of slack with setup and insertion delay | `make scan-enable`, e9448e6 | closed |
+| slew, capacitance, fanout | Liberty's, fanout 8 on clocks too | no violation at any corner; worst slew 0.467 of 0.595 ns at an SRAM data pin | sign-off, e9448e6 | closed |
+| port buffers | a buffer between every port and logic | passes, every scan port buffered | sign-off, e9448e6 | closed |
+| clock insertion | <= 2.7 ns at every corner, trees within 0.2 ns | `clk` latest 2.114 ns at slow (1.379 typical, 0.969 fast), SRAM clock pins latest 2.054 ns; means 1.831 and 1.775 ns at slow, 0.056 ns apart (0.083 typical, 0.081 fast) | `make clock-tree`, e9448e6 | closed |
+| clock-pin slew, port-register skew | <= 150 ps at typical; 300 ps or 500 ps with macros | clocks passes 16 of 16 items; clock slew 44 ps, port skew 0.438 ns at slow (the build's first sign-off, before the ECO step for free-running registers, failed at 0.543) | sign-off, e9448e6 | closed |
+| standard-cell idle power | <= 15% of full load | pass-through 12.0% (6.33 of 52.67 mW), blanking 5.5% (2.88 mW), typical corner with extracted parasitics; activity in `runs/activity` | `make idle-power`, e9448e6 | closed |
+| full-load power | reported | 56.45 mW at typical, of which 13.76 mW clock and 4.26 mW macros | sign-off, e9448e6 | reported |
+| status across a core reset | the interface chapter's Register timing and Resets | done, `PICTURES`, `CYCLES`, `STALLS` and framing kept with `rst_n` acting at any edge before the status update edge; not counted at the accepting edge itself. Release 1.0.1's RTL fails both runs | `make repairs` (`done_reset`, `framing_reset`), 836eede; CI of 13f6a60 | closed |
+| last block rows without the next picture | the interface chapter's Pixel output, DR-6 | the older picture finishes during a 60,000-cycle pause of the next picture's input after 1 to 700 beats, in 3D, pass-through and 2D, bit-exact. Release 1.0.1's RTL stops at 360 of 720 beats | `make repairs` (`pause_*`), 836eede; CI of 13f6a60 | closed |
+| full-load power, release 1.1 goal | <= 50.7 mW (`[[goal]]` in `signoff/memc.toml`) | 56.45 mW; release 1.1's changes, which gave 49.64 mW in a trial build that missed setup, are deferred (`runs/release11_experiments.rst`) | sign-off, e9448e6 | open, pending |
+| hold buffers, release 1.1 goal | <= 500 in the final layout | 2,220 (620 at SRAM inputs, 1,433 on short paths) | `make hold-buffers`, e9448e6 | open, deferred |
+| buffers in series, release 1.1 goal | no reset or control net through more than 6 | `scan_en` 89, the core reset 13 | `make buffer-series`, e9448e6 | open, deferred |
+| static IR drop | <= 2.5% per rail | 0.076% (0.916 mV) on `VSS`, 0.066% on `VDD`, fed only where the chip's TopMetal2 straps cross the block's, 150 um apart | sign-off, e9448e6 | closed |
+| LVS | clean | 11 of 11 items; the kit's SRAMs are black boxes | sign-off, e9448e6 | closed |
+| DRC | clean, no waiver | 0 markers from the kit's main rules; the extra rule sets, which a release of over 10,000 cells leaves out, are run by `make drc-extra` (result below) | sign-off, e9448e6 | closed for the main rules |
+| routing, antennas, grid, placement, macros | clean | all pass; 0 router markers, 0 antenna violations, 4.03 m of wire | sign-off, e9448e6 | closed |
+| antennas on the GDS, diode or driver counted from the metal that joins it | ratio <= 200 | 0 markers; 2,354 diodes at 1,922 SRAM inputs and 432 gates on SRAM outputs, each pin's own within 31.3 um. Without those diodes the same run fails on 108 gates, up to 572.5 | `make antenna-strict` and `make macro-diodes`, e9448e6 | closed |
+| parasitics | every loaded net annotated | passes at the three corners | sign-off, e9448e6 | closed |
+| equivalence | final netlist equals synthesis and the RTL | equiv 6 of 6 items, rtl 6 of 6 items | sign-off, e9448e6 | closed |
+| constraints | the specification's SDC limits | sdc 21 of 21, constrained 19 of 19, exceptions 3 of 3 | sign-off, e9448e6 | closed |
+| search cycles per block x lanes | <= 1,792 | 186 x 8 = 1,488 | bench `test=workload_3d`, e9448e6 | closed |
+| 3D block row | <= 7,111 cycles | 5,911 | bench `test=workload_3d`, e9448e6 | closed |
+| blend | <= 1,000 cycles per 1,000 pixels | 1,000 | bench `test=workload_3d`, e9448e6 | closed |
+| cells | about 30,000 planned, 60,000 ceiling (the plan's corrected size about 55,000) | sign-off's `logic_cells` 51,160 (buffers and ties aside) of 105,377 synthesized; 69,298 placed cells in the final layout, fill aside; 11,340 registers | sign-off, e9448e6 | within the ceiling |
+| die area | <= 3,863,000 um2 (locked goal) | 3,862,326 um2, die 2,316.96 x 1,666.98 um | sign-off, e9448e6 | closed |
+| outline | 1.4:1, 54% utilization after scan replacement | core 2,296.80 x 1,644.30 um, 54.16% after scan replacement (ties apart), 60.00% placed at the end | `make check-floorplan`, e9448e6 | closed |
+| pins, layers, macros, supplies | west, east, south; signals Metal1 to Metal5; legal macros on the edges; every supply pin connected | `make check-floorplan` passes | antenna build and CI, e9448e6 and 13f6a60 | closed |
+| hand-off views | LEF, GDS, Liberty, netlist and SDC agree; the kept views equal the built ones | `make check-views` passes (die, 273 pins, obstructions over the whole outline on Metal1 to Metal5 and TopMetal1, SDC without variables); rebuilt 6 of 6 items | antenna build, e9448e6 | closed |
+| testbench | every run passes | bench 16 of 16 and gatesim 24 of 24, on RTL and netlists; `make repairs` 5 of 5 | sign-off, e9448e6; CI of 13f6a60 | closed |
+| mutants | 85% of 30, 70% of 20 | 100% and 80% (control); of the four control survivors, two proved to change no output of their unit and two proved equal at `comp`'s outputs with `pixel` compared while valid (`make mutant-proofs`) | sign-off, e9448e6 | closed |
+| coverage | 90% lines and branches | 97.13% lines, 94.51% branches | sign-off, e9448e6 | closed |
 
 The outline follows from the frozen RTL with its scan flip-flops: 902,815 um2 of standard cells without synthesis buffers, 11,047 flip-flops grown by 14.515 um2 each to `sg13g2_sdfrbpq_1`, and 971,464 um2 of macros, over 0.54 at 1.4:1, rounded up to whole sites and rows (`doc/physical.rst`). The SRAM input rows added 229 flip-flops after that count, which the check's 54.16% includes.
 
-CI (`.ci/run`) passed on clean clones with an empty HOME and `NUM_CORES=4`: of c1f0ada in 1,059 s beside release 8, of 1a6eb19 in 1,160 s with the mutant proofs added, and of 8ad7c39 in 1,059 s. On 836eede, the repaired RTL with the repair cases in CI, it passed in 1,058 s, and on b0e48cf, whose later commits change only documents, in 1,304 s. It runs the model tests, `signoff --only lock,design,bench,coverage,mutants`, the repair cases, the four-state simulation, the mutant proofs, synthesis through placement, `signoff --early` and the floorplan check.
+CI (`.ci/run`) passed on clean clones with an empty HOME and `NUM_CORES=4`: of c1f0ada in 1,059 s beside release 8, of 1a6eb19 in 1,160 s with the mutant proofs added, and of 8ad7c39 in 1,059 s. On 836eede, the repaired RTL with the repair cases in CI, it passed in 1,058 s, and on b0e48cf, whose later commits change only documents, in 1,304 s. With the antenna cases it passed on 06b30df in 815 s, and on 13f6a60, the flow of a diode for each SRAM pin, in about 14 minutes. It runs the model tests, `signoff --only lock,design,bench,coverage,mutants`, the repair cases, the four-state simulation, the mutant proofs, the stricter antenna run's own cases, synthesis through placement, `signoff --early` and the floorplan check.
 
 ## Hand-off views
 
-The views that chip planning and timing read are kept in `views/`: the LEF, the Liberty model of each corner and the SDC of `func` and `shift`, as `make release-views` copied them from the repair build (commit 3928d6e). Every whole sign-off run compares them with the views it has just built, and the repair build's run found them equal. The LEF is unchanged since release 1.0.1. The GDS, the scan-inserted netlist and the SPEF of each corner are not kept, because the project keeps no layouts, netlists or parasitics in its repository. `make views` rebuilds them and prints their SHA-256, which `views/README.md` and the run record give:
+The views that chip planning and timing read are kept in `views/`: the LEF, the Liberty model of each corner and the SDC of `func` and `shift`, as `make release-views` copied them from the antenna build (commit e9448e6). Every whole sign-off run compares them with the views it has just built, and the antenna build's run found them equal. The LEF is unchanged since release 1.0.1; the SDC views differ from the repair build's only in the register that each input and output delay references, the one nearest the clock's mean. The GDS, the scan-inserted netlist and the SPEF of each corner are not kept, because the project keeps no layouts, netlists or parasitics in its repository. `make views` rebuilds them and prints their SHA-256, which `views/README.md` gives:
 
 | file | SHA-256 |
 | --- | --- |
-| `memc.gds` | `8457fc819fe08dacd264946e0e47da60d402f3f13ed9987b256926f042956e20` |
-| `memc.v` | `325646b241a4ba2f12ef5587e0c76b5202b864b6ce9669e358325c5bbb9054c8` |
-| `memc_slow.spef` | `b5abeb0d05666d2583ab74ef61401353b15c0fd60cef19abdd09877c20699a46` |
-| `memc_typ.spef` | `c29e57504e2a18dcbdabea5e7534a726b99e8d2237052cb0c5c6c3f481dad4b2` |
-| `memc_fast.spef` | `c882c6f022d171f683b4e19dc9cadcfde591436d7f37fa0864f0381610560bef` |
+| `memc.gds` | `5e945692345dac6b898eb5685084102c8a7251906c44fe77e1988261ab727da4` |
+| `memc.v` | `932d95a300d81c9d270bd024f7ed69a17abd36fcbddbb24368d041be51cf3320` |
+| `memc_slow.spef` | `c664b2c28221deb66c5a0848e4c9ece1b8f55305a749cb1cebf1fe11ce17467f` |
+| `memc_typ.spef` | `164b5d4bf188805c9849ba20ded125caded9708c0192ebd2b9c33d482f238641` |
+| `memc_fast.spef` | `9095f3d21d5de5087c6637b54ea1434c23b67d818b0480e58ed1c53f331f2b9d` |
 
-`make signoff NUM_CORES=8` on a clean clone of commit 742392a (02:09 to 04:03) gave the same digests, ended `SIGNOFF OPEN memc (not signed off): 30 passed; open: goals` with `rebuilt` and `record` passing, and passed the project's checks, at 8 threads on the same machine.
+These digests come from one build at 8 threads. A second build from a clean clone of the same flow, which would show that they repeat, was not run for this build; the repair build's rebuild (742392a, `runs/repair_build.rst`) repeated its digests.
 
 ## Closed and open
 
 RTL freeze was declared at commit 02dbc82. Changes after it, each for a reason from a report or a filed fault, with the bench, four-state simulation, mutants and coverage passing again: the SRAM clock pins on gates opened by each macro's own access (release 4's idle power), the SRAM input rows (release 4's setup report), and the two repairs of the repair build in `pix_out`, `pix_in`, `win_write` and `stall`. After release 1.0, commit 57d5121 added to the `settings_change` run clears of `done` and `framing` at the edge where the event sets the bit, and one edge before and after it.
 
-Closed: the specification and its review (DR-1 to DR-25, DR-6 again with the repair), the bit-exact reference model, the RTL at full size, the testbench with mutants and coverage and the repair cases beside it, the four-state simulation, the constraints of both modes, the east-column floorplan with the fixed outline, the power grid and IR drop at the chip's feed points, scan chains with a buffer at every scan port, their shift and the arrival of `scan_en`, setup and hold at every corner in both modes, slew, capacitance and fanout, the clock tree's insertion delay and balance, idle power, routing with 0 markers and 0 antenna violations by `check_antennas`, DRC with the kit's main and extra rules, LVS, parasitics, the final netlist's equivalence with synthesis and with the RTL, the hand-off views kept and compared, and the throughput goals.
+Closed: the specification and its review (DR-1 to DR-25, DR-6 again with the repair), the bit-exact reference model, the RTL at full size, the testbench with mutants and coverage and the repair cases beside it, the four-state simulation, the constraints of both modes, the east-column floorplan with the fixed outline, the power grid and IR drop at the chip's feed points, scan chains with a buffer at every scan port, their shift and the arrival of `scan_en`, setup and hold at every corner in both modes, slew, capacitance and fanout, the clock tree's insertion delay and balance, port skew, idle power, routing with 0 markers and 0 antenna violations by `check_antennas`, the antenna ratio on the GDS with a diode or driver counted from the metal that joins it (`make antenna-strict`), DRC with the kit's main rules, LVS, parasitics, the final netlist's equivalence with synthesis and with the RTL, the hand-off views kept and compared, and the throughput goals.
 
-Open: `make antenna-strict` on the build of 2e7793a, one net at ratio 243.7 against 200 (above). Open: release 1.1's goals, which stay with that release and are deferred: full-load power at most 50.7 mW (the `[[goal]]` in `signoff/memc.toml`, the only row of `signoff/pending`), at most 500 hold buffers (`make hold-buffers`), no reset or control net through more than six buffers in series (`make buffer-series`), and both idle figures at most 15% of the new full load. The repair build fails the first three, as release 1.0.1 did. Known weaknesses:
+Open: the kit's extra DRC rule sets on the antenna build's GDS (`make drc-extra`), started at 19:34 and not finished when these figures were written; the repair build passed them with 0 markers. Open: release 1.1's goals, which stay with that release and are deferred: full-load power at most 50.7 mW (the `[[goal]]` in `signoff/memc.toml`, the only row of `signoff/pending`), at most 500 hold buffers (`make hold-buffers`), no reset or control net through more than six buffers in series (`make buffer-series`), and both idle figures at most 15% of the new full load. The antenna build fails the first three, as release 1.0.1 did. Known weaknesses:
 
-- Setup at slow is met by 0.110 ns, on the path from `u_comp.job_valid` to the enable of a chroma fetch's buffer-row gate, where release 1.0.1 had 0.522 ns. No path changed by the repairs is near it.
-- `scan_en` reaches its last pin 35.67 ns after the port at slow, through 89 `sg13g2_buf_1` in series, which leaves 5.20 ns of the 40 ns that the tester's rule gives. The flow does not time `scan_en`.
-- 2,108 hold buffers, 1,348 of them on scan hops between clock branches, and the core reset reaches `u_search.control_q` through 13 buffers in series.
-- The clock tree and the registers' clock pins take 29.4 of the 56.53 mW that the project's script gives for full load (`make power-parts`).
+- Setup at slow is met by 0.412 ns, on the output path from `u_pix_out.read_pointer[1]` to `m_axis_tdata[25]`, and by 0.525 ns between registers.
+- Port skew at slow is 0.438 ns against 500 ps. The clock tree equalizes only the gated branches; the free-running registers are brought within 0.38 ns of the mean by buffers that the ECO adds ahead of each one's clock pin, not by the tree.
+- `scan_en` reaches its last pin 35.64 ns after the port at slow, through 89 `sg13g2_buf_1` in series, which leaves 5.32 ns of the 40 ns that the tester's rule gives. The flow does not time `scan_en`.
+- 2,220 hold buffers, 1,433 of them on short paths, 1,397 of which end on a scan input, and the core reset reaches `u_search.control_q` through 13 buffers in series.
+- The clock tree and the registers' clock pins take 29.1 of the 56.89 mW that the project's script gives for full load (`make power-parts`).
+- The stricter antenna run passes because every SRAM pin's route joins its own diode below the metal that would break the ratio; the flow places the diodes, but the router chooses the layers, so a new route can still bring a fault. `make antenna-strict` is a project check for that reason.
 - The frame write-data rows each feed three macros, so they cannot sit at every pin edge (DR-25).
 - The block carries no metal fill, which the chip's fill must cover.
 - Two control mutants, `blend_start` stuck at 1 in the compensator's blend parameters and `span_high` loaded at every load edge in the chroma fetch (`rtl/comp_chroma_fetch.sv:266`), change outputs of their units while `pixel_valid` is low. They are proved equal at `comp`'s outputs with `pixel` compared while `pixel_valid` is high, and that no port of `memc` sees them is argued, not proved (`runs/mutants_proofs.rst`).
@@ -97,7 +99,7 @@ The test command, which CI runs through `.ci/run`, is
 
     make ci
 
-It runs the model's tests, `signoff run signoff/memc.toml --only lock,design,bench,coverage,mutants`, the repair cases (`make repairs`), the four-state simulation, the mutant proofs, synthesis through placement, `signoff run --early` on the placed database and the floorplan check, which also fails on an illegal macro or an unconnected supply. `make signoff` builds from a clean checkout to GDS, repairs the routed block in two ECO rounds on extracted parasitics (`make eco` gives the same rounds with their timing report), writes the hand-off views (`make views`: GDS, LEF, Liberty and SPEF for each corner, the scan-inserted netlist and the SDC of both modes, under `build/views`) and runs the sign-off command and the project's own checks (floorplan, views, clock tree, scan shift, arrival of `scan_en`, idle power, power by part and unit, four-state, mutant proofs). `make hold-buffers` and `make buffer-series` measure release 1.1's goals and are not among them. Results repeat exactly only at a fixed thread count: releases 1.0 and 1.0.1 and the repair build were built with `NUM_CORES=8`. `make release-views` copies the LEF, Liberty and SDC views of a build into `views/`. `make drc-extra` runs the kit's extra DRC rule sets on the hand-off GDS, apart from sign-off, because they take over two hours flat. `make pictures` draws the layout pictures of the documents from the final DEF. Other targets: `make bench`, `make synth`, `make place`, `make cts`, `make route`, `make final` (the repaired routed database with legal net names, the hand-off), `make check-views`, `make mutant-proofs`, `make repairs`, `make scan-enable`, `make early`.
+It runs the model's tests, `signoff run signoff/memc.toml --only lock,design,bench,coverage,mutants`, the repair cases (`make repairs`), the four-state simulation, the mutant proofs, the stricter antenna run's own cases, synthesis through placement, `signoff run --early` on the placed database and the floorplan check, which also fails on an illegal macro or an unconnected supply. `make signoff` builds from a clean checkout to GDS, repairs the routed block in two ECO rounds on extracted parasitics (`make eco` gives the same rounds with their timing report), writes the hand-off views (`make views`: GDS, LEF, Liberty and SPEF for each corner, the scan-inserted netlist and the SDC of both modes, under `build/views`) and runs the sign-off command and the project's own checks (floorplan, views, clock tree, scan shift, arrival of `scan_en`, the stricter antenna run on the GDS, each SRAM pin's own diode, idle power, power by part and unit, four-state, mutant proofs). `make hold-buffers` and `make buffer-series` measure release 1.1's goals and are not among them. Results repeat exactly only at a fixed thread count: releases 1.0 and 1.0.1, the repair build and the antenna build were built with `NUM_CORES=8`. `make release-views` copies the LEF, Liberty and SDC views of a build into `views/`. `make drc-extra` runs the kit's extra DRC rule sets on the hand-off GDS, apart from sign-off, because they take over two hours flat. `make pictures` draws the layout pictures of the documents from the final DEF. `make antenna-strict` runs the kit's antenna deck on the hand-off GDS with a diode or driver counted only from the metal that joins it (about 16 minutes at 4 threads), and `make antenna-strict-cases`, part of `make ci`, shows it passing and failing on three small layouts. Other targets: `make macro-diodes`, `make bench`, `make synth`, `make place`, `make cts`, `make route`, `make final` (the repaired routed database with legal net names, the hand-off), `make check-views`, `make mutant-proofs`, `make repairs`, `make scan-enable`, `make early`.
 
 Tools that the project needs, as installed on the build machine: the `signoff` command (the sign-off; only its SIGNOFF PASS signs the design off), OpenROAD with OpenROAD-flow-scripts in `$FLOW_HOME`, Yosys with `read_slang`, SymbiYosys with Z3 for the mutant proofs, Verilator 5, Icarus Verilog 13, KLayout with its Python module, Python 3.11 with NumPy, and the IHP SG13G2 kit in `$PDK_ROOT`.
 
@@ -113,9 +115,11 @@ Tools that the project needs, as installed on the build machine: the `signoff` c
 | `tests/four_state/` | the four-state simulation |
 | `tests/mutant_proofs/` | proofs of the control mutants that survive the testbench |
 | `tests/repairs/` | the second bench: status across a core reset and draining under a paused input |
+| `tests/antenna_strict/` | the stricter antenna run's cases, and the hand-off GDS without its SRAM-pin diodes as a bad input |
+| `tests/macro_diodes/` | the check of each SRAM pin's own diode on the final block, and on it with one diode taken away |
 | `constraints/` | SDC of the `func` and `shift` modes, and the flow's own SDC |
 | `flow/` | the ORFS configuration and the project's Tcl for each stage |
-| `scripts/` | the floorplan, views, clock tree, scan shift, `scan_en` arrival and idle power checks, power by part, hold buffers by cause, buffers in series, register activity, the IR-drop feed points, the views' README and the layout pictures |
+| `scripts/` | the floorplan, views, clock tree, scan shift, `scan_en` arrival, stricter antenna and idle power checks, power by part, hold buffers by cause, buffers in series, register activity, the IR-drop feed points, the views' README and the layout pictures |
 | `views/` | the LEF, Liberty and SDC views of the release, generated |
 | `signoff/` | sign-off configuration and the locked limits |
 | `runs/` | the runs that decided something |
