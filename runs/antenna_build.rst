@@ -18,6 +18,7 @@ ECO of 57a2532           19:01        ``make final views`` from the routed datab
 sign-off of e9448e6      19:34        ``signoff run -j 6 --record``: ``SIGNOFF OPEN memc (not signed off): 29 passed; open: goals``
 antenna-strict           19:34        on the final GDS: 0 markers, ``PASS antenna-strict``
 project checks           19:51        all of ``PROJECT_CHECKS`` pass; ``make hold-buffers`` and ``make buffer-series`` fail, as before
+CI of 61f6b27            20:30        ``.ci/run`` on a clean clone, empty HOME, ``NUM_CORES=4``: passed in 964 s
 =======================  ===========  =====================================================================================
 
 A diode of its own for each SRAM pin

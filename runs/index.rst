@@ -68,6 +68,7 @@ a diode a pin, 17:14           13f6a60  detailed route    -0.134   -0.192    +0.
 same run, sign-off 18:29       2e7a4d1  sign-off          +0.349   0.000     +0.093          0         0       3.777
 same run, ECO again 19:01      57a2532  ECO, 2 rounds     -0.073   -0.073    +0.084          0         0       3.777
 same run, sign-off 19:34       e9448e6  sign-off          +0.412   0.000     +0.097          0         0       3.777
+CI on a clean clone, 20:30     61f6b27  placement         n/a      n/a       n/a             n/a       n/a     3.777
 =============================  =======  ================  =======  ========  ==============  ========  ======  ==========
 
 Release 1's placement and route rows are its own stage figures; its detailed route reached 0 markers and stopped in the flow's antenna repair, so it wrote no routed database. Release 2's global-route row is after the stage's repair, and its sign-off row is the whole sign-off run with extracted parasitics (hold at the fast corner). The ECO row is the script's own estimate after repair, with margins of 0.05 ns for setup and 0.1 ns for hold, before detailed routing stopped with DRT-1010. The first route's global-route row is the stage's estimate before repair, with 2,070 failing endpoints; its repair was cut short to reach routing in this session. The detailed-route row gives the router's markers after its third pass; the router stopped early in its fourth pass when its session ended, and wrote no routed database. The CI and power placements ran on 4 or 6 threads, the flow's own runs on 8. The CI run of eaf4603 took 21 minutes and passed every step, with the floorplan check's new macro and supply items.
