@@ -19,6 +19,7 @@ sign-off of e9448e6      19:34        ``signoff run -j 6 --record``: ``SIGNOFF O
 antenna-strict           19:34        on the final GDS: 0 markers, ``PASS antenna-strict``
 project checks           19:51        all of ``PROJECT_CHECKS`` pass; ``make hold-buffers`` and ``make buffer-series`` fail, as before
 CI of 61f6b27            20:30        ``.ci/run`` on a clean clone, empty HOME, ``NUM_CORES=4``: passed in 964 s
+drc-extra                19:34        the kit's extra rule sets on the final GDS: 0 markers, 5,937 s at 3 threads
 =======================  ===========  =====================================================================================
 
 A diode of its own for each SRAM pin
@@ -82,4 +83,4 @@ wire                        4.033 m                                  4.035 m, 50
 
 The project's checks on the final database, ``NUM_CORES=4`` (19:51 to 20:05): ``check-floorplan`` (54.16% after scan replacement), ``check-views``, ``clock-tree`` (``clk`` insertion 2.114 ns at slow, means 0.056 ns apart), ``scan-shift``, ``scan-enable`` (35.643 ns, 5.321 ns of slack), ``macro-diodes``, ``idle-power`` (pass-through 12.0%, blanking 5.5%), ``power-parts``, ``four-state`` and ``mutant-proofs`` passed. Release 1.1's goals still fail: ``make hold-buffers`` 2,220 hold buffers (at most 500), and ``make buffer-series`` ``scan_en`` through 89 buffers and the core reset through 13.
 
-The extra DRC rule sets (``make drc-extra``) were started on the final GDS at 19:34; their result is given in the README when they end.
+``make drc-extra NUM_CORES=3`` on the final GDS (19:34 to 21:13) ended ``PASS  drc  3 of 3 items passed, 5937 s``: 862 KLayout rules, 0 markers; the SRAMs are black boxes and density was not checked.

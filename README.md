@@ -38,7 +38,7 @@ Unless a row says otherwise, the figures come from the antenna build: sign-off a
 | buffers in series, release 1.1 goal | no reset or control net through more than 6 | `scan_en` 89, the core reset 13 | `make buffer-series`, e9448e6 | open, deferred |
 | static IR drop | <= 2.5% per rail | 0.076% (0.916 mV) on `VSS`, 0.066% on `VDD`, fed only where the chip's TopMetal2 straps cross the block's, 150 um apart | sign-off, e9448e6 | closed |
 | LVS | clean | 11 of 11 items; the kit's SRAMs are black boxes | sign-off, e9448e6 | closed |
-| DRC | clean, no waiver | 0 markers from the kit's main rules; the extra rule sets, which a release of over 10,000 cells leaves out, are run by `make drc-extra` (result below) | sign-off, e9448e6 | closed for the main rules |
+| DRC | clean, no waiver | 0 markers from the kit's main rules; the extra rule sets, which a release of over 10,000 cells leaves out, 0 markers from 862 rules in 5,937 s | sign-off and `make drc-extra`, e9448e6 | closed |
 | routing, antennas, grid, placement, macros | clean | all pass; 0 router markers, 0 antenna violations, 4.03 m of wire | sign-off, e9448e6 | closed |
 | antennas on the GDS, diode or driver counted from the metal that joins it | ratio <= 200 | 0 markers; 2,354 diodes at 1,922 SRAM inputs and 432 gates on SRAM outputs, each pin's own within 31.3 um. Without those diodes the same run fails on 108 gates, up to 572.5 | `make antenna-strict` and `make macro-diodes`, e9448e6 | closed |
 | parasitics | every loaded net annotated | passes at the three corners | sign-off, e9448e6 | closed |
@@ -78,9 +78,9 @@ These digests come from one build at 8 threads. A second build from a clean clon
 
 RTL freeze was declared at commit 02dbc82. Changes after it, each for a reason from a report or a filed fault, with the bench, four-state simulation, mutants and coverage passing again: the SRAM clock pins on gates opened by each macro's own access (release 4's idle power), the SRAM input rows (release 4's setup report), and the two repairs of the repair build in `pix_out`, `pix_in`, `win_write` and `stall`. After release 1.0, commit 57d5121 added to the `settings_change` run clears of `done` and `framing` at the edge where the event sets the bit, and one edge before and after it.
 
-Closed: the specification and its review (DR-1 to DR-25, DR-6 again with the repair), the bit-exact reference model, the RTL at full size, the testbench with mutants and coverage and the repair cases beside it, the four-state simulation, the constraints of both modes, the east-column floorplan with the fixed outline, the power grid and IR drop at the chip's feed points, scan chains with a buffer at every scan port, their shift and the arrival of `scan_en`, setup and hold at every corner in both modes, slew, capacitance and fanout, the clock tree's insertion delay and balance, port skew, idle power, routing with 0 markers and 0 antenna violations by `check_antennas`, the antenna ratio on the GDS with a diode or driver counted from the metal that joins it (`make antenna-strict`), DRC with the kit's main rules, LVS, parasitics, the final netlist's equivalence with synthesis and with the RTL, the hand-off views kept and compared, and the throughput goals.
+Closed: the specification and its review (DR-1 to DR-25, DR-6 again with the repair), the bit-exact reference model, the RTL at full size, the testbench with mutants and coverage and the repair cases beside it, the four-state simulation, the constraints of both modes, the east-column floorplan with the fixed outline, the power grid and IR drop at the chip's feed points, scan chains with a buffer at every scan port, their shift and the arrival of `scan_en`, setup and hold at every corner in both modes, slew, capacitance and fanout, the clock tree's insertion delay and balance, port skew, idle power, routing with 0 markers and 0 antenna violations by `check_antennas`, the antenna ratio on the GDS with a diode or driver counted from the metal that joins it (`make antenna-strict`), DRC with the kit's main and extra rules, LVS, parasitics, the final netlist's equivalence with synthesis and with the RTL, the hand-off views kept and compared, and the throughput goals.
 
-Open: the kit's extra DRC rule sets on the antenna build's GDS (`make drc-extra`), started at 19:34 and not finished when these figures were written; the repair build passed them with 0 markers. Open: release 1.1's goals, which stay with that release and are deferred: full-load power at most 50.7 mW (the `[[goal]]` in `signoff/memc.toml`, the only row of `signoff/pending`), at most 500 hold buffers (`make hold-buffers`), no reset or control net through more than six buffers in series (`make buffer-series`), and both idle figures at most 15% of the new full load. The antenna build fails the first three, as release 1.0.1 did. Known weaknesses:
+Open: release 1.1's goals, which stay with that release and are deferred: full-load power at most 50.7 mW (the `[[goal]]` in `signoff/memc.toml`, the only row of `signoff/pending`), at most 500 hold buffers (`make hold-buffers`), no reset or control net through more than six buffers in series (`make buffer-series`), and both idle figures at most 15% of the new full load. The antenna build fails the first three, as release 1.0.1 did. Known weaknesses:
 
 - Setup at slow is met by 0.412 ns, on the output path from `u_pix_out.read_pointer[1]` to `m_axis_tdata[25]`, and by 0.525 ns between registers.
 - Port skew at slow is 0.438 ns against 500 ps. The clock tree equalizes only the gated branches; the free-running registers are brought within 0.38 ns of the mean by buffers that the ECO adds ahead of each one's clock pin, not by the tree.
