@@ -20,6 +20,7 @@ antenna-strict           19:34        on the final GDS: 0 markers, ``PASS antenn
 project checks           19:51        all of ``PROJECT_CHECKS`` pass; ``make hold-buffers`` and ``make buffer-series`` fail, as before
 CI of 61f6b27            20:30        ``.ci/run`` on a clean clone, empty HOME, ``NUM_CORES=4``: passed in 964 s
 drc-extra                19:34        the kit's extra rule sets on the final GDS: 0 markers, 5,937 s at 3 threads
+rebuild of 61f6b27       20:30        ``make final views NUM_CORES=8`` on a clean clone: the same five digests, and LEF, Liberty and SDC equal byte for byte
 =======================  ===========  =====================================================================================
 
 A diode of its own for each SRAM pin

@@ -69,6 +69,7 @@ same run, sign-off 18:29       2e7a4d1  sign-off          +0.349   0.000     +0.
 same run, ECO again 19:01      57a2532  ECO, 2 rounds     -0.073   -0.073    +0.084          0         0       3.777
 same run, sign-off 19:34       e9448e6  sign-off          +0.412   0.000     +0.097          0         0       3.777
 CI on a clean clone, 20:30     61f6b27  placement         n/a      n/a       n/a             n/a       n/a     3.777
+rebuild, 20:30                 61f6b27  ECO, 2 rounds     -0.073   -0.073    +0.084          0         0       3.777
 =============================  =======  ================  =======  ========  ==============  ========  ======  ==========
 
 Release 1's placement and route rows are its own stage figures; its detailed route reached 0 markers and stopped in the flow's antenna repair, so it wrote no routed database. Release 2's global-route row is after the stage's repair, and its sign-off row is the whole sign-off run with extracted parasitics (hold at the fast corner). The ECO row is the script's own estimate after repair, with margins of 0.05 ns for setup and 0.1 ns for hold, before detailed routing stopped with DRT-1010. The first route's global-route row is the stage's estimate before repair, with 2,070 failing endpoints; its repair was cut short to reach routing in this session. The detailed-route row gives the router's markers after its third pass; the router stopped early in its fourth pass when its session ended, and wrote no routed database. The CI and power placements ran on 4 or 6 threads, the flow's own runs on 8. The CI run of eaf4603 took 21 minutes and passed every step, with the floorplan check's new macro and supply items.
@@ -83,7 +84,7 @@ Release 1.1's runs 5 to 8 are worktree builds of the commits named, on 4 to 6 th
 
 The repair build is release 1.0.1's flow with the repaired RTL, on 8 threads from a clean clone (``runs/repair_build.rst``). Its routed row is the ECO's first reading of the routed database, its ECO row the second round's reading after the first, and its sign-off row the whole run on the views of 3928d6e, which ended ``SIGNOFF OPEN`` with release 1.1's power goal pending. The rebuild is ``make signoff NUM_CORES=8`` of 742392a from a clean clone, with the same digests.
 
-The antenna builds (``runs/antenna_build.rst``) are the repair build's design with diodes at the SRAM pins. The row of 2e7793a is that flow's sign-off. The rows of 13f6a60 and 57a2532 are one build: its routed row is the ECO's first reading of the routed database, its sign-off at 18:29 failed port skew in ``clocks``, and the ECO run again from the same routed database with the step for the free-running registers, whose row is the second round's reading after the first. The sign-off at 19:34 ended ``SIGNOFF OPEN`` with release 1.1's power goal pending, and ``make antenna-strict`` passed on its GDS.
+The antenna builds (``runs/antenna_build.rst``) are the repair build's design with diodes at the SRAM pins. The row of 2e7793a is that flow's sign-off. The rows of 13f6a60 and 57a2532 are one build: its routed row is the ECO's first reading of the routed database, its sign-off at 18:29 failed port skew in ``clocks``, and the ECO run again from the same routed database with the step for the free-running registers, whose row is the second round's reading after the first. The sign-off at 19:34 ended ``SIGNOFF OPEN`` with release 1.1's power goal pending, and ``make antenna-strict`` passed on its GDS. The rebuild is ``make final views NUM_CORES=8`` of 61f6b27 from a clean clone, with the same ECO readings and the same digests; sign-off was not run on it.
 
 Records:
 

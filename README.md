@@ -72,7 +72,7 @@ The views that chip planning and timing read are kept in `views/`: the LEF, the 
 | `memc_typ.spef` | `164b5d4bf188805c9849ba20ded125caded9708c0192ebd2b9c33d482f238641` |
 | `memc_fast.spef` | `9095f3d21d5de5087c6637b54ea1434c23b67d818b0480e58ed1c53f331f2b9d` |
 
-These digests come from one build at 8 threads. A second build from a clean clone of the same flow, which would show that they repeat, was not run for this build; the repair build's rebuild (742392a, `runs/repair_build.rst`) repeated its digests.
+`make final views NUM_CORES=8` on a clean clone of 61f6b27, whose flow is that of 57a2532 (20:30 to 21:38, beside other runs), gave the same five digests, and its LEF, Liberty and SDC views equal those of the build byte for byte, at 8 threads on the same machine. Sign-off was not run on that second build.
 
 ## Closed and open
 
