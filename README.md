@@ -58,7 +58,7 @@ Unless a row says otherwise, the figures come from the antenna build: sign-off a
 
 The outline follows from the frozen RTL with its scan flip-flops: 902,815 um2 of standard cells without synthesis buffers, 11,047 flip-flops grown by 14.515 um2 each to `sg13g2_sdfrbpq_1`, and 971,464 um2 of macros, over 0.54 at 1.4:1, rounded up to whole sites and rows (`doc/physical.rst`). The SRAM input rows added 229 flip-flops after that count, which the check's 54.16% includes.
 
-CI (`.ci/run`) passed on clean clones with an empty HOME and `NUM_CORES=4`: of c1f0ada in 1,059 s beside release 8, of 1a6eb19 in 1,160 s with the mutant proofs added, and of 8ad7c39 in 1,059 s. On 836eede, the repaired RTL with the repair cases in CI, it passed in 1,058 s, and on b0e48cf, whose later commits change only documents, in 1,304 s. With the antenna cases it passed on 06b30df in 815 s, on 13f6a60, the flow of a diode for each SRAM pin, in about 14 minutes, and on 61f6b27, the antenna build's records, in 964 s. It runs the model tests, `signoff --only lock,design,bench,coverage,mutants`, the repair cases, the four-state simulation, the mutant proofs, the stricter antenna run's own cases, synthesis through placement, `signoff --early` and the floorplan check.
+CI (`.ci/run`) passed on clean clones with an empty HOME and `NUM_CORES=4`: of c1f0ada in 1,059 s beside release 8, of 1a6eb19 in 1,160 s with the mutant proofs added, and of 8ad7c39 in 1,059 s. On 836eede, the repaired RTL with the repair cases in CI, it passed in 1,058 s, and on b0e48cf, whose later commits change only documents, in 1,304 s. With the antenna cases it passed on 06b30df in 815 s, on 13f6a60, the flow of a diode for each SRAM pin, in about 14 minutes, on 61f6b27, the antenna build's records, in 964 s, and on 83011f4, whose later commits change only this file, in 890 s. It runs the model tests, `signoff --only lock,design,bench,coverage,mutants`, the repair cases, the four-state simulation, the mutant proofs, the stricter antenna run's own cases, synthesis through placement, `signoff --early` and the floorplan check.
 
 ## Hand-off views
 
